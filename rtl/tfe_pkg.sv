@@ -44,6 +44,7 @@ package tfe_pkg;
   localparam logic [2:0] PARAM_Z = 3'd4;
   localparam logic [2:0] PARAM_AXIS = 3'd5;
   localparam logic [2:0] PARAM_OTHER = 3'd6;
+  localparam logic [2:0] PARAM_REFERENCE = 3'd7;
 
   // KERNELS
   localparam logic [1:0] KERNEL_SEED = 2'd0;

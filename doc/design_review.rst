@@ -1,0 +1,142 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. Each row below is a fault that was
+shown with a failing case, the fix now in the specification, and the test or
+run that shows the fix. A second set of cases (R2-1 to R2-3) came from a later
+reading of the plan and the requirements.
+
+Whether each covering test passes on the design as it stands is in the
+README's table of open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - One context's routines run one at a time cannot hide the 6-cycle lane
+       latency. An RK4 stage has a dependent chain of about 25 cycles for
+       42 operations, so 48 stages take about 1,300 cycles against 1,200.
+     - high
+     - Batches in lockstep with kernels modulo scheduled across the contexts,
+       kernel-only ROM with stage predicates.
+     - generator report (``schedule.rst``); bench ``workload``
+       (``FIGURE track_cycles``)
+   * - DR-2
+     - The stage Jacobian needs tx/N. On the divider that is 102 operations
+       of 15 cycles per track, over the 1,200-cycle budget.
+     - high
+     - First-order Jacobian per step without field gradients. One root per
+       step, one division per plane and one per seed. N and 1/N at the other
+       stages are refined by Newton iterations on the lanes.
+     - ``tests/model/test_precision.py``; divider occupancy in the generator
+       report
+   * - DR-3
+     - State, covariance, Jacobian, hits, chi-square and ID take 42 of 64
+       store values per context, and an RK4 step keeps 28 across a field
+       request, so 70 are needed.
+     - high
+     - Hits and ID move to the 16-bit side fields of the store words.
+     - ``tests/model/test_store_map.py``; bench ``tracks`` with 8 planes and
+       8 contexts
+   * - DR-4
+     - Field components, divider results and a seed arriving at a time set
+       by ``trk_valid`` meet kernel stores on one write port with nothing to
+       decide the winner.
+     - medium
+     - Every writer of the register file and the store is placed by the
+       schedule. The ports move data only in the load and unload phases.
+     - generator port checks (``tests/model/test_schedule.py``); bench
+       ``random`` and ``backpressure``
+   * - DR-5
+     - Loads and stored results need 3,400 to 4,400 register-file writes per
+       track on 4 ports, and 5 lanes need 10 operands from 8 read ports.
+     - medium (high at 5 lanes)
+     - Store read data feeds lane operands directly, and lane results go
+       straight to the store write data. The generator counts ports per
+       bundle.
+     - generator port report for LANES = 3, 4, 5 (``schedule.rst``)
+   * - DR-6
+     - The control strip (x 45 to 99, y 0 to 15) had to hold about
+       1,150 um2 of cells in 810 um2.
+     - high
+     - Strip made 36 um tall, divider moved beside the register file.
+     - placement run, density map and layout picture (``runs/``)
+   * - DR-7
+     - The interpolator's eight products per cycle, 512 capture flops,
+       corner permutation and parity trees come to 10,000 to 16,000 cells,
+       not 8,000.
+     - medium
+     - Estimate raised to 12,000 cells, weights made once per evaluation.
+     - first synthesis cell count by unit (``runs/``)
+   * - DR-8
+     - A toggle handshake in the crossing replays the last write after a core
+       reset, creates an access at address 0 after a cfg reset, and can miss
+       a one-cycle core reset.
+     - high
+     - Four-phase level handshake with idle reset states, each reset carried
+       into the other domain, the core half takes a request only after seeing
+       it low since its reset, a pending access ends SLVERR.
+     - bench ``reset_core`` and ``reset_cfg``
+   * - DR-9
+     - With tx = ty = -2^23, 1 + tx2 + ty2 wraps the 48-bit accumulator and
+       the root gets a negative radicand.
+     - medium
+     - Accumulate overflow detected in the loop and saturated in the true
+       direction. Defined, flagged divider results.
+     - bench ``saturation``; ``tests/model/test_fit.py``; lane and divider
+       unit tests (``tests/unit/``)
+   * - DR-10
+     - A clock gate keeps the synchronous reset from the flops behind it, so
+       a core reset with the engine running leaves old state.
+     - medium
+     - The synchronized reset is ORed into every clock-gate enable.
+     - bench ``reset_core`` in mid-traffic; four-state reset simulation
+       (``scripts/check_reset_x.py``, to be written with the first full pass)
+   * - DR-11
+     - After a core reset in mid-packet the parser takes beat 3 as a head and
+       stays two beats off.
+     - medium
+     - A beat index in every beat of both streams. The parser drops beats
+       until index 0.
+     - bench ``reset_core`` with a packet half accepted
+   * - DR-12
+     - A field word split by a core reset is written with a zero low half,
+       and a grid write with tracks in flight lands at an unknown cycle.
+     - medium
+     - Staging with index and valid bit, cleared by reset, SLVERR for an
+       unmatched high half. Registers that the datapath reads are writable
+       only while stopped and empty.
+     - bench ``axi``
+   * - R2-1
+     - A port wait inside a modulo-scheduled kernel moves one operation but
+       not another, so two results meet on one write port or a quotient
+       arrives before its write field.
+     - high
+     - Ports move data only in the load and unload phases, where no
+       arithmetic is in flight. Kernels contain no wait point.
+     - by construction of the sequencer; bench ``backpressure`` (gaps on
+       ``trk_valid`` and ``res_ready``)
+   * - R2-2
+     - A bundle can read one half of a store word while writing the other
+       half. A 1R1W array does not define the read data then, and every
+       other check passes.
+     - medium
+     - No read and write of one bank address in one cycle, side fields
+       included.
+     - generator check (``tests/model/test_schedule.py``); assertion in
+       ``context_bank``
+   * - R2-3
+     - An accumulation that overflows 48 bits and returns into range gives 8
+       by one reading and 8,388,607 with the flag by the other.
+     - medium
+     - The first overflow fixes the saturation direction and flag until the
+       next load, and the order of the terms is part of the result.
+     - ``tests/model/test_fit.py``; lane unit test (``tests/unit/``)

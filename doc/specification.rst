@@ -1,0 +1,423 @@
+=====================================
+tfe: track fit engine specification
+=====================================
+
+The ``tfe`` block extrapolates particle tracks through a nonuniform magnetic
+field with fourth-order Runge-Kutta steps and fits them to one hit per
+detector plane with a one-dimensional Kalman filter. It is one flat ASAP7
+block clocked at 850 MHz, and the trigger processor carries 32 copies, one
+per pattern-recognition output slice.
+
+A track arrives as a seed (x, y, tx, ty, q/p and a track ID) with its hits on
+a 64-bit valid/ready stream. Up to eight tracks are held in flight as
+contexts, and they advance through the same sequence of kernels in lockstep.
+The fitted state, the chi-square and the ID leave on a second 64-bit stream.
+Software loads the field map, the plane table and the grid geometry over an
+AXI4-Lite port.
+
+The specification is split over these documents:
+
+* this one, with the units, the datapath, the clocks and resets, the memories,
+  the floorplan and the power grid;
+* ``interface.rst``, with everything seen at the ports and registers;
+* ``algorithm.rst``, with the number formats, the fit algorithm, the store
+  map and its precision;
+* ``schedule.rst``, with the kernel schedule, its fixed latencies and the
+  generator's report;
+* ``design_review.rst``, with the faults found in the plan and the tests that
+  cover them.
+
+Units
+=====
+
+Each unit is one module in one file. SRAMs, clock gates and synchronizers sit
+behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 48
+
+   * - unit
+     - module
+     - clock
+     - contents
+   * - track input
+     - ``track_input``
+     - core
+     - registered inputs, beat parser, one packet buffer and a skid register
+   * - sequencer
+     - ``sequencer``
+     - core
+     - batch state machine, kernel runner, kernel ROM (``kernel_rom``), stage
+       predicates, flags, load and unload phases
+   * - operand network
+     - ``operand_network``
+     - core
+     - operand buses and muxes, writer-source muxes
+   * - register file
+     - ``register_file``
+     - core
+     - 16 x 24-bit flops, 8 read and 4 write ports, write-to-read bypass
+   * - MAC lane
+     - ``mac_lane`` (x ``LANES``)
+     - core
+     - radix-4 Booth 24 x 24 multiplier with 4:2 compressors, 48-bit
+       accumulator, round half-up and saturate
+   * - divide and square root
+     - ``divide_sqrt``
+     - core
+     - radix-4 SRT digit recurrence, carry-save remainder, on-the-fly
+       conversion
+   * - field interpolator
+     - ``field_interpolator``
+     - core
+     - grid address, eight ``field_bank`` wrappers of ``fakeram_256x64``,
+       corner capture, parity, trilinear weights and sum
+   * - context store
+     - ``context_store``
+     - core
+     - two ``context_bank`` wrappers of ``fakeregfile_128x64``
+   * - result output
+     - ``result_output``
+     - core
+     - packet builder and output buffer
+   * - configuration
+     - ``config_registers``
+     - core
+     - register map, plane table, field-map write staging, counters
+   * - AXI slave
+     - ``axi_slave``
+     - cfg
+     - AXI4-Lite protocol, one transaction at a time
+   * - crossing
+     - ``config_crossing``
+     - both
+     - four-phase request and acknowledge, held request and response data
+
+``LANES`` in ``tfe_pkg`` sets the number of MAC lanes. It may be 3, 4 or 5,
+and the value is chosen from the first synthesis (``runs/``).
+
+Datapath
+========
+
+The engine is a statically scheduled VLIW machine. Every cycle of a kernel
+issues one bundle from the kernel ROM, and the bundle names the action of
+every unit and port in that cycle. Nothing in the datapath arbitrates. The
+kernel ROM generator (``model/generate_rom.py``) places every operation, and
+it checks the latencies and the port use of each bundle before it writes the
+ROM.
+
+Operands reach the lanes, the divider and the interpolator over sixteen
+24-bit buses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - code
+     - bus
+     - source
+   * - 0 to 7
+     - R0 to R7
+     - register-file read port, read in the bundle's cycle
+   * - 8 to 11
+     - M0 to M3
+     - the two 24-bit fields of each context-store bank, read in the
+       previous bundle
+   * - 12
+     - H
+     - the hit of the current plane, from the side fields of both banks
+   * - 13, 14
+     - K0, K1
+     - entries of the 16-entry constant table named in the bundle
+   * - 15
+     - P
+     - a parameter of the current plane (step, half step, sixth of a step,
+       variance, plane z, axis weights)
+
+A result is written in the cycle in which it leaves its unit, to a register
+file write port, to the store write data, or to both. The writer sources are
+the lane result registers, the divider, the interpolator and the store read
+fields (for moves between the store and the register file).
+
+Every unit has a fixed latency, counted from the bundle that issues the
+operation to the first bundle that can read the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - operation
+     - cycles
+     - stages
+   * - dependent lane operation
+     - 6
+     - read, operand, Booth and first compression, final compression,
+       accumulate, round
+   * - field evaluation, first component
+     - 7
+     - read, address, bank read, corner capture, products, sum, round; then
+       one component per cycle
+   * - square root or division
+     - 16
+     - read, setup, 13 digits, conversion and rounding; a new operation
+       every 15 cycles
+   * - context-store read to lane operand
+     - 2
+     - address, read data register
+
+The requirements allow at most 6 cycles for a dependent lane operation and 7
+for a field evaluation, SRAM read included. Both are met with no margin, and
+the schedule depends on them exactly.
+
+Arithmetic
+----------
+
+Values are 24-bit two's complement with a binary point fixed per quantity
+(``algorithm.rst``). A lane multiplies exactly, accumulates 48-bit products in
+order and rounds once, half-up, at the shift that the operation names, then
+saturates to 24 bits. When a partial sum leaves the 48-bit range, the first
+such overflow fixes the saturation direction, and the result saturates in that
+direction even if later terms bring the sum back into range. The flag stays
+until the next accumulator load. The order of the terms is therefore part of
+the result, and the model keeps the program order.
+
+The divider rounds a quotient half away from zero and a root to nearest. A
+zero divisor gives the largest value of the dividend's sign, and a negative
+radicand gives zero. Both set the divider flag.
+
+Flags
+-----
+
+Each context carries four flags, which its result packet reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - bit
+     - set by
+   * - 0
+     - a lane result that saturated or whose accumulation overflowed
+   * - 1
+     - a divider exception (zero divisor, negative radicand) or a saturated
+       quotient
+   * - 2
+     - a field word with odd parity in an evaluation
+   * - 3
+     - a position outside the field grid, which is clamped to the grid's edge
+
+Batches and kernels
+===================
+
+Tracks run in batches of up to eight contexts. In the load phase the sequencer
+moves each complete packet from the track input into the next free context.
+A batch starts when eight contexts are loaded, or when the input has been idle
+for ``BATCH_IDLE`` cycles with at least one context loaded. The batch then
+runs the kernels in this order:
+
+#. ``SEED`` once;
+#. for each plane, ``STEP`` once for each step of the plane, then ``PLANE``;
+#. ``FINAL`` once.
+
+In the unload phase the sequencer hands each context's result to the result
+output, in load order. The load and unload phases are the only places where
+the sequencer waits for a port, and no arithmetic is in flight in either of
+them, so a wait never moves an operation of the fixed schedule.
+
+A kernel is modulo scheduled across the contexts. Context c enters the kernel
+II cycles after context c - 1, and every resource is shared modulo II. The
+ROM holds only the II bundles of each kernel. Each field of a bundle carries
+the stage of its operation, and a shift register of (live, context) pairs,
+one per stage, tells the sequencer which context that field acts for. Store
+writes and flags of a stage whose context is empty or not yet started are
+suppressed, which fills and drains the kernel and masks empty contexts. A
+kernel with R repeats (``STEP`` with several steps to a plane) runs as one
+loop of R x n iterations, so it fills and drains only once. Here n is the
+number of loaded contexts, or the kernel's stage count if that is larger, so
+that a context never starts a repeat before its previous one has drained.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 10 40
+
+   * - memory
+     - macro
+     - count
+     - use
+   * - field banks
+     - ``fakeram_256x64``, 16.72 x 42.0 um, single port
+     - 8
+     - bank b holds the grid points whose (ix, iy, iz) parities form b
+   * - context store
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um, 1R1W with write mask
+     - 2
+     - 16 words per context in each bank
+
+The eight corner words of a grid cell fall in different banks, so one read of
+every bank gives all eight. A field word holds Bx, By and Bz in 21 bits each
+(bits 20 to 0, 41 to 21 and 62 to 42) and an even parity bit (bit 63). The
+interpolator reports a parity error and uses the data as read.
+
+A context-store word holds two 24-bit values in bits 47 to 0 and a 16-bit
+side field in bits 63 to 48. The side fields hold the track ID and the hits,
+each hit in two side fields (``algorithm.rst`` gives the full map). A read and
+a write of the same bank address in one cycle is never scheduled, because a
+1R1W array does not define the read data in that case. The generator checks
+it and ``context_bank`` asserts it.
+
+The views of both macros are typical-only abstracts, so every timing and power
+figure that rests on them is an estimate.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - period
+     - clocks
+   * - ``clk_core``
+     - 1.176 ns
+     - everything but the AXI slave and its half of the crossing
+   * - ``clk_cfg``
+     - 2.352 ns
+     - the AXI slave and its half of the crossing
+
+The two clocks are asynchronous. Only ``config_crossing`` passes data between
+them, as a four-phase handshake whose request and acknowledge cross through
+two-flop synchronizers while the data they qualify is held.
+
+Each reset (``rst_core_n``, ``rst_cfg_n``, active low) enters a two-flop reset
+synchronizer of its own domain, and every other flop resets synchronously from
+its output. The synchronizers are plain flops, because the kit's scan flops
+have no asynchronous reset, so a reset must be held for at least four
+``clk_cfg`` cycles. A core reset clears the contexts, the buffers, the
+configuration registers and the field-map staging. A cfg reset clears the AXI
+slave and its half of the crossing. Each domain's reset is carried into the
+other half of the crossing, so an access in flight ends with SLVERR and is
+never replayed (``interface.rst``).
+
+Clock gates (``clock_gate``, around the kit's ``ICGx1_ASAP7_75t_R``) stop the
+idle lanes, the divider, the interpolator's corner registers and the
+configuration register groups. The synchronized reset of the domain is ORed
+into every enable, so every flop behind a gate sees its reset, and
+``scan_en`` is the test enable.
+
+There are two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - mode
+     - conditions
+   * - ``func``
+     - ``scan_en`` = 0, both clocks at their periods above
+   * - ``shift``
+     - ``scan_en`` = 1, both clocks at 100 MHz, eight scan chains: chain 0
+       in ``clk_cfg``, chains 1 to 7 in ``clk_core``, balanced within 10%
+
+Timing is closed at the SS corner (0.63 V, 100 C) for setup and at SS and FF
+for hold, with 35 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation on cells and nets (10% on the typical-only macros).
+
+Floorplan
+=========
+
+The floorplan follows the data flow. The 512 bank read bits stay inside the
+field cluster in the east, and the register file's eight read ports stay
+inside the datapath in the middle. Only 24-bit buses join the two.
+
+The core is sized as (standard-cell area + macro area) / 0.54 at a width to
+height ratio of 1.6. The macros take 8 x 16.72 x 42.0 + 2 x 8.36 x 33.6 =
+6,180 um2. The first estimate of 7,400 um2 of cells after scan substitution
+gives a core of 25,150 um2, about 200 x 126 um. The outline is fixed at RTL
+freeze from the synthesized area (``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - region
+     - place (x, y in um from the core's southwest corner)
+     - contents
+   * - datapath
+     - x 20 to 105, y 36 to 126
+     - register file in the middle, lanes 0 and 1 to its west, lanes 2 and
+       3 to its east, in bit-slice rows; the divider beside the register
+       file
+   * - context store
+     - x 6 to 15, macros at y 40 and y 88
+     - two macros, mirrored so that their pins face the register file
+   * - track input
+     - west edge, y 72 to 88
+     - parser and packet buffer, between the context macros
+   * - configuration
+     - x 0 to 45, y 0 to 36
+     - AXI slave, crossing, configuration registers
+   * - control
+     - x 45 to 105, y 0 to 36
+     - sequencer and kernel ROM
+   * - field cluster, north
+     - x 105 to 200, y 84 to 126
+     - four banks as two facing pairs with a 14 um channel
+   * - field cluster, south
+     - x 105 to 200, y 0 to 42
+     - four banks as two facing pairs
+   * - interpolator
+     - x 105 to 185, y 42 to 84
+     - corner capture, weights, products and sum
+   * - result output
+     - east edge, y 50 to 76
+     - packet builder and output buffer
+
+Macros are placed by script on the manufacturing grid, in R0 or MY only, with
+2 um halos. The lane operand, accumulator and register-file flops are placed
+in bit-slice rows by a script that finds them by netlist name. Bit k of every
+lane lies in the same row, the lanes are columns, and each flop lies within
+2 um of its site after legalization. The same script writes the sites that
+``scripts/check_bitslice.py`` compares.
+
+Pins follow the neighbours. The track input is on the west edge (pattern
+recognition abuts there), the results on the east edge, AXI on the south edge
+in its west half, and the clocks, resets and scan ports at the southwest
+corner, where the chip's clock spine ends.
+
+Port budgets
+------------
+
+Each interface has a budget outside the block, counted from the mean clock
+arrival at the registers: 470 ps for ``trk_``, 590 ps for ``res_`` and
+1,290 ps for ``axi_``, for inputs and outputs alike. Every port is registered
+next to its pin, so the block's share of the 1.176 ns period is one pin-to-flop
+wire and at most a buffer.
+
+Clock tree
+----------
+
+The ``clk_core`` tree enters at the southwest corner, so a trunk runs from the
+corner to the centre of the sinks before the tree fans out. Insertion delay
+must stay at or below 350 ps at SS and skew at or below 80 ps. The far field
+banks in the east are the longest branches, about 200 um of trunk from the
+corner. The tree uses LVT buffers on M5 and above, and the SRAM clock pins
+join the register tree rather than a separate macro tree.
+
+Power
+=====
+
+Rails run on M1 and M2. Straps run on M5 and M6 across the core and over the
+macros, whose supply pins are M4 stripes. M8 and M9 carry the top straps, and
+the block's supply pins are the M9 straps. Signals use M1 to M7. The grid is
+sized for a static drop of at most 3% per rail at the workload's power, with
+2.0 mW for each field bank and 1.5 mW for each context bank (19 mW of macro
+power in all). The chip's grid above the block takes its own share of the
+drop, so the block's 3% is the block's alone.
+
+SLVT cells are held at or below 25% of the cell count, for the chip's leakage
+budget. LVT is unrestricted.
