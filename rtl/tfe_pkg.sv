@@ -2,7 +2,7 @@
 package tfe_pkg;
 
   // SIZING
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int CONTEXTS = 8;
   localparam int WORD_BITS = 24;
   localparam int ACC_BITS = 48;

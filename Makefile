@@ -1,0 +1,95 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW := build/flow
+THREADS := 4
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS := yosys -q
+RTL := $(sort $(wildcard rtl/*.sv))
+SETUP := flow/config.tcl flow/setup.tcl
+
+.PHONY: all synth floorplan power_grid scan place flow checks check-floorplan check-bitslice check-vt \
+	signoff-early clean-flow FORCE
+
+all: flow
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the digest of its inputs changes, so a stage reruns when the content
+# of its inputs changes and not when their dates do.
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one OpenROAD stage with its log, and shows the end of the log when it fails
+define openroad_stage
+	@echo "== $(1)"
+	@$(OPENROAD) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || (tail -30 $(FLOW)/$(1).log; exit 1)
+endef
+
+# SYNTHESIS
+synth: $(FLOW)/synth.v
+
+$(FLOW)/synthesis.stamp: $(RTL) flow/config.tcl flow/synthesis.tcl FORCE
+	$(digest)
+
+$(FLOW)/synth.v: $(FLOW)/synthesis.stamp
+	@echo "== synthesis"
+	@$(YOSYS) -l $(FLOW)/synthesis.log -c flow/synthesis.tcl || (tail -30 $(FLOW)/synthesis.log; exit 1)
+
+# FLOORPLAN
+floorplan: $(FLOW)/floorplan.odb
+
+$(FLOW)/floorplan.stamp: $(FLOW)/synth.v constraints/func.sdc $(SETUP) flow/floorplan.tcl FORCE
+	$(digest)
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.stamp
+	$(call openroad_stage,floorplan)
+
+# POWER GRID
+power_grid: $(FLOW)/power_grid.odb
+
+$(FLOW)/power_grid.stamp: $(FLOW)/floorplan.odb $(SETUP) flow/power_grid.tcl FORCE
+	$(digest)
+
+$(FLOW)/power_grid.odb: $(FLOW)/power_grid.stamp
+	$(call openroad_stage,power_grid)
+
+# SCAN
+scan: $(FLOW)/scan.odb
+
+$(FLOW)/scan.stamp: $(FLOW)/power_grid.odb $(SETUP) flow/scan.tcl FORCE
+	$(digest)
+
+$(FLOW)/scan.odb: $(FLOW)/scan.stamp
+	$(call openroad_stage,scan)
+
+# PLACEMENT
+place: $(FLOW)/placed.odb
+
+$(FLOW)/placement.stamp: $(FLOW)/scan.odb constraints/func.sdc $(SETUP) flow/placement.tcl flow/bitslice.tcl FORCE
+	$(digest)
+
+$(FLOW)/placed.odb: $(FLOW)/placement.stamp
+	$(call openroad_stage,placement)
+
+flow: place
+
+# CHECKS
+checks: check-vt check-floorplan check-bitslice
+
+check-vt: $(FLOW)/placed.odb
+	python3 scripts/check_vt.py $(FLOW)/placed.odb
+
+check-floorplan: $(FLOW)/placed.odb
+	python3 scripts/check_floorplan.py $(FLOW)/placed.odb
+
+check-bitslice: $(FLOW)/placed.odb
+	python3 scripts/check_bitslice.py $(FLOW)/placed.odb $(FLOW)/bitslice_sites.tsv
+
+signoff-early: $(FLOW)/placed.odb
+	signoff run signoff/tfe.toml -j $(THREADS) --early $(FLOW)/placed.odb --out build/signoff-early
+
+clean-flow:
+	rm -rf $(FLOW)

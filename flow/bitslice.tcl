@@ -1,0 +1,127 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# FLOPS BY NAME
+# Lane flops: {group lane bit}. Register-file flops: {entries entry bit}, from a two-index or a flattened name.
+set lanes {}
+set flops {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {gen_lane\\?\[(\d+)\\?\]\.u_lane\.(operand_a_q|operand_b_q|accumulator_q)\\?\[(\d+)\\?\]} $name -> lane group bit]} {
+        dict set flops $name [list $group $lane $bit]
+        dict set lanes $lane 1
+    } elseif {[regexp {u_register_file\.entries_q\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]} $name -> entry bit]} {
+        dict set flops $name [list entries $entry $bit]
+    } elseif {[regexp {u_register_file\.entries_q\\?\[(\d+)\\?\]_reg} $name -> index]} {
+        dict set flops $name [list entries [expr {$index / 24}] [expr {$index % 24}]]
+    }
+}
+set lane_count [dict size $lanes]
+if {$lane_count == 0 || [dict size $flops] != $lane_count * 96 + 16 * 24} {
+    error "bit-slice flops: found [dict size $flops] for $lane_count lanes"
+}
+
+# COLUMNS AND SLICES
+# Lanes are columns, half of them west of the register file and half east. Slice s holds accumulator bit s
+# and operand bit s/2 (a in even slices, b in odd ones); register-file bit k spans slices 2k and 2k+1.
+lassign $datapath_box box_left box_bottom box_right box_top
+set box_top [expr {min($box_top, $core_top - $core_y)}]
+set column_width [expr {($box_right - $box_left) / ($lane_count + 1)}]
+set slice_height [expr {$slice_rows * $row_height}]
+set slices 48
+set first_row [expr {round((($box_top + $box_bottom) - $slices * $slice_height) / 2.0 / $row_height)}]
+if {$first_row * $row_height < $box_bottom} {
+    error "48 slices of $slice_height um do not fit the datapath"
+}
+
+proc column_left {column} {
+    global core_x box_left column_width
+    return [expr {$core_x + $box_left + $column * $column_width}]
+}
+proc slice_row_y {slice row} {
+    global core_y first_row slice_rows row_height
+    return [expr {$core_y + ($first_row + $slice * $slice_rows + $row) * $row_height}]
+}
+
+# SITES
+# A site that meets a tap or an earlier flop moves east one placement site at a time
+set taken {}
+proc free_x {x y width} {
+    global taken site_width core_x
+    set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+    set key [format %.3f $y]
+    while 1 {
+        set clear 1
+        foreach span [expr {[dict exists $taken $key] ? [dict get $taken $key] : {}}] {
+            lassign $span low high
+            if {$x < $high - 1e-6 && $x + $width > $low + 1e-6} {
+                set clear 0
+                set x [expr {$core_x + ceil(($high - $core_x) / $site_width - 1e-6) * $site_width}]
+            }
+        }
+        if {$clear} break
+    }
+    dict lappend taken $key [list $x [expr {$x + $width}]]
+    return $x
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend taken [format %.3f [expr {double([$box yMin]) / $dbu}]] \
+        [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [format %.3f [expr {double([$box yMin]) / $dbu}]] \
+        [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [$row getOrient]]
+}
+proc row_orient {x y width} {
+    global rows
+    set key [format %.3f $y]
+    if {[dict exists $rows $key]} {
+        foreach span [dict get $rows $key] {
+            lassign $span low high orient
+            if {$x >= $low - 1e-6 && $x + $width <= $high + 1e-6} {
+                return $orient
+            }
+        }
+    }
+    error "bit-slice site $x $y lies outside the rows"
+}
+
+set sites [open $build_dir/bitslice_sites.tsv w]
+puts $sites "instance\tgroup\tindex\tbit\tx\ty"
+foreach name [lsort -dictionary [dict keys $flops]] {
+    lassign [dict get $flops $name] group index bit
+    set inst [$block findInst $name]
+    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    if {$group eq "entries"} {
+        set column [expr {$lane_count / 2}]
+        set slice [expr {2 * $bit + $index / 8}]
+        set row [expr {($index % 8) < 4 ? 1 : 4}]
+        set x [expr {[column_left $column] + (($index % 4) + 0.25) * $column_width / 4}]
+    } else {
+        set column [expr {$index < $lane_count / 2 ? $index : $index + 1}]
+        set center [expr {[column_left $column] + $column_width / 2}]
+        switch $group {
+            accumulator_q { set slice $bit; set row 1; set x [expr {$center - $width}] }
+            operand_a_q { set slice [expr {2 * $bit}]; set row 4; set x $center }
+            operand_b_q { set slice [expr {2 * $bit + 1}]; set row 4; set x $center }
+        }
+    }
+    set y [slice_row_y $slice $row]
+    set x [free_x $x $y $width]
+    $inst setOrient [row_orient $x $y $width]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts $sites [format "%s\t%s\t%d\t%d\t%.3f\t%.3f" $name $group $index $bit $x $y]
+}
+close $sites
+puts "Bit-slice flops placed: [dict size $flops] in $lane_count lanes and the register file"

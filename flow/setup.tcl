@@ -1,0 +1,48 @@
+source flow/config.tcl
+set_thread_count $threads
+file mkdir $build_dir
+
+# TECHNOLOGY AND CELLS
+source $platform_dir/liberty_suppressions.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [corner_libs SS] {
+    read_liberty $lib
+}
+
+# Parasitics and dont-use need a linked design, so every stage calls this after reading it
+proc prepare_design {} {
+    global platform_dir dont_use
+    source $platform_dir/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021); these are the extraction rules' values
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+    set_dont_use $dont_use
+}
+
+proc read_stage {name} {
+    global build_dir min_signal_layer max_signal_layer min_clock_layer
+    read_db $build_dir/$name.odb
+    prepare_design
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+}
+
+# Stops the run on a constraint that matches nothing or an endpoint that no constraint reaches
+proc check_constraints {sdc} {
+    sta::redirect_string_begin
+    read_sdc $sdc
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {[regexp {not found|WARNING} $messages]} {
+        error "$sdc: a constraint matches nothing"
+    }
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {[string trim $messages] ne ""} {
+        error "$sdc: check_setup found the problems above"
+    }
+}

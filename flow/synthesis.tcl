@@ -1,0 +1,69 @@
+yosys -import
+source flow/config.tcl
+file mkdir $build_dir
+
+# LIBRARIES
+set lib_args {}
+foreach lib [corner_libs SS] {
+    read_liberty -lib $lib
+    lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach pattern $synthesis_dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+
+# RTL
+set slang_args [list --top $top --keep-hierarchy --ignore-assertions]
+foreach master $macro_masters {
+    lappend slang_args --blackboxed-module $master
+}
+read_slang {*}$slang_args {*}$rtl_files
+hierarchy -check -top $top
+
+# Units are synthesized apart and flattened at the end, so the lanes are mapped once and keep their registers apart.
+foreach module [tee -q -s result.string select -list-mod A:top %n] {
+    setattr -mod -set keep_hierarchy 1 $module
+}
+
+# GENERIC SYNTHESIS
+synth -top $top -booth -noabc
+chformal -remove
+delete t:\$print
+opt_clean -purge
+
+# FLOP NAMES
+splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+
+# FLOPS
+dfflibmap -liberty $dff_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# MAPPING
+set constraints [open $build_dir/abc.constr w]
+puts $constraints "set_driving_cell $abc_driver"
+puts $constraints "set_load $abc_load"
+close $constraints
+
+set round "&st;&syn2;&if,-g,-K,6;&synch2;&nf"
+set abc_script "+&get,-n;&st;&dch;&nf;$round;$round;$round;$round;$round;&put;buffer,-c;topo;stime,-c;upsize,-c;dnsize,-c"
+abc -script $abc_script -D $abc_delay_target -constr $build_dir/abc.constr {*}$lib_args {*}$dont_use_args
+
+# CLEAN UP
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+tee -q -o $build_dir/synth_units.txt stat -top $top {*}$lib_args
+
+setattr -mod -unset keep_hierarchy A:keep_hierarchy
+flatten
+opt_clean -purge
+splitnets
+insbuf -buf BUFx2_ASAP7_75t_$primary_vt A Y
+opt_clean -purge
+
+# NETLIST
+tee -q -o $build_dir/synth_check.txt check -assert -mapped
+tee -q -o $build_dir/synth_stat.txt stat {*}$lib_args
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+
+import argparse
+import pathlib
+import shutil
+import subprocess
+import sys
+
+BENCHES = {
+    "axi_crossing_tb": [
+        "rtl/tfe_pkg.sv",
+        "tb/models/ICGx1_ASAP7_75t_R.sv",
+        "rtl/synchronizer.sv",
+        "rtl/reset_synchronizer.sv",
+        "rtl/clock_gate.sv",
+        "rtl/axi_slave.sv",
+        "rtl/config_crossing.sv",
+        "rtl/config_registers.sv",
+        "tests/unit/axi_crossing_tb.sv",
+    ],
+    "track_input_tb": [
+        "rtl/reset_synchronizer.sv",
+        "rtl/track_input.sv",
+        "tests/unit/track_input_tb.sv",
+    ],
+}
+
+
+def run_bench(name, sources, rtl_dir, build_dir, seed):
+    work = build_dir / name
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    files = []
+    for source in sources:
+        path = pathlib.Path(source)
+        if path.parts[0] == "rtl":
+            path = rtl_dir / pathlib.Path(*path.parts[1:])
+        files.append(str(path))
+
+    build = [
+        "verilator", "--binary", "--timing", "-j", "4",
+        "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "--assert", "--output-split", "0", "--output-split-cfuncs", "0",
+        "--top-module", name,
+        "--Mdir", str(work / "obj"), "-o", name,
+    ] + files
+    result = subprocess.run(build, capture_output=True, text=True)
+    (work / "build.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        print(f"{name}: BUILD FAILED (see {work / 'build.log'})")
+        return False
+
+    command = [str(work / "obj" / name), f"+verilator+seed+{seed}", "+verilator+rand+reset+2"]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+    except subprocess.TimeoutExpired:
+        print(f"{name}: TIMEOUT")
+        return False
+    output = result.stdout + result.stderr
+    (work / "run.log").write_text(output)
+    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
+    for line in lines:
+        if line.startswith("MISMATCH") or "Assertion failed" in line or line.startswith("%Error"):
+            print(f"{name}: {line}")
+    passed = result.returncode == 0 and bool(lines) and lines[-1].strip() == "TEST PASS"
+    summary = [line for line in lines if not line.startswith("MISMATCH")][-3:]
+    for line in summary:
+        print(f"{name}: {line}")
+    print(f"{name}: {'PASS' if passed else 'FAIL'}")
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build and run the periphery unit testbenches.")
+    parser.add_argument("--rtl", default="rtl", help="directory of the RTL sources")
+    parser.add_argument("--build", default="build/units", help="build directory")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("benches", nargs="*", default=list(BENCHES))
+    arguments = parser.parse_args()
+
+    rtl_dir = pathlib.Path(arguments.rtl)
+    build_dir = pathlib.Path(arguments.build)
+    failed = []
+    for name in arguments.benches:
+        if name not in BENCHES:
+            print(f"unknown bench {name}")
+            failed.append(name)
+            continue
+        if not run_bench(name, BENCHES[name], rtl_dir, build_dir, arguments.seed):
+            failed.append(name)
+
+    if failed:
+        print("FAILED: " + " ".join(failed))
+        return 1
+    print("ALL PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
