@@ -99,7 +99,8 @@ README's table of open items.
      - medium
      - The synchronized reset is ORed into every clock-gate enable.
      - bench ``reset_core`` in mid-traffic; four-state reset simulation
-       (``scripts/check_reset_x.py``, to be written with the first full pass)
+       ``scripts/check_reset_x.py``, which fails when the reset is taken out
+       of one gate's enable
    * - DR-11
      - After a core reset in mid-packet the parser takes beat 3 as a head and
        stays two beats off.
