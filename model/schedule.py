@@ -963,6 +963,7 @@ class KernelSchedule:
     scheduler: ModuloScheduler
     registers: dict
     bundles: list = None
+    options: "Options" = None
 
     def statistics(self):
         graph = self.graph

@@ -17,6 +17,7 @@ module context_store (
 );
 
   // BANKS
+  // Kernel accesses and the load and unload phases are merged ahead of these ports.
   logic [1:0][63:0] bank_data;
 
   context_bank u_bank_0 (

@@ -68,16 +68,11 @@ module field_interpolator_tb;
   string directory;
 
   // EXPECTED RESULTS
-  typedef struct {
-    int due;
-    logic [23:0] value;
-    logic parity_error;
-    logic out_of_grid;
-    logic [2:0] context_number;
-    logic live;
-  } expected_t;
-
-  expected_t expected [$];
+  // entry: [31:0] due cycle, [55:32] result, [56] parity error, [57] out of grid,
+  //        [60:58] context, [61] live
+  logic [63:0] expected [4096];
+  int head = 0;
+  int tail = 0;
   int cycle = 0;
   int errors = 0;
   int checked = 0;
@@ -91,28 +86,30 @@ module field_interpolator_tb;
 
   // OUTPUT CHECK
   always @(negedge clk) begin
+    logic [63:0] entry;
     if (!reset) begin
-      if (expected.size() > 0 && expected[0].due == cycle) begin
-        if (!result_valid
-            || result !== expected[0].value
-            || result_parity_error !== expected[0].parity_error
-            || result_out_of_grid !== expected[0].out_of_grid
-            || result_context !== expected[0].context_number
-            || result_live !== expected[0].live) begin
+      entry = expected[head % 4096];
+      if (head != tail && int'(entry[31:0]) == cycle) begin
+        if (result_valid !== 1'b1
+            || result !== entry[55:32]
+            || result_parity_error !== entry[56]
+            || result_out_of_grid !== entry[57]
+            || result_context !== entry[60:58]
+            || result_live !== entry[61]) begin
           errors++;
           if (errors <= 10) begin
             $display("FAIL cycle %0d: valid %b result %h parity %b outside %b context %0d live %b, expected %h %b %b %0d %b",
                      cycle, result_valid, result, result_parity_error, result_out_of_grid,
-                     result_context, result_live, expected[0].value, expected[0].parity_error,
-                     expected[0].out_of_grid, expected[0].context_number, expected[0].live);
+                     result_context, result_live, entry[55:32], entry[56], entry[57], entry[60:58],
+                     entry[61]);
           end
         end
         checked++;
-        void'(expected.pop_front());
-      end else if (result_valid) begin
+        head++;
+      end else if (result_valid !== 1'b0) begin
         errors++;
         if (errors <= 10) begin
-          $display("FAIL cycle %0d: unexpected result_valid", cycle);
+          $display("FAIL cycle %0d: result_valid %b without a pending result", cycle, result_valid);
         end
       end
     end
@@ -154,7 +151,6 @@ module field_interpolator_tb;
   initial begin
     int image;
     logic [255:0] vector;
-    expected_t entry;
 
     if (!$value$plusargs("vectors=%s", directory)) begin
       $display("FAIL no +vectors=DIRECTORY");
@@ -196,21 +192,17 @@ module field_interpolator_tb;
       op_live = vector[76];
       evaluations++;
       for (int component = 0; component < 3; component++) begin
-        entry.due = cycle + 6 + component;
-        entry.value = vector[88 + 24 * component +: 24];
-        entry.parity_error = vector[160];
-        entry.out_of_grid = vector[164];
-        entry.context_number = vector[74:72];
-        entry.live = vector[76];
-        expected.push_back(entry);
+        expected[tail % 4096] = {2'b00, vector[76], vector[74:72], vector[164], vector[160],
+                                 vector[88 + 24 * component +: 24], 32'(cycle + 6 + component)};
+        tail++;
       end
       repeat (2) idle();
     end
     repeat (12) idle();
 
-    if (expected.size() != 0) begin
+    if (head != tail) begin
       errors++;
-      $display("FAIL %0d results missing", expected.size());
+      $display("FAIL %0d results missing", tail - head);
     end
     for (int b = 0; b < 8; b++) begin
       if (bank_enables[b] != evaluations + bank_writes[b]) begin
