@@ -6,14 +6,13 @@ valid/ready stream (``trk_``) and fitted results leave on another (``res_``), bo
 ``clk_core``. The configuration space is reached through an AXI4-Lite slave (``axi_``) on
 ``clk_cfg``. The two clocks are asynchronous to each other, and each has its own reset.
 
-This note gives everything that can be observed at the ports and registers. Timing budgets,
-the floorplan and the arithmetic formats of the internal values are in the other chapters of
-the specification.
+Timing budgets, the floorplan and the formats of the internal values are given in the other
+chapters of the specification.
 
 Ports
 -----
 
-Every input is captured in a flop next to its pin and every output comes straight from a flop.
+We capture every input in a flop next to its pin, and every output comes straight from a flop.
 The three ready inputs of the source side (``res_ready``, ``axi_bready``, ``axi_rready``) are
 the exception. Each of them selects the hold multiplexer in front of its output flops, because
 a registered copy would arrive one cycle too late to stop a second transfer of the same beat.
@@ -118,7 +117,7 @@ a registered copy would arrive one cycle too late to stop a second transfer of t
      - cfg
      - read data channel
 
-AXI4-Lite has no ``prot`` signals here. The slave never looks at them, so they were left out.
+The AXI4-Lite ``prot`` signals are not ports, because the slave would never look at them.
 
 Track stream
 ------------
@@ -274,8 +273,8 @@ sign extension (bits [31:24] read zero).
    * - 0x0000
      - CAPABILITY
      - RO
-     - 0x0000_0184
-     - [3:0] lanes (4), [7:4] contexts (8), [15:8] version (1)
+     - 0x0000_0180 + LANES
+     - [3:0] number of MAC lanes, [7:4] contexts (8), [15:8] version (1)
    * - 0x0004
      - CONTROL
      - RW
@@ -355,7 +354,7 @@ sign extension (bits [31:24] read zero).
      - PLANE_CONTROL[p]
      - RW*
      - 0x0000_0001
-     - [2:0] steps to the plane, 1 to 4; [4] axis (0 measures x, 1 measures y)
+     - [2:0] steps to the plane, 1 to 4, and [4] axis (0 measures x, 1 measures y)
    * - 0x8000 + 8w
      - FIELD_LOW[w]
      - WO*

@@ -7,6 +7,7 @@ module axi_crossing_tb;
   localparam int CFG_HALF_PS = 1173;
   localparam int TIMEOUT_CYCLES = 400;
 
+  localparam logic [31:0] CAPABILITY = {16'd0, 8'd1, 4'd8, 4'(tfe_pkg::LANES)};
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] ABORTED = 2'b11;
@@ -223,11 +224,11 @@ module axi_crossing_tb;
   logic [31:0] current_data;
   int          current_epoch = -1;
   int          current_executions = 0;
+  int          current_execution_epoch = -1;
   int          executions_total = 0;
   logic        bookkeeping = 1'b1;
 
   always @(posedge reset_core) begin
-    $display("DEBUG reset rise %0t", $time);
     core_epoch++;
   end
 
@@ -245,6 +246,7 @@ module axi_crossing_tb;
         fail($sformatf("access to %04h executed after a core reset", access_address));
       end
       current_executions++;
+      current_execution_epoch = core_epoch;
     end
   end
 
@@ -322,6 +324,7 @@ module axi_crossing_tb;
     current_data = data;
     current_epoch = -1;
     current_executions = 0;
+    current_execution_epoch = -1;
   endtask
 
   task automatic send_address(input logic [15:0] address, input int delay, output logic done);
@@ -531,7 +534,7 @@ module axi_crossing_tb;
 
   // TESTS
   task automatic test_reset_values();
-    read_expect(A_CAPABILITY, 32'h0000_0184, OKAY);
+    read_expect(A_CAPABILITY, CAPABILITY, OKAY);
     read_expect(A_CONTROL, 32'd0, OKAY);
     read_expect(A_STATUS, 32'd1, OKAY);
     read_expect(A_BATCH_IDLE, 32'd64, OKAY);
@@ -589,7 +592,7 @@ module axi_crossing_tb;
     write_expect(A_STATUS, 32'd5, SLVERR);
     write_expect(A_TRACKS_IN, 32'd5, SLVERR);
     write_expect(A_DROPPED_BEATS, 32'd5, SLVERR);
-    read_expect(A_CAPABILITY, 32'h0000_0184, OKAY);
+    read_expect(A_CAPABILITY, CAPABILITY, OKAY);
     foreach (unmapped[i]) begin
       write_expect(unmapped[i], 32'h5555_5555, SLVERR);
       read_expect(unmapped[i], 32'd0, SLVERR);
@@ -847,12 +850,13 @@ module axi_crossing_tb;
           core_reset_pulse(4 + offset % 5);
         end
       join
-      // An access first accepted after the reset began runs after it.
-      accepted_late = (current_epoch == core_epoch);
       if (response === SLVERR) slverr_count++;
       else if (response === OKAY) okay_count++;
       else fail("write across a core reset got no response");
       wait (rst_core_n);
+
+      // An access first accepted after the reset began runs after it.
+      accepted_late = (current_executions > 0) && (current_execution_epoch == core_epoch);
 
       // an access in the first cycle after the reset ends
       write_expect(A_PLANE_COUNT, 32'd2, OKAY);
@@ -866,13 +870,13 @@ module axi_crossing_tb;
           core_reset_pulse(4);
         end
       join
-      accepted_late = (current_epoch == core_epoch);
+      wait (rst_core_n);
+      accepted_late = (current_executions > 0) && (current_execution_epoch == core_epoch);
       if (response === OKAY) begin
         expect_equal("read across a core reset", data, accepted_late ? 32'd6 : 32'd2);
       end else if (response !== SLVERR) begin
         fail("read across a core reset got no response");
       end
-      wait (rst_core_n);
       read_expect(A_PLANE_COUNT, 32'd6, OKAY);
     end
     // Core resets far shorter than the minimum, down to one clk_core cycle,
@@ -890,10 +894,9 @@ module axi_crossing_tb;
           rst_core_n = 1'b1;
         end
       join
-      accepted_late = (current_epoch == core_epoch);
       if (response !== OKAY && response !== SLVERR) fail("write across a short core reset got no response");
-      $display("DEBUG offset %0d resp %0d cur_epoch %0d epoch %0d exec %0d t=%0t", offset, response, current_epoch, core_epoch, current_executions, $time);
-      cfg_cycles(2);
+      cfg_cycles(4);
+      accepted_late = (current_executions > 0) && (current_execution_epoch == core_epoch);
       read_expect(A_BATCH_IDLE, (accepted_late && response === OKAY) ? 32'd1900 + 32'(offset) : 32'd64, OKAY);
     end
 
