@@ -31,7 +31,7 @@ generator and must not be edited:
        constants, read by the cycle model
 
 The ROM is generated for ``tfe_pkg::LANES``. Run
-``python3 -m model.generate_rom --lanes 4 --emit`` after any change to the
+``python3 -m model.generate_rom --lanes 3 --emit`` after any change to the
 program, and ``--lanes 3 4 5`` for the report below.
 
 Batch sequence

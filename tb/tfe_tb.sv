@@ -40,6 +40,7 @@ module tfe_tb;
 
   // CLOCKS AND RESETS
   real period_ns;
+  real cfg_half_ns;                         // half period of clk_cfg, a test may change it
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
   logic rst_core_n;
@@ -54,6 +55,7 @@ module tfe_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       $display("NOTE no +period_ns, using %0.3f ns", period_ns);
     end
+    cfg_half_ns = period_ns;
     fork
       forever begin
         #(period_ns / 2.0);
@@ -63,7 +65,7 @@ module tfe_tb;
         // clk_cfg runs at half the rate with its edges off the clk_core edges
         #(period_ns * 0.3);
         forever begin
-          #(period_ns);
+          #(cfg_half_ns);
           clk_cfg = ~clk_cfg;
         end
       end
@@ -540,11 +542,44 @@ module tfe_tb;
 
   // AXI MASTER
   int axi_delay_percent = 0;                   // chance of holding bready or rready low a cycle
+  int axi_hold_percent = 0;                    // chance of leaving a response waiting
   bit read_address_taken = 0;                  // set before the edge that takes a read address
 
   task automatic axi_ready_delay();
     while (axi_delay_percent > 0 && random_below(STREAM_AXI, 100) < axi_delay_percent) begin
       @(negedge clk_cfg);
+    end
+  endtask
+
+  // Keep ready low until the response has waited 1 to 4 cycles, so that the slave must hold it.
+  // A cfg reset ends the wait with aborted set.
+  task automatic axi_response_hold(input logic valid_is_bvalid, output bit aborted);
+    int wait_cycles;
+    int hold_cycles;
+    aborted = 0;
+    if (axi_hold_percent == 0 || random_below(STREAM_AXI, 100) >= axi_hold_percent) begin
+      return;
+    end
+    wait_cycles = 0;
+    while (!(valid_is_bvalid ? axi_bvalid : axi_rvalid)) begin
+      @(negedge clk_cfg);
+      wait_cycles = wait_cycles + 1;
+      if (cfg_reset_age > 0) begin
+        aborted = 1;
+        return;
+      end
+      if (wait_cycles > AXI_TIMEOUT) begin
+        fail($sformatf("AXI %s response not given", valid_is_bvalid ? "write" : "read"));
+        finish_bench();
+      end
+    end
+    hold_cycles = 1 + random_below(STREAM_AXI, 4);
+    repeat (hold_cycles) begin
+      @(negedge clk_cfg);
+      if (cfg_reset_age > 0) begin
+        aborted = 1;
+        return;
+      end
     end
   endtask
 
@@ -595,6 +630,10 @@ module tfe_tb;
       end
     end
     axi_ready_delay();
+    axi_response_hold(1'b1, aborted);
+    if (aborted) begin
+      return;
+    end
     axi_bready = 1'b1;
     wait_cycles = 0;
     while (!axi_bvalid) begin
@@ -649,6 +688,10 @@ module tfe_tb;
       end
     end
     axi_ready_delay();
+    axi_response_hold(1'b0, aborted);
+    if (aborted) begin
+      return;
+    end
     axi_rready = 1'b1;
     wait_cycles = 0;
     while (!axi_rvalid) begin
@@ -1101,6 +1144,8 @@ module tfe_tb;
   // TEST: RESET_CORE
   task automatic test_reset_core();
     int first;
+    int refused;
+    logic [31:0] capability;
     logic [31:0] data;
     logic [1:0] response;
     logic [1:0] write_response;
@@ -1182,6 +1227,44 @@ module tfe_tb;
     pulse_core_reset(5);
     read_expect(ADDRESS_STATUS, 32'h1, OKAY);
     write_expect(field_address(11'd5) + 16'd4, 32'h0, SLVERR);
+    check_counters();
+
+    // Accesses presented 0 to 5 clk_cfg cycles before a core reset, each right after an access
+    // answered OKAY. Those whose address is taken before the slave sees the reset end in
+    // SLVERR in the slave, the later ones in the crossing or with OKAY.
+    axi_read(ADDRESS_CAPABILITY, capability, response);
+    check_capability(capability, response);
+    refused = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      read_expect(ADDRESS_CAPABILITY, capability, OKAY);
+      fork
+        axi_read_timed(ADDRESS_CAPABILITY, 0, data, response, aborted);
+        begin
+          repeat (offset) @(negedge clk_cfg);
+          pulse_core_reset(5);
+        end
+      join
+      if (aborted || !((response === SLVERR && data === 32'h0) || (response === OKAY && data === capability))) begin
+        fail($sformatf("read of CAPABILITY %0d cycles before a core reset: response %0d data %h aborted %0d", offset, response, data, aborted));
+      end
+      refused = refused + int'(response === SLVERR);
+    end
+    for (int offset = 0; offset < 6; offset++) begin
+      write_expect(ADDRESS_BATCH_IDLE, 32'd64, OKAY);
+      fork
+        axi_write_timed(ADDRESS_BATCH_IDLE, 32'(200 + offset), 4'hF, 0, 0, write_response, write_aborted);
+        begin
+          repeat (offset) @(negedge clk_cfg);
+          pulse_core_reset(5);
+        end
+      join
+      axi_read(ADDRESS_BATCH_IDLE, data, response);
+      if (write_aborted || response !== OKAY || !(data === 32'd64 || (write_response === OKAY && data === 32'(200 + offset)))) begin
+        fail($sformatf("write of BATCH_IDLE %0d cycles before a core reset: response %0d aborted %0d, then BATCH_IDLE %0d", offset, write_response, write_aborted, data));
+      end
+      refused = refused + int'(write_response === SLVERR);
+    end
+    $display("accesses at the start of a core reset: %0d of 12 answered SLVERR", refused);
     check_counters();
   endtask
 
@@ -1475,12 +1558,24 @@ module tfe_tb;
     read_expect(field_address(11'd2047) + 16'd4, 32'h0, SLVERR);
     read_expect(ADDRESS_CAPABILITY, data, OKAY);
 
-    // partial strobes change nothing
+    // partial strobes change nothing, each refused right after an accepted write
     axi_read(ADDRESS_BATCH_IDLE, read_data, response);
     for (int strobe = 0; strobe < 15; strobe++) begin
+      write_expect(ADDRESS_BATCH_IDLE, read_data, OKAY);
       write_strobe_expect(ADDRESS_BATCH_IDLE, 32'h00001234, 4'(strobe), SLVERR);
     end
     read_expect(ADDRESS_BATCH_IDLE, read_data, OKAY);
+
+    // responses left waiting are held unchanged until taken
+    axi_hold_percent = 100;
+    write_expect(ADDRESS_BATCH_IDLE, 32'h00000055, OKAY);
+    read_expect(ADDRESS_BATCH_IDLE, 32'h00000055, OKAY);
+    write_expect(ADDRESS_CAPABILITY, 32'h0, SLVERR);
+    read_expect(unmapped_addresses[0], 32'h0, SLVERR);
+    write_strobe_expect(ADDRESS_BATCH_IDLE, 32'h00000066, 4'h3, SLVERR);
+    read_expect(ADDRESS_CAPABILITY, data, OKAY);
+    write_expect(ADDRESS_BATCH_IDLE, read_data, OKAY);
+    axi_hold_percent = 0;
 
     // address and data in either order
     axi_write_timed(ADDRESS_BATCH_IDLE, 32'h00000123, 4'hF, 0, 4, response, aborted);
@@ -1603,6 +1698,26 @@ module tfe_tb;
     wait_results(64'd1000000);
     $display("a packet split by a run pause went through, %0d beats dropped", beats_dropped);
     stop_and_check();
+
+    // The clocks are asynchronous, so clk_cfg also runs here below a third of the clk_core
+    // rate. The core half then takes each request within one clk_cfg cycle of its rise, and
+    // must find the request data already held.
+    cfg_half_ns = period_ns * 1.65;
+    repeat (4) @(negedge clk_cfg);
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      r = configuration_register(i);
+      if (r.address == ADDRESS_CONTROL) begin
+        continue;
+      end
+      pattern = legal_value(r.address, r.mask);
+      write_expect(r.address, pattern, OKAY);
+      read_expect(r.address, pattern & r.mask, OKAY);
+    end
+    write_field_word(11'd3, 64'h0123456789ABCDEF);
+    read_expect(ADDRESS_STATUS, 32'h1, OKAY);
+    check_counters();
+    cfg_half_ns = period_ns;
+    repeat (4) @(negedge clk_cfg);
   endtask
 
   // TEST: PARITY, SATURATION
@@ -1627,6 +1742,7 @@ module tfe_tb;
     watchdog_cycles = 300000;
     reset_both();
     axi_delay_percent = 30;
+    axi_hold_percent = 20;
     for (int s = 0; s < segment_count; s++) begin
       driver_gap_percent = random_below(STREAM_TEST, 60);
       driver_gap_max = 1 + random_below(STREAM_TEST, 40);
@@ -1729,6 +1845,7 @@ module tfe_tb;
     packets_received = 0;
     beats_received = 0;
     axi_delay_percent = 0;
+    axi_hold_percent = 0;
     write_stalled = 0;
     read_stalled = 0;
     read_address_taken = 0;
