@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.DELETE_ON_ERROR:
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW := build/flow
@@ -8,7 +9,7 @@ YOSYS := yosys -q
 RTL := $(sort $(wildcard rtl/*.sv))
 SETUP := flow/config.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan power_grid scan place flow checks check-floorplan check-bitslice check-vt \
+.PHONY: all synth floorplan power_grid scan place picture congestion flow checks check-floorplan check-bitslice check-vt \
 	signoff-early clean-flow FORCE
 
 all: flow
@@ -31,7 +32,7 @@ endef
 # SYNTHESIS
 synth: $(FLOW)/synth.v
 
-$(FLOW)/synthesis.stamp: $(RTL) flow/config.tcl flow/synthesis.tcl FORCE
+$(FLOW)/synthesis.stamp: design.json $(RTL) flow/config.tcl flow/synthesis.tcl FORCE
 	$(digest)
 
 $(FLOW)/synth.v: $(FLOW)/synthesis.stamp
@@ -74,7 +75,19 @@ $(FLOW)/placement.stamp: $(FLOW)/scan.odb constraints/func.sdc $(SETUP) flow/pla
 $(FLOW)/placed.odb: $(FLOW)/placement.stamp
 	$(call openroad_stage,placement)
 
-flow: place
+# LAYOUT PICTURE
+picture: $(FLOW)/placed.png
+
+$(FLOW)/placed.png: $(FLOW)/placed.odb flow/picture.tcl flow/picture.py
+	$(call openroad_stage,picture)
+
+# CONGESTION
+congestion: $(FLOW)/congestion.log
+
+$(FLOW)/congestion.log: $(FLOW)/placed.odb flow/congestion.tcl
+	$(call openroad_stage,congestion)
+
+flow: place picture congestion
 
 # CHECKS
 checks: check-vt check-floorplan check-bitslice

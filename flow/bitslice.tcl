@@ -28,8 +28,14 @@ if {$lane_count == 0 || [dict size $flops] != $lane_count * 96 + 16 * 24} {
 # COLUMNS AND SLICES
 # Lanes are columns, half of them west of the register file and half east. Slice s holds accumulator bit s
 # and operand bit s/2 (a in even slices, b in odd ones); register-file bit k spans slices 2k and 2k+1.
-lassign $datapath_box box_left box_bottom box_right box_top
-set box_top [expr {min($box_top, $core_top - $core_y)}]
+lassign $datapath_origin box_left box_bottom
+set box_top [expr {$core_top - $core_y}]
+set box_right [expr {double([$core xMax]) / $dbu - $core_x}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $field_master} {
+        set box_right [expr {min($box_right, double([[$inst getBBox] xMin]) / $dbu - $core_x - $macro_halo)}]
+    }
+}
 set column_width [expr {($box_right - $box_left) / ($lane_count + 1)}]
 set slice_height [expr {$slice_rows * $row_height}]
 set slices 48

@@ -40,7 +40,11 @@ set threads 4
 set top tfe
 
 # SYNTHESIS
-set rtl_files [lsort [glob rtl/*.sv]]
+# The RTL list is the design description's first "files" array
+set design_file [open design.json]
+regexp {"files":\s*\[([^\]]*)\]} [read $design_file] -> file_list
+close $design_file
+set rtl_files [regexp -all -inline {[^\s",]+\.sv} $file_list]
 set dff_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set tie_high [list TIEHIx1_ASAP7_75t_$primary_vt H]
 set tie_low [list TIELOx1_ASAP7_75t_$primary_vt L]
@@ -89,11 +93,12 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
-set m8_strap {1.6 0.4 20.0 4.0}
-set m9_strap {1.6 0.4 20.0 4.0}
+# Straps wider than 1 um need 1 um of spacing along long runs
+set m8_strap {1.6 2.0 20.0 4.0}
+set m9_strap {1.6 2.0 20.0 4.0}
 
 # PLACEMENT
 set place_density 0.62
-set datapath_box {20.0 36.0 105.0 126.0}
+# The datapath reaches from here east to the field banks and north to the core edge
+set datapath_origin {20.0 36.0}
 set slice_rows 6
-set bitslice_tolerance 2.0

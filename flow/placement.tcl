@@ -1,19 +1,28 @@
 source flow/setup.tcl
 read_stage scan
 check_constraints constraints/func.sdc
+free_scan_enable
 
 # BIT-SLICE FLOPS
 source flow/bitslice.tcl
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# Wirelength-driven, with timing left to the repair below: the timing-driven mode's buffering pass
+# took about 25 minutes for each of its two iterations on this netlist
+global_placement -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block; each load gets its own beside it
+foreach {cell pin} [concat $tie_low $tie_high] {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$pin
+}
+estimate_parasitics -placement
+
 # PORT BUFFERS
-# buffer_ports skips inputs under case analysis, so scan_en gets its buffer by hand
 buffer_ports -inputs -outputs
-insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_$primary_vt
 
 # ELECTRICAL AND SETUP REPAIR AT SS
 repair_design
@@ -23,9 +32,17 @@ report_tns
 
 # LEGALIZATION
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# The slice flops are released for later legalization, which the bit-slice check holds to 2 um
+dict for {name slot} $flops {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 
 write_db $build_dir/placed.odb
 

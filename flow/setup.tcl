@@ -41,8 +41,27 @@ proc check_constraints {sdc} {
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
     set messages [sta::redirect_string_end]
-    puts -nonewline $messages
-    if {[string trim $messages] ne ""} {
+
+    # Scan inputs stay open until the chains are stitched, and are the only endpoints let through
+    set problems {}
+    set open_scan_inputs 0
+    foreach line [split $messages "\n"] {
+        if {[string match */SI [string trim $line]]} {
+            incr open_scan_inputs
+        } elseif {![regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line] && [string trim $line] ne ""} {
+            lappend problems $line
+        }
+    }
+    puts "Open scan inputs left for stitching: $open_scan_inputs"
+    if {[llength $problems]} {
+        puts [join $problems "\n"]
         error "$sdc: check_setup found the problems above"
     }
+}
+
+# The flow lets scan_en switch so that repair_design buffers its tree, which a constant net never gets. It has
+# no input delay here: a one-core-period budget on a 6,000-pin net held timing repair for many minutes, and the
+# enable only switches in shift, where sign-off times it at 10 ns.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
 }

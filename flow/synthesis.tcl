@@ -21,13 +21,17 @@ foreach master $macro_masters {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $top
 
-# Units are synthesized apart and flattened at the end, so the lanes are mapped once and keep their registers apart.
+# The units under the top are synthesized apart and flattened at the end, so the lanes keep their registers
+# apart and every cell keeps its unit's name. Modules inside a unit are flattened into it first.
+set unit_pattern [string map [list TOP $top] {\$TOP\.(gen_\w+\[\d+\]\.)?\w+$}]
 foreach module [tee -q -s result.string select -list-mod A:top %n] {
-    setattr -mod -set keep_hierarchy 1 $module
+    if {[regexp $unit_pattern $module]} {
+        setattr -mod -set keep_hierarchy 1 $module
+    }
 }
 
 # GENERIC SYNTHESIS
-synth -top $top -booth -noabc
+synth -top $top -flatten -booth -noabc
 chformal -remove
 delete t:\$print
 opt_clean -purge
@@ -59,6 +63,19 @@ tee -q -o $build_dir/synth_units.txt stat -top $top {*}$lib_args
 setattr -mod -unset keep_hierarchy A:keep_hierarchy
 flatten
 opt_clean -purge
+
+# UNIT NAMES
+# Cells without a name of their own keep the path of their unit, which flatten leaves only in a private name
+yosys cd $top
+set count 0
+foreach cell [split [string trim [tee -q -s result.string select -list t:*]] "\n"] {
+    set cell [lindex [split $cell /] end]
+    if {[regsub -all {\$flatten\\} $cell {} stripped] && [regexp {^([^$]*)\.\$} $stripped -> path]} {
+        set path [string map {\\ {}} $path]
+        yosys rename $cell "$path._[incr count]_"
+    }
+}
+yosys cd
 splitnets
 insbuf -buf BUFx2_ASAP7_75t_$primary_vt A Y
 opt_clean -purge

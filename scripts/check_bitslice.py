@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Check the bit-slice flops of the lanes and the register file against their sites after legalization.
-
-Usage: check_bitslice.py DESIGN.odb SITES.tsv [--tolerance UM]
-SITES.tsv is the list that the placement flow writes. The database is read through OpenROAD's
-Python, which this script starts itself.
-"""
 import argparse
 import collections
 import csv

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed tfe database and the flow's settings to the floorplan and scan targets.
-
-Usage: check_floorplan.py DESIGN.odb [--config flow/config.tcl]
-The database is read through OpenROAD's Python, which this script starts itself.
-"""
 import argparse
 import fnmatch
 import os
@@ -73,6 +68,8 @@ def check_settings(report, settings):
 
 
 def check_design(report, block, settings):
+    import odb
+
     dbu = block.getDbUnitsPerMicron()
     die = box_um(block.getDieArea(), dbu)
     core = box_um(block.getCoreArea(), dbu)
@@ -116,7 +113,7 @@ def check_design(report, block, settings):
         name = inst.getName()
         orient = inst.getOrient()
         x, y = inst.getLocation()
-        box = box_um(inst.getBBox().getBox(), dbu)
+        box = box_um(inst.getBBox(), dbu)
         inside = box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 \
             and box[3] <= core[3] + 1e-6
         fixed = inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
@@ -144,7 +141,7 @@ def check_design(report, block, settings):
     for inst in cells:
         if not inst.isPlaced():
             continue
-        box = box_um(inst.getBBox().getBox(), dbu)
+        box = box_um(inst.getBBox(), dbu)
         for name, halo in halos:
             if overlaps(box, halo):
                 intruders.append(f"{inst.getName()} in the halo of {name}")
@@ -183,10 +180,13 @@ def check_design(report, block, settings):
             return "north"
         return "inside"
 
+    def middle(box):
+        return (box[1] + box[3]) / 2
+
     rules = [
-        ("trk_*", lambda s, b: s == "west" and track_low + offset_y <= b[1] and b[3] <= track_high + offset_y,
+        ("trk_*", lambda s, b: s == "west" and track_low + offset_y <= middle(b) <= track_high + offset_y,
          f"west edge, y {track_low}..{track_high} of the core"),
-        ("res_*", lambda s, b: s == "east" and result_low + offset_y <= b[1] and b[3] <= result_high + offset_y,
+        ("res_*", lambda s, b: s == "east" and result_low + offset_y <= middle(b) <= result_high + offset_y,
          f"east edge, y {result_low}..{result_high} of the core"),
         ("axi_*", lambda s, b: s == "south" and b[2] <= (die[0] + die[2]) / 2,
          "south edge, west half"),
@@ -240,17 +240,26 @@ def check_design(report, block, settings):
     supply_layers = set()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
+            # Via stacks leave short pads on the layers between, which are not straps
             for swire in net.getSWires():
                 for wire in swire.getWires():
-                    if not wire.isVia():
+                    if not wire.isVia() and max(wire.getDX(), wire.getDY()) >= dbu:
                         supply_layers.add(wire.getTechLayer().getName())
             continue
         wire = net.getWire()
         if wire is None:
             continue
-        for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
-            if not shape.isVia() and shape.getTechLayer().getName() not in SIGNAL_LAYERS:
-                wrong_wires.append(f"{net.getName()} on {shape.getTechLayer().getName()}")
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        opcode = decoder.next()
+        while opcode != odb.dbWireDecoder.END_DECODE:
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+                layer = decoder.getLayer().getName()
+                if layer not in SIGNAL_LAYERS:
+                    wrong_wires.append(f"{net.getName()} on {layer}")
+                    break
+            opcode = decoder.next()
     report.item("routing/signal_layers", not wrong_wires,
                 "signal wires on M1..M7 only" + (f"; first {wrong_wires[0]}" if wrong_wires else ""))
     report.item("routing/supply_layers", bool(supply_layers) and supply_layers <= SUPPLY_LAYERS

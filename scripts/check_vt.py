@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Count ASAP7 standard cells by threshold flavour and hold SLVT to its share.
-
-Usage: check_vt.py NETLIST.v|DESIGN.odb [--max-slvt PCT]
-A database is read through OpenROAD's Python, which this script starts itself.
-"""
 import argparse
 import collections
 import os

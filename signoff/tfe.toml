@@ -15,6 +15,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# OTHER PORTS
+# Clocks, resets and scan ports in both modes, and every port in shift, have no budget in the
+# specification; they are held to the drivers and loads of the interface ports
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
