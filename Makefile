@@ -106,3 +106,21 @@ signoff-early: $(FLOW)/placed.odb
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# TESTS
+.PHONY: ci test model
+
+ci:
+	bash tests/ci.sh
+
+test:
+	python3 -m pytest tests/model -q
+	python3 tests/unit/run_units.py
+	python3 tests/unit/run_memory_units.py
+	python3 tests/unit/run_periphery_units.py
+	python3 tests/unit/run_core_units.py
+	python3 scripts/check_reset_x.py
+
+# The generator rewrites rtl/kernel_rom.sv, rtl/kernel_table_pkg.sv and model/rom.json for tfe_pkg::LANES
+model:
+	python3 -m model.generate_rom --lanes 3 4 5 --emit

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+mkdir -p build
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "::: $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "::: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        echo "::: $name FAILED after $((SECONDS - start)) s"
+    fi
+}
+
+# Runs a command in the background with its output in a log, for step to wait on
+background() {
+    local log=$1
+    shift
+    "$@" > "$log" 2>&1 &
+    echo $!
+}
+
+finish() {
+    local pid=$1
+    local log=$2
+    wait "$pid"
+    local status=$?
+    cat "$log"
+    return $status
+}
+
+# MODEL
+step model python3 -m pytest tests/model -q
+
+# SIGN-OFF FRONT END
+step lock signoff run signoff/tfe.toml --only lock,design --out build/signoff-ci-design -j "$THREADS"
+
+# Bench, coverage and mutants run beside the flow, on their own threads
+bench_log=build/signoff-ci-function.log
+bench=$(background "$bench_log" signoff run signoff/tfe.toml --only bench,coverage,mutants \
+    --out build/signoff-ci-function -j "$THREADS")
+reset_log=build/ci-reset-x.log
+reset=$(background "$reset_log" python3 scripts/check_reset_x.py)
+
+# FLOW TO PLACEMENT
+step flow make place THREADS="$THREADS"
+step early signoff run signoff/tfe.toml --early build/flow/placed.odb --out build/signoff-ci-early -j "$THREADS"
+step floorplan python3 scripts/check_floorplan.py build/flow/placed.odb
+step bitslice python3 scripts/check_bitslice.py build/flow/placed.odb build/flow/bitslice_sites.tsv
+step vt python3 scripts/check_vt.py build/flow/placed.odb
+
+step reset finish "$reset" "$reset_log"
+step function finish "$bench" "$bench_log"
+
+echo "$passed passed, $failed failed"
+((failed == 0))
