@@ -50,6 +50,9 @@ bench=$(background "$bench_log" signoff run signoff/tfe.toml --only bench,covera
     --out build/signoff-ci-function -j "$THREADS")
 reset_log=build/ci-reset-x.log
 reset=$(background "$reset_log" python3 scripts/check_reset_x.py)
+units_log=build/ci-units.log
+units=$(background "$units_log" bash -c "python3 tests/unit/run_units.py && python3 tests/unit/run_memory_units.py \
+    && python3 tests/unit/run_periphery_units.py && python3 tests/unit/run_core_units.py")
 
 # FLOW TO PLACEMENT
 step flow make place THREADS="$THREADS"
@@ -59,6 +62,7 @@ step bitslice python3 scripts/check_bitslice.py build/flow/placed.odb build/flow
 step vt python3 scripts/check_vt.py build/flow/placed.odb
 
 step reset finish "$reset" "$reset_log"
+step units finish "$units" "$units_log"
 step function finish "$bench" "$bench_log"
 
 echo "$passed passed, $failed failed"

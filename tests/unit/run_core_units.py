@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -11,6 +12,11 @@ TEST_KERNELS = [(3, 2), (5, 3), (2, 1), (5, 7)]
 KERNEL_SPACING = 11
 
 
+def package_lanes():
+    text = pathlib.Path("rtl/tfe_pkg.sv").read_text()
+    return int(re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", text).group(1))
+
+
 # The sequencer bench runs this test program in place of the generated kernel ROM.
 def write_test_program(directory):
     bases = [KERNEL_SPACING * k for k in range(len(TEST_KERNELS))]
@@ -18,7 +24,7 @@ def write_test_program(directory):
         "// Kernel table of the sequencer test program.",
         "package kernel_table_pkg;",
         "",
-        "  localparam int ROM_LANES = 4;",
+        "  localparam int ROM_LANES = %d;" % package_lanes(),
         "",
         "  localparam logic [3:0][7:0] KERNEL_BASE = {%s};"
         % ", ".join("8'd%d" % base for base in reversed(bases)),
