@@ -10,9 +10,10 @@ decided the synthesis script and the placement recipe.
 What the first attempts showed
 ==============================
 
-The first synthesis mapped 81,300 cells and the first placement ended with
-setup misses of several hundred picoseconds in the interpolator. Two causes
-were read from the netlist and the paths:
+The first synthesis mapped 81,300 cells, and the timing repair of the first
+placement started from a worst setup slack of -563 ps, with a scan-enable pin
+in the interpolator's product rows as the worst endpoint. The repair stalled
+and the run was stopped. Two causes were read from the netlist and the paths:
 
 * ABC's delay target was not applied. The mapping script had no ``{D}`` in
   it, so ``abc -D`` did nothing, ABC mapped for area with every unit input
@@ -51,7 +52,7 @@ Result
      - 
      - 55.3% (cells 9,609 um2, macros 6,180 um2)
    * - worst setup slack at SS, ideal clocks
-     - about -560 ps
+     - -563 ps at the start of repair, run stopped
      - +1.05 ps
    * - total negative slack
      - 
