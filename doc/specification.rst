@@ -335,10 +335,17 @@ field cluster in the east, and the register file's eight read ports stay
 inside the datapath in the middle. Only 24-bit buses join the two.
 
 The core is sized as (standard-cell area + macro area) / 0.54 at a width to
-height ratio of 1.6. The macros take 8 x 16.72 x 42.0 + 2 x 8.36 x 33.6 =
-6,180 um2. The first estimate of 7,400 um2 of cells after scan substitution
-gives a core of 25,150 um2, about 200 x 126 um. The outline is fixed at RTL
-freeze from the synthesized area (``runs/``).
+height ratio of 1.6, with the cell area counted after scan substitution. The
+macros take 8 x 16.72 x 42.0 + 2 x 8.36 x 33.6 = 6,180 um2. The plan's
+estimate of 7,400 um2 of cells gave a core of about 200 x 126 um. The
+synthesized design of run 002 has about 9,250 um2 of cells with their scan
+flops, so the core is 28,573 um2, 213.79 x 133.65 um. The outline is fixed at
+RTL freeze from the synthesized area (``runs/``).
+
+The regions below are the plan's, at the estimated outline. The flow places
+them relative to the core's edges, so the field cluster stays flush with the
+east edge (x 119 to 214 at the present outline) and the other regions stretch
+with the core.
 
 .. list-table::
    :header-rows: 1
