@@ -21,14 +21,6 @@ step() {
     fi
 }
 
-# Runs a command in the background with its output in a log, for step to wait on
-background() {
-    local log=$1
-    shift
-    "$@" > "$log" 2>&1 &
-    echo $!
-}
-
 finish() {
     local pid=$1
     local log=$2
@@ -46,13 +38,16 @@ step lock signoff run signoff/tfe.toml --only lock,design --out build/signoff-ci
 
 # Bench, coverage and mutants run beside the flow, on their own threads
 bench_log=build/signoff-ci-function.log
-bench=$(background "$bench_log" signoff run signoff/tfe.toml --only bench,coverage,mutants \
-    --out build/signoff-ci-function -j "$THREADS")
+signoff run signoff/tfe.toml --only bench,coverage,mutants --out build/signoff-ci-function -j "$THREADS" \
+    > "$bench_log" 2>&1 &
+bench=$!
 reset_log=build/ci-reset-x.log
-reset=$(background "$reset_log" python3 scripts/check_reset_x.py)
+python3 scripts/check_reset_x.py > "$reset_log" 2>&1 &
+reset=$!
 units_log=build/ci-units.log
-units=$(background "$units_log" bash -c "python3 tests/unit/run_units.py && python3 tests/unit/run_memory_units.py \
-    && python3 tests/unit/run_periphery_units.py && python3 tests/unit/run_core_units.py")
+bash -c "python3 tests/unit/run_units.py && python3 tests/unit/run_memory_units.py \
+    && python3 tests/unit/run_periphery_units.py && python3 tests/unit/run_core_units.py" > "$units_log" 2>&1 &
+units=$!
 
 # FLOW TO PLACEMENT
 step flow make place THREADS="$THREADS"
