@@ -9,7 +9,7 @@ YOSYS := yosys -q
 RTL := $(sort $(wildcard rtl/*.sv))
 SETUP := flow/config.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan power_grid scan place picture congestion flow checks check-floorplan check-bitslice check-vt \
+.PHONY: all synth floorplan power_grid scan place picture density congestion flow checks check-floorplan check-bitslice check-vt \
 	signoff-early clean-flow FORCE
 
 all: flow
@@ -81,13 +81,21 @@ picture: $(FLOW)/placed.png
 $(FLOW)/placed.png: $(FLOW)/placed.odb flow/picture.tcl flow/picture.py
 	$(call openroad_stage,picture)
 
+# Local density in 5 um bins and in the plan's regions, from the box list that the picture stage writes
+density: $(FLOW)/placed_density.png
+
+$(FLOW)/placed_density.png: $(FLOW)/placed.png flow/density.py
+	klayout -b -r flow/density.py -rd boxes=$(FLOW)/placed_boxes.txt -rd image=$@ -rd width=900 \
+		> $(FLOW)/density.log 2>&1 || (tail -30 $(FLOW)/density.log; exit 1)
+	@cat $(FLOW)/density.log
+
 # CONGESTION
 congestion: $(FLOW)/congestion.log
 
 $(FLOW)/congestion.log: $(FLOW)/placed.odb flow/congestion.tcl
 	$(call openroad_stage,congestion)
 
-flow: place picture congestion
+flow: place picture density congestion
 
 # CHECKS
 checks: check-vt check-floorplan check-bitslice

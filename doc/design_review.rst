@@ -68,7 +68,8 @@ README's table of open items.
        1,150 um2 of cells in 810 um2.
      - high
      - Strip made 36 um tall, divider moved beside the register file.
-     - placement run, density map and layout picture (``runs/``)
+     - placement run 002, density map and layout picture
+       (``runs/002_first_placement.rst``): control strip at 44%
    * - DR-7
      - The interpolator's eight products per cycle, 512 capture flops,
        corner permutation and parity trees come to 10,000 to 16,000 cells,

@@ -72,6 +72,20 @@ multipliers, the product rows and the grid subtract), 19 to 31 logic levels
 deep. The interpolator will lose margin once the clock tree is built, and it
 is the first place to look when setup misses after the tree.
 
+Local density (``make density``, cell area over the free area of each of the
+plan's regions, scaled to the outline), against the plan's estimate::
+
+    region          cells um2   free um2  density   plan
+    datapath             4505       8903    50.6%    47%
+    configuration         473       1885    25.1%    35%
+    control              1112       2514    44.2%    38%
+    interpolator         2269       3910    58.0%    50%
+
+The placer keeps no fences, so the regions are where the plan puts each unit
+rather than hard bounds. No 5 um bin is above 80%, and the control strip that
+review finding DR-6 showed 142% full is at 44%. The density map is
+``runs/placed_density.png``.
+
 Checks on the placed database: ``signoff run --early`` PARTIAL with lock,
 placement taps, constrained (19 of 19), exceptions (3 of 3) and sdc (21 of
 21) passing; ``scripts/check_floorplan.py``, ``check_bitslice.py`` (672 flops
