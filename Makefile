@@ -115,6 +115,24 @@ signoff-early: $(FLOW)/placed.odb
 clean-flow:
 	rm -rf $(FLOW)
 
+# BACK END
+include flow/backend.mk
+
+# SIGN-OFF
+# Every stage to the final views, then the whole sign-off run and the project's own checks. A miss of an
+# own check is reported and the others still run; the target fails if any of them failed.
+.PHONY: signoff
+signoff: finish
+	@status=0; \
+	signoff run signoff/tfe.toml -j $(THREADS) --out build/signoff/tfe || status=1; \
+	python3 scripts/check_floorplan.py $(BACKEND)/final.odb || status=1; \
+	python3 scripts/check_bitslice.py $(BACKEND)/final.odb $(FLOW)/bitslice_sites.tsv || status=1; \
+	python3 scripts/check_vt.py $(BACKEND)/final.odb || status=1; \
+	python3 scripts/check_clock_tree.py $(BACKEND)/final.odb || status=1; \
+	python3 tests/scan/run_scan_shift.py $(BACKEND)/final.v --chains $(BACKEND)/scan_chains.tsv || status=1; \
+	python3 scripts/check_reset_x.py || status=1; \
+	exit $$status
+
 # TESTS
 .PHONY: ci test model
 

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/backend/final.odb"
+gds = "build/backend/final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,133 @@
+============
+Verification
+============
+
+The design is checked against the bit-exact model at three levels: the
+model's own tests, a bench per unit, and the self-checking top-level bench
+that the ``signoff`` command runs on the RTL, on the netlists, for coverage
+and for mutants. The project's own scripts cover what ``signoff`` does not
+measure. Each check below was seen to fail once on a deliberately broken
+input, and that input is named. None of the broken copies is kept in the
+repository.
+
+Model
+=====
+
+``python3 -m pytest tests/model`` runs the model's tests: the unit
+arithmetic (including the 48-bit overflow that returns into range), the
+store map, the precision of the fixed-point fit against the double-precision
+reference on 300 ordinary tracks, the generator's checks and the cycle model
+of the kernel ROM against ``fit_track`` on full and partial batches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - test
+     - seen to fail on
+   * - store map
+     - maps with a collision, a misplaced fixed word, too many values
+   * - precision
+     - a reference with a 1% stronger field
+   * - generator checks
+     - three corrupted bundles, a same-address store read and write, divider
+       starts too close together, a kernel change with a result in flight
+   * - cycle model against ``fit_track``
+     - a ROM with one lane shift changed
+
+Unit benches
+============
+
+Each runner builds its benches with Verilator and compares every result with
+``model/arith.py`` or with a reference written from ``doc/interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - runner
+     - what it drives
+     - seen to fail on
+   * - ``tests/unit/run_units.py``
+     - ``mac_lane`` (131,536 results) and ``divide_sqrt`` (119,344), corners
+       of every shift and scale, resets in flight
+     - an overflow that is not sticky; a divider without the final remainder
+       correction
+   * - ``tests/unit/run_memory_units.py``
+     - ``field_interpolator`` (1,800 components), ``register_file``,
+       ``context_store``
+     - a rounding constant off by one, the bypass removed, a read register
+       that does not hold
+   * - ``tests/unit/run_periphery_units.py``
+     - AXI slave, crossing and registers with resets of each domain at 24
+       offsets; the track parser against a reference parser
+     - an access replayed after a core reset, staging kept across a cfg
+       reset, a wrong drop count and five more
+   * - ``tests/unit/run_core_units.py``
+     - the sequencer with a test program: contexts, stages, plane words,
+       load and unload words, flags, the idle rule
+     - liveness, an unload word and the idle counter, each broken in turn
+
+Two broken copies of the crossing still pass its bench: the ``armed_q`` term
+taken out of the clearing of the core reset mark, and the cfg reset mark
+cleared without waiting for its echo. Both need a skew between two
+synchronizers or a reset shorter than one clock, which a zero-delay
+simulation does not produce.
+
+Top-level bench
+===============
+
+``tb/tfe_tb.sv`` was written from the specification by an engineer who did
+not write the RTL. It compares every result word with the expected words that
+``tests/make_cases.py`` computes with the model, and it checks the ports
+against ``doc/interface.rst`` in every cycle: no transfer accepted in reset,
+ready pulses, results held until taken, counters. Its ten runs are
+``workload``, ``tracks``, ``backpressure``, ``reset_core``, ``reset_cfg``,
+``axi``, ``parity``, ``saturation`` and ``random`` with two seeds. The
+``workload`` run prints ``FIGURE track_cycles`` and ``FIGURE lanes``.
+
+A flipped bit in one expected word fails the run that reads it. Of the 30 and
+20 mutants that ``signoff`` draws, the bench catches 29 and 19. The two
+survivors change no output of this design: a leading-zero bit of the
+divider's dividend matters only for a dividend of magnitude 4 to 15, which
+the program never divides, and an inverted bit of the load word counter still
+writes every load word once, in another order.
+
+In the ``axi`` run, ``clk_cfg`` runs at 1/3.3 of the ``clk_core`` rate for its
+last stretch, because at the exact 2:1 ratio the core half of the crossing
+always samples a request after the next ``clk_cfg`` edge, and a fault in the
+held request data stays hidden. The other runs keep the specified periods.
+
+Own scripts
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - script
+     - checks
+     - seen to fail on
+   * - ``scripts/check_reset_x.py``
+     - four-state simulation (Icarus) from unknown flops and memories: no
+       control output unknown after each reset, readies low in reset
+     - the reset taken out of the run register's clock-gate enable; the
+       output buffer's full flag without reset
+   * - ``scripts/check_floorplan.py``
+     - utilization, outline, halos and keep-outs, pin sides, macro
+       orientation, routing layers, scan flops and chains
+     - a context bank turned R180
+   * - ``scripts/check_bitslice.py``
+     - each lane and register-file flop within 2 um of its site, bit order
+       across lanes
+     - a site moved by 5 um; two bits swapped
+   * - ``scripts/check_vt.py``
+     - SLVT at most 25% of cells
+     - a netlist mapped with SLVT allowed (50.7%)
+   * - ``scripts/check_clock_tree.py``
+     - ``clk_core`` insertion delay to every sink, macros included, and skew,
+       at SS and FF
+     - a missing database; the clock tree of run 003 (394.8 ps at SS)
+   * - ``tests/scan/run_scan_shift.py``
+     - a pattern shifted through every chain of the netlist (Verilator)
+     - a netlist with chain 3 cut at position 400
