@@ -27,8 +27,8 @@ what is open, and which commit and run each figure comes from.
 | starting utilization and outline | 54%, 1.6:1 | 213.79 x 133.65 um (1.600), 55.3% after placement | run 002, `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 1.7% | run 002, `scripts/check_vt.py` |
 | bit-slice placement | each flop within 2 um of its site | 672 flops, all on their sites | run 002, `scripts/check_bitslice.py` |
-| signal layers | M1 to M7 | M1 to M7 after placement; no routing yet | run 002 |
-| clk_core insertion delay and skew | 350 ps, 80 ps | not measured on a final tree yet | open |
+| signal layers | M1 to M7 | M1 to M7 in global routing, 0 overflow; detailed routing unfinished | run 003 |
+| clk_core insertion delay and skew | 350 ps, 80 ps at SS | 394.8 ps (missed) and 66.0 ps after the clock tree, before routing | run 003, `scripts/check_clock_tree.py` |
 | static IR drop | 3% per rail | not run yet | open |
 | port budgets (470, 590, 1,290 ps) | met at sign-off | constraints pass `signoff --early`; slack not measured after routing | run 002 |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 99.8% lines, 99.4% branches, 29 of 30 and 19 of 20 | commit 1d822b8 |
@@ -36,11 +36,17 @@ what is open, and which commit and run each figure comes from.
 
 ## Open items
 
-- The design has not been routed and signed off at full size. Scan chains,
-  clock trees, routing and GDS are scripted (`flow/stitch.tcl`,
-  `flow/clock_tree.tcl`, `flow/route.tcl`, `flow/finish.tcl`) but have no
-  recorded run yet, so the timing, clock, power, IR drop, DRC and LVS targets
-  are open.
+- The design has not been routed to the end or signed off. Run 003 took an
+  earlier full-size placement through scan stitching, the clock tree and
+  global routing (no overflow), and its first detailed-routing iteration
+  left 30,451 violations, mostly M2 end-of-line keep-out. There is no GDS,
+  final netlist or whole `signoff` run yet, so the timing with extracted
+  parasitics, clocks, power, IR drop, DRC, LVS and the port skew checks have
+  no verdict.
+- `clk_core` insertion delay is 394.8 ps at SS against 350 ps
+  (`signoff/pending`). The tree builder pads the ungated branches with delay
+  chains to match the weak clock gates; a stronger gate cell gave 351.5 ps in
+  a trial (runs/003).
 - The design is 71,865 cells against the requirements' estimate of about
   50,000. The field interpolator (21,700 cells against 12,000 planned), the
   register file with the operand network (15,800) and the eight-plane
@@ -49,6 +55,9 @@ what is open, and which commit and run each figure comes from.
   their output flops directly rather than entering a flop first, so these
   three inputs are not registered next to their pins as the plan states
   (`doc/interface.rst`).
+- The `shift` mode is not timed in the flow, only at sign-off, and the
+  crossings of `config_crossing` are not yet listed in `signoff/tfe.toml`
+  beyond the resets.
 - Flat timing across a hierarchy does not arise: the block is flat.
 
 ## Layout of the repository
@@ -63,7 +72,7 @@ what is open, and which commit and run each figure comes from.
 | `flow/` | our Tcl flow on Yosys and OpenROAD, one script per stage |
 | `scripts/` | the project's own checks (floorplan and scan targets, bit-slice placement, SLVT share, reset X, clock tree) |
 | `signoff/` | sign-off configuration (`tfe.toml`), the locked limits and the pending list |
-| `doc/` | specification (`specification.rst`, `interface.rst`, `algorithm.rst`, `schedule.rst`) and the design review |
+| `doc/` | specification (`specification.rst`, `interface.rst`, `algorithm.rst`, `schedule.rst`), the design review and `verification.rst`, which lists every check and the input it was seen to fail on |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Tools
