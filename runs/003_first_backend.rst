@@ -6,10 +6,11 @@ The back-end stages ran for the first time on a full-size placement of the
 design: 81,537 cells and 6,753 scan flops, from the synthesis before the ABC
 delay target was applied, placed by the flow as it stood just before commit
 061b526 (run 002 came later from the improved synthesis). The back-end
-scripts are those of the commit that adds this record. Each stage ran with 4 threads from the database that
-the stage before it saved. The run reached detailed routing, which had not
-finished when this record was written, so there is no routed database, GDS
-or sign-off run yet.
+scripts are those of the commit that adds this record. Each stage ran with 4
+threads from the database that the stage before it saved. The run reached
+detailed routing and was stopped in its second iteration, to free the
+machine for the back end of run 002's placement, so there is no routed
+database, GDS or sign-off run from it.
 
 Stages
 ======

@@ -4,4 +4,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 002,061b526,placement,1.05,0,,0,,71865,15789,ideal clocks; no hold repair; chains not stitched
 003a,(this record),clock tree,-7.3,-17,8.4,,,81537,17808,placement of 17:38; insertion 394.8 ps at SS
 003b,(this record),global route,-27,-168,5.1,0,,,,estimated parasitics
-003c,(this record),detailed route iteration 0,,,,,30451,,,M2 eolKeepOut 11124; not finished
+003c,(this record),detailed route iteration 0,,,,,30451,,,M2 eolKeepOut 11124; stopped in iteration 1
