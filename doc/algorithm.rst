@@ -506,7 +506,7 @@ the field terms, curvatures and derivatives of the four stages, 23 on the slope
 normalization and 49 on the Jacobian. PLANE spends 84 terms on the transport, 77 on the update and
 13 on the Jacobian reset and z. A reference track (6 planes, 2 steps each)
 needs 3,196 terms. At 4 lanes the interval bound is 44 for STEP and PLANE
-and 15 for SEED. With the dependency chains of the kernels (134 cycles for
+and 15 for SEED (59 and 58 at the chosen 3 lanes). With the dependency chains of the kernels (134 cycles for
 STEP, 80 for PLANE) that gives an estimate of about 950 cycles per track in
 a full batch, against 1,200. The ROM generator's schedule report replaces
 this estimate.

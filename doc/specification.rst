@@ -356,9 +356,9 @@ with the core.
      - contents
    * - datapath
      - x 20 to 105, y 36 to 126
-     - register file in the middle, lanes 0 and 1 to its west, lanes 2 and
-       3 to its east, in bit-slice rows; the divider beside the register
-       file
+     - register file in the middle, the first half of the lanes to its west
+       (lane 0 at ``LANES`` = 3) and the rest to its east, in bit-slice rows;
+       the divider beside the register file
    * - context store
      - x 6 to 15, macros at y 40 and y 88
      - two macros, mirrored so that their pins face the register file
