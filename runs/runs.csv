@@ -5,3 +5,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 003a,(this record),clock tree,-7.3,-17,8.4,,,81537,17808,placement of 17:38; insertion 394.8 ps at SS
 003b,(this record),global route,-27,-168,5.1,0,,,,estimated parasitics
 003c,(this record),detailed route iteration 0,,,,,30451,,,M2 eolKeepOut 11124; stopped in iteration 1
+004,c695f58,clock tree,-11.7,-13,8.3,,,71865,16323,insertion 367.1 ps at SS; skew 66.2 ps

@@ -28,7 +28,7 @@ what is open, and which commit and run each figure comes from.
 | SLVT share | at most 25% of cells | 1.7% | run 002, `scripts/check_vt.py` |
 | bit-slice placement | each flop within 2 um of its site | 672 flops, all on their sites | run 002, `scripts/check_bitslice.py` |
 | signal layers | M1 to M7 | M1 to M7 in global routing, 0 overflow; detailed routing unfinished | run 003 |
-| clk_core insertion delay and skew | 350 ps, 80 ps at SS | 394.8 ps (missed) and 66.0 ps after the clock tree, before routing | run 003, `scripts/check_clock_tree.py` |
+| clk_core insertion delay and skew | 350 ps, 80 ps at SS | 367.1 ps (missed) and 66.2 ps after the clock tree, before routing | run 004, `scripts/check_clock_tree.py` |
 | static IR drop | 3% per rail | not run yet | open |
 | port budgets (470, 590, 1,290 ps) | met at sign-off | constraints pass `signoff --early`; slack not measured after routing | run 002 |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 99.8% lines, 99.4% branches, 29 of 30 and 19 of 20 | commit 1d822b8 |
@@ -43,10 +43,10 @@ what is open, and which commit and run each figure comes from.
   final netlist or whole `signoff` run yet, so the timing with extracted
   parasitics, clocks, power, IR drop, DRC, LVS and the port skew checks have
   no verdict.
-- `clk_core` insertion delay is 394.8 ps at SS against 350 ps
-  (`signoff/pending`). The tree builder pads the ungated branches with delay
-  chains to match the weak clock gates; a stronger gate cell gave 351.5 ps in
-  a trial (runs/003).
+- `clk_core` insertion delay is 367.1 ps at SS against 350 ps
+  (`signoff/pending`, run 004). The tree builder pads the ungated branches
+  with delay chains to match the weak clock gates; a stronger gate cell gave
+  351.5 ps in a trial (runs/003).
 - The design is 71,865 cells against the requirements' estimate of about
   50,000. The field interpolator (21,700 cells against 12,000 planned), the
   register file with the operand network (15,800) and the eight-plane
