@@ -77,8 +77,8 @@ simulation does not produce.
 Top-level bench
 ===============
 
-``tb/tfe_tb.sv`` was written from the specification by an engineer who did
-not write the RTL. It compares every result word with the expected words that
+``tb/tfe_tb.sv`` was written from the specification, apart from the RTL. It
+compares every result word with the expected words that
 ``tests/make_cases.py`` computes with the model, and it checks the ports
 against ``doc/interface.rst`` in every cycle: no transfer accepted in reset,
 ready pulses, results held until taken, counters. Its ten runs are
