@@ -21,7 +21,7 @@ what is open, and which commit and run each figure comes from.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +1.05 ps after placement, ideal clocks, estimated wires | run 002, commit 061b526 |
+| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +1.05 ps after placement (ideal clocks); -11.7 ps after the clock tree; both on estimated wires | runs 002 (commit 061b526) and 004 (commit c695f58) |
 | sustained track rate | 4,800 lane cycles per reference track | 3 lanes x 1,470 cycles = 4,410 | bench `workload`, commit 1d822b8 |
 | cells | about 50,000 (the locked limit plans 100,000) | 71,865 after synthesis | run 002 |
 | starting utilization and outline | 54%, 1.6:1 | 213.79 x 133.65 um (1.600), 55.3% after placement | run 002, `scripts/check_floorplan.py` |
@@ -53,7 +53,7 @@ what is open, and which commit and run each figure comes from.
   configuration table (6,700) are the causes (runs/001).
 - `res_ready`, `axi_bready` and `axi_rready` select the hold multiplexer of
   their output flops directly rather than entering a flop first, so these
-  three inputs are not registered next to their pins as the plan states
+  three inputs are not registered next to their pins as the specification asks
   (`doc/interface.rst`).
 - The `shift` mode is not timed in the flow, only at sign-off, and the
   crossings of `config_crossing` are not yet listed in `signoff/tfe.toml`
