@@ -52,5 +52,22 @@ routing. The fixes carried to the next run are the ones run 003 named: a
 stronger clock-gate cell in ``rtl/clock_gate.sv`` and balancing of our own in
 place of the builder's delay chains.
 
-Global and detailed routing of this database were started after this record
-and are not part of it.
+Global routing
+==============
+
+``make route`` then routed the clock-tree database globally on M2 to M7 and
+repaired timing and hold on the global routes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              400003        207004           51.75%             0 /  0 /  0
+    M3              663598        286905           43.23%             0 /  0 /  0
+    M4              612352        230525           37.65%             0 /  0 /  0
+    Total          3491819       1031167           29.53%             0 /  0 /  0
+
+There is no overflow. Setup on the global routes was -67.1 ps before repair
+and -34.6 ps after it (TNS -187 ps), with the worst endpoints on the address
+pins of the north field banks, whose wires cross the interpolator band. Hold
+went from -16.9 ps to +5.2 ps with 391 more hold buffers. The setup miss is
+about 3% of the period, so detailed routing was started on this database.
+It had not finished its first iteration when the session's runs ended, so
+there is still no routed database, DRC count or extracted timing.
