@@ -65,9 +65,10 @@ repaired timing and hold on the global routes::
     Total          3491819       1031167           29.53%             0 /  0 /  0
 
 There is no overflow. Setup on the global routes was -67.1 ps before repair
-and -34.6 ps after it (TNS -187 ps), with the worst endpoints on the address
-pins of the north field banks, whose wires cross the interpolator band. Hold
-went from -16.9 ps to +5.2 ps with 391 more hold buffers. The setup miss is
+and -34.6 ps after it (TNS -187 ps), with the worst endpoints in the
+interpolator's product digits, as at placement. Hold went from -16.9 ps, worst
+at the address pins of a north field bank, to +5.2 ps with 391 more hold
+buffers, most of them on scan inputs. The setup miss is
 about 3% of the period, so detailed routing was started on this database.
 It had not finished its first iteration when the session's runs ended, so
 there is still no routed database, DRC count or extracted timing.
