@@ -41,6 +41,20 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins set aside: [llength $macro_clock_pins]"
 
+# CLOCK GATES
+# Behind ICGx1 the gated branches start late, and the tree builder then pads every ungated branch with delay
+# chains to match them. The gates are sized up to ICGx4 in LVT before the build and legalized where they grew.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates_sized 0
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates_sized
+    }
+}
+puts "Clock gates sized to ICGx4: $gates_sized"
+detailed_placement
+
 # TREE
 # LVT BUFx12f throughout. The tree builder runs the trunk from the root at the southwest corner to the centre of
 # the sinks before it branches. Its own sink clustering gave 20 ps less skew than clusters of 20 within 40 um.

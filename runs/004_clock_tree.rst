@@ -70,5 +70,6 @@ interpolator's product digits, as at placement. Hold went from -16.9 ps, worst
 at the address pins of a north field bank, to +5.2 ps with 391 more hold
 buffers, most of them on scan inputs. The setup miss is
 about 3% of the period, so detailed routing was started on this database.
-It had not finished its first iteration when the session's runs ended, so
-there is still no routed database, DRC count or extracted timing.
+It was stopped in its first iteration to rebuild the tree with larger clock
+gates (run 005), so there is still no routed database, DRC count or
+extracted timing.

@@ -21,14 +21,14 @@ what is open, and which commit and run each figure comes from.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +1.05 ps after placement (ideal clocks); -11.7 ps after the clock tree; both on estimated wires | runs 002 (commit 061b526) and 004 (commit c695f58) |
+| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +1.05 ps after placement (ideal clocks); -0.7 ps (TNS -2.3 ps) after the clock tree; both on estimated wires | runs 002 (commit 061b526) and 005 |
 | sustained track rate | 4,800 lane cycles per reference track | 3 lanes x 1,470 cycles = 4,410 | bench `workload`, commit 1d822b8 |
 | cells | about 50,000 (the locked limit plans 100,000) | 71,865 after synthesis | run 002 |
 | starting utilization and outline | 54%, 1.6:1 | 213.79 x 133.65 um (1.600), 55.3% after placement | run 002, `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 1.7% | run 002, `scripts/check_vt.py` |
 | bit-slice placement | each flop within 2 um of its site | 672 flops, all on their sites | run 002, `scripts/check_bitslice.py` |
 | signal layers | M1 to M7 | M1 to M7 in global routing, 0 overflow; detailed routing unfinished | run 003 |
-| clk_core insertion delay and skew | 350 ps, 80 ps at SS | 367.1 ps (missed) and 66.2 ps after the clock tree, before routing | run 004, `scripts/check_clock_tree.py` |
+| clk_core insertion delay and skew | 350 ps, 80 ps at SS | 336.3 ps and 57.7 ps after the clock tree, before routing | run 005, `scripts/check_clock_tree.py` |
 | static IR drop | 3% per rail | not run yet | open |
 | port budgets (470, 590, 1,290 ps) | met at sign-off | constraints pass `signoff --early`; slack not measured after routing | run 002 |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 99.8% lines, 99.4% branches, 29 of 30 and 19 of 20 | commit 1d822b8 |
@@ -39,14 +39,14 @@ what is open, and which commit and run each figure comes from.
 - The design has not been routed to the end or signed off. Run 003 took an
   earlier full-size placement through scan stitching, the clock tree and
   global routing (no overflow), and its first detailed-routing iteration
-  left 30,451 violations, mostly M2 end-of-line keep-out. There is no GDS,
+  left 30,451 violations, mostly M2 end-of-line keep-out. Run 004 routed run
+  002's placement globally with no overflow and -34.6 ps of estimated setup. There is no GDS,
   final netlist or whole `signoff` run yet, so the timing with extracted
   parasitics, clocks, power, IR drop, DRC, LVS and the port skew checks have
   no verdict.
-- `clk_core` insertion delay is 367.1 ps at SS against 350 ps
-  (`signoff/pending`, run 004). The tree builder pads the ungated branches
-  with delay chains to match the weak clock gates; a stronger gate cell gave
-  351.5 ps in a trial (runs/003).
+- `clk_core` insertion delay is 336.3 ps at SS after the clock tree with the
+  clock gates sized up to ICGx4 (run 005), 14 ps inside the 350 ps target
+  before routing adds its wires. The tree of run 005 has not been routed.
 - The design is 71,865 cells against the requirements' estimate of about
   50,000. The field interpolator (21,700 cells against 12,000 planned), the
   register file with the operand network (15,800) and the eight-plane
