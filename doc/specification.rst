@@ -413,7 +413,10 @@ corner to the centre of the sinks before the tree fans out. Insertion delay
 must stay at or below 350 ps at SS and skew at or below 80 ps. The far field
 banks in the east are the longest branches, about 200 um of trunk from the
 corner. The tree uses LVT buffers on M5 and above, and the SRAM clock pins
-join the register tree rather than a separate macro tree.
+join the register tree rather than a separate macro tree. The RTL's clock gates
+are ``ICGx1`` cells, and the flow sizes them to ``ICGx4`` before the tree is
+built, because behind the small gate the gated branches start late and the
+tree builder pads every ungated branch to match them (runs 004 and 005).
 
 Power
 =====
