@@ -18,6 +18,10 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# Both modes share one set of repairs. scan_en is left free, so that the shift paths (each flop's output to the
+# next scan input) get hold repair at FF together with the functional ones; sign-off holds scan_en by case
+# analysis in each mode.
+unset_case_analysis [get_ports scan_en]
 
 # SIGN-OFF PARASITICS
 # The last sign-off run extracted both corners. Repairs are judged on them, and the nets that change are

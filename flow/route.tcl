@@ -17,12 +17,23 @@ read_stage clock_tree
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# Both modes share one set of repairs. scan_en is left free, so that the shift paths (each flop's output to the
+# next scan input) get hold repair at FF together with the functional ones; sign-off holds scan_en by case
+# analysis in each mode.
+unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
+
+# Detailed routing is most of the run and scales with threads: this stage runs at a fixed eight, every
+# other at the four of flow/config.tcl
+set route_threads 8
+set_thread_count $route_threads
 
 # LAYER ADJUSTMENTS
 # M2 and M3 carry most pin access and lose more of their capacity. M5 and M6 hold the power straps, which
-# global routing already sees as blockages.
-set layer_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.15}
+# global routing already sees as blockages. With 0.50 on M2 (run 004) global routing needed nine extra
+# iterations to clear M2 overflow while M7 carried 8% of its capacity, and the first detailed iteration of
+# run 003 left 11,124 end-of-line keep-out violations on M2; the upper layers take more of the wiring here.
+set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.10}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -51,6 +62,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+
+# ROUTING GATE
+# Detailed routing takes over an hour here, so it starts only with timing nearly met on global routes
+set route_gate_wns -50.0
+set global_route_wns [sta::worst_slack -max]
+if {$global_route_wns < $route_gate_wns} {
+    write_db $build_dir/global_route.odb
+    error "setup slack $global_route_wns ps on global routes is below $route_gate_wns ps: not routing in detail"
+}
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules. The checker then has nothing to find, and on global-route
