@@ -339,8 +339,26 @@ height ratio of 1.6, with the cell area counted after scan substitution. The
 macros take 8 x 16.72 x 42.0 + 2 x 8.36 x 33.6 = 6,180 um2. The plan's
 estimate of 7,400 um2 of cells gave a core of about 200 x 126 um. The
 synthesized design of run 002 has about 9,250 um2 of cells with their scan
-flops, so the core is 28,573 um2, 213.79 x 133.65 um. The outline is fixed at
-RTL freeze from the synthesized area (``runs/``).
+flops, so the core is 28,573 um2, 213.79 x 133.65 um.
+
+The outline is frozen at RTL freeze (``runs/006_first_full_pass.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - frozen value
+   * - die
+     - 215.946 x 135.810 um, 29,327.6 um2, origin at (0, 0)
+   * - core
+     - 213.786 x 133.650 um, 28,572.5 um2, from (1.080, 1.080) to
+       (214.866, 134.730)
+   * - ratio and starting utilization
+     - 1.600; 54% of the core for the synthesized cells after scan
+       substitution and the ten macros
+
+``scripts/check_floorplan.py`` holds every database to this outline.
 
 The regions below are the plan's, at the estimated outline. The flow places
 them relative to the core's edges, so the field cluster stays flush with the

@@ -114,9 +114,10 @@ Own scripts
      - the reset taken out of the run register's clock-gate enable; the
        output buffer's full flag without reset
    * - ``scripts/check_floorplan.py``
-     - utilization, outline, halos and keep-outs, pin sides, macro
-       orientation, routing layers, scan flops and chains
-     - a context bank turned R180
+     - utilization, outline (ratio, and the die and core frozen at RTL
+       freeze), halos and keep-outs, pin sides, macro orientation, routing
+       layers, scan flops and chains
+     - a context bank turned R180; a die widened by 0.54 um
    * - ``scripts/check_bitslice.py``
      - each lane and register-file flop within 2 um of its site, bit order
        across lanes

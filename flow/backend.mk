@@ -1,7 +1,7 @@
 BACKEND := build/backend
 SIGNOFF_OUT ?= build/signoff/tfe
 
-.PHONY: stitch clock_tree route finish eco eco-finish backend check-clock-tree check-scan clean-backend
+.PHONY: stitch clock_tree global_route route finish eco eco-finish backend check-clock-tree check-scan clean-backend
 
 # Runs one back-end OpenROAD stage with its log, and shows the end of the log when it fails
 define backend_stage
@@ -34,10 +34,19 @@ $(BACKEND)/clock_tree.stamp: $(BACKEND)/stitched.odb constraints/func.sdc $(SETU
 $(BACKEND)/clock_tree.odb: $(BACKEND)/clock_tree.stamp
 	$(call backend_stage,clock_tree)
 
-# ROUTING
+# GLOBAL ROUTING AND REPAIR
+global_route: $(BACKEND)/global_route.odb
+
+$(BACKEND)/global_route.stamp: $(BACKEND)/clock_tree.odb constraints/func.sdc $(SETUP) flow/global_route.tcl FORCE
+	$(digest)
+
+$(BACKEND)/global_route.odb: $(BACKEND)/global_route.stamp
+	$(call backend_stage,global_route)
+
+# DETAILED ROUTING
 route: $(BACKEND)/route.odb
 
-$(BACKEND)/route.stamp: $(BACKEND)/clock_tree.odb constraints/func.sdc $(SETUP) flow/route.tcl FORCE
+$(BACKEND)/route.stamp: $(BACKEND)/global_route.odb constraints/func.sdc $(SETUP) flow/route.tcl FORCE
 	$(digest)
 
 $(BACKEND)/route.odb: $(BACKEND)/route.stamp

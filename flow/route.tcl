@@ -13,13 +13,11 @@ foreach lib [corner_libs FF] {
 define_scene slow -liberty [corner_libs SS]
 define_scene fast -liberty $fast_libs
 
-read_stage clock_tree
+read_stage global_route
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-# Both modes share one set of repairs. scan_en is left free, so that the shift paths (each flop's output to the
-# next scan input) get hold repair at FF together with the functional ones; sign-off holds scan_en by case
-# analysis in each mode.
+# The closing reports time the routed design as global_route.tcl repaired it, with scan_en free
 unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 
@@ -27,50 +25,6 @@ set_wire_rc -clock -layer M5
 # other at the four of flow/config.tcl
 set route_threads 8
 set_thread_count $route_threads
-
-# LAYER ADJUSTMENTS
-# M2 and M3 carry most pin access and lose more of their capacity. M5 and M6 hold the power straps, which
-# global routing already sees as blockages. With 0.50 on M2 (run 004) global routing needed nine extra
-# iterations to clear M2 overflow while M7 carried 8% of its capacity, and the first detailed iteration of
-# run 003 left 11,124 end-of-line keep-out violations on M2; the upper layers take more of the wiring here.
-set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.10}
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# GLOBAL ROUTE
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-# REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-
-# Legalization and rerouting after the first round cost up to 20 ps of hold, so hold gets a second round
-global_route -start_incremental
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-
-# ROUTING GATE
-# Detailed routing takes over an hour here, so it starts only with timing nearly met on global routes
-set route_gate_wns -50.0
-set global_route_wns [sta::worst_slack -max]
-if {$global_route_wns < $route_gate_wns} {
-    write_db $build_dir/global_route.odb
-    error "setup slack $global_route_wns ps on global routes is below $route_gate_wns ps: not routing in detail"
-}
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules. The checker then has nothing to find, and on global-route
@@ -86,7 +40,6 @@ if {$antenna_layers > 0 && [check_antennas] > 0} {
     repair_antennas -jumper_only -iterations 3
 }
 
-write_db $build_dir/global_route.odb
 
 # DETAILED ROUTE
 # Layers come from set_routing_layers (M2 to M7 for signals), which the router reads

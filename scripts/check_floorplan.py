@@ -14,6 +14,9 @@ ASPECT_RATIO = 1.6
 MAX_PLACED_UTILIZATION = 0.70
 MACRO_HALO = 2.0
 CORNER_REACH = 15.0
+# Outline frozen at RTL freeze (doc/specification.rst, Floorplan): die and core in um
+FROZEN_DIE = (0.0, 0.0, 215.946, 135.810)
+FROZEN_CORE = (1.080, 1.080, 214.866, 134.730)
 CHAINS = 8
 CHAIN_BALANCE = 0.10
 
@@ -78,6 +81,10 @@ def check_design(report, block, settings):
     core_area = core_width * core_height
 
     # OUTLINE AND UTILIZATION
+    for name, box, frozen in (("die", die, FROZEN_DIE), ("core", core, FROZEN_CORE)):
+        report.item(f"outline/frozen_{name}", all(abs(a - b) <= 0.0005 for a, b in zip(box, frozen)),
+                    f"{name} ({box[0]:.3f} {box[1]:.3f}) ({box[2]:.3f} {box[3]:.3f}) um, frozen "
+                    f"({frozen[0]:.3f} {frozen[1]:.3f}) ({frozen[2]:.3f} {frozen[3]:.3f})")
     aspect = core_width / core_height
     report.item("outline/aspect", abs(aspect - ASPECT_RATIO) <= 0.02 * ASPECT_RATIO,
                 f"core {core_width:.2f} x {core_height:.2f} um, ratio {aspect:.3f}")

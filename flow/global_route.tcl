@@ -1,0 +1,77 @@
+source flow/setup.tcl
+set build_dir build/backend
+
+# CORNERS
+# The scenes must exist before the database is read, or the parasitics estimator keeps a single corner
+set fast_libs {}
+foreach lib [corner_libs FF] {
+    if {$lib ni $macro_libs} {
+        read_liberty $lib
+    }
+    lappend fast_libs $lib
+}
+define_scene slow -liberty [corner_libs SS]
+define_scene fast -liberty $fast_libs
+
+read_stage clock_tree
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+# Both modes share one set of repairs. scan_en is left free, so that the shift paths (each flop's output to the
+# next scan input) get hold repair at FF together with the functional ones; sign-off holds scan_en by case
+# analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+set_wire_rc -clock -layer M5
+
+# LAYER ADJUSTMENTS
+# M2 and M3 carry most pin access and lose more of their capacity. M5 and M6 hold the power straps, which
+# global routing already sees as blockages. With 0.50 on M2 (run 004) global routing needed nine extra
+# iterations to clear M2 overflow while M7 carried 8% of its capacity, and the first detailed iteration of
+# run 003 left 11,124 end-of-line keep-out violations on M2; the upper layers take more of the wiring here.
+set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.10}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON GLOBAL ROUTES
+# Each round reroutes the nets that repair changed, and rerouting can lengthen a net by a detour: in run 006 a
+# hold round after one full round took setup from -17 to -102 ps through two nets of 35 and 55 fF whose
+# drivers were never resized. Every round therefore repairs slew and capacitance, setup and hold, and a
+# round follows while any is still missed, up to four.
+proc repair_round {round} {
+    global build_dir
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100 -max_passes 5
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/global_route_congestion_$round.rpt
+    estimate_parasitics -global_routing
+    puts "Repair round $round:"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+}
+set repair_rounds 4
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+    repair_round $round
+    if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} {
+        break
+    }
+}
+report_check_types -max_slew -max_capacitance -violators
+write_db $build_dir/global_route.odb
+
+# ROUTING GATE
+# Detailed routing takes over an hour here, so it starts only with timing nearly met on global routes
+set route_gate_wns -50.0
+set global_route_wns [sta::worst_slack -max]
+if {$global_route_wns < $route_gate_wns} {
+    error "setup slack $global_route_wns ps on global routes is below $route_gate_wns ps: not routing in detail"
+}
