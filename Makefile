@@ -117,6 +117,7 @@ clean-flow:
 
 # BACK END
 include flow/backend.mk
+include flow/views.mk
 
 # SIGN-OFF
 # Every stage to the final views, then the whole sign-off run and the project's own checks. A miss of an
@@ -131,6 +132,7 @@ signoff: finish
 	python3 scripts/check_clock_tree.py $(BACKEND)/final.odb || status=1; \
 	python3 tests/scan/run_scan_shift.py $(BACKEND)/final.v --chains $(BACKEND)/scan_chains.tsv || status=1; \
 	python3 scripts/check_reset_x.py || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 # TESTS

@@ -1,0 +1,21 @@
+VIEWS ?= build/views
+VIEWS_FROM ?= final
+
+.PHONY: views check-views
+
+# Runs the views script for one corner. Each corner gets a session of its own, because with both loaded the
+# FF timing model takes SS delays.
+define views_corner
+	@echo "== views $(1)"
+	@VIEWS_FROM=$(VIEWS_FROM) VIEWS_CORNER=$(1) VIEWS_OUT=$(VIEWS) $(OPENROAD) flow/views.tcl \
+		> $(VIEWS)/views_$(1).log 2>&1 || (tail -30 $(VIEWS)/views_$(1).log; exit 1)
+endef
+
+# HAND-OFF VIEWS
+views: $(BACKEND)/$(VIEWS_FROM).odb
+	@mkdir -p $(VIEWS)
+	$(call views_corner,SS)
+	$(call views_corner,FF)
+
+check-views: views
+	python3 scripts/check_views.py $(VIEWS)
