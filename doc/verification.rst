@@ -129,6 +129,12 @@ Own scripts
      - ``clk_core`` insertion delay to every sink, macros included, and skew,
        at SS and FF
      - a missing database; the clock tree of run 003 (394.8 ps at SS)
+   * - ``scripts/check_views.py``
+     - the hand-off views: pins of the LEF, both timing models and the
+       netlist agree, every timed port has its arcs, and FF clock-to-output
+       is faster than SS
+     - a LEF without ``trk_data[5]``; an FF model without the ``res_ready``
+       hold arc; the SS model copied in as FF
    * - ``tests/scan/run_scan_shift.py``
      - a pattern shifted through every chain of the netlist (Verilator)
      - a netlist with chain 3 cut at position 400
