@@ -51,8 +51,8 @@ foreach inst [$block getInsts] {
     }
 }
 set fillers {}
-foreach master {FILLER FILLERxp5} {
-    lappend fillers ${master}_ASAP7_75t_$primary_vt
+foreach vt $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 5

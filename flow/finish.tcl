@@ -23,8 +23,10 @@ write_db $build_dir/$final_name.odb
 write_def $build_dir/$final_name.def
 # Physical-only cells carry no logic and stay out of the netlist
 set physical_only {}
-foreach master {TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend physical_only ${master}_ASAP7_75t_$primary_vt
+foreach vt $vt_tags {
+    foreach master {TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend physical_only ${master}_ASAP7_75t_$vt
+    }
 }
 write_verilog -remove_cells $physical_only $build_dir/$final_name.v
 write_verilog -include_pwr_gnd -remove_cells $physical_only $build_dir/${final_name}_pg.v

@@ -21,9 +21,9 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 
-# Detailed routing is most of the run and scales with threads: this stage runs at a fixed eight, every
-# other at the four of flow/config.tcl
-set route_threads 8
+# Detailed routing is most of the run and scales with threads. This stage runs alone at a fixed 14 of the
+# machine's 15 cores (run 006 took 2 h 20 min at 8); every other stage runs at the 4 of flow/config.tcl.
+set route_threads 14
 set_thread_count $route_threads
 
 # ANTENNAS
@@ -47,13 +47,21 @@ detailed_route \
     -output_drc $build_dir/route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+
+# The routed database is saved before anything else can stop the stage
+write_db $build_dir/route_unfilled.odb
 if {$antenna_layers > 0 && [check_antennas -report_file $build_dir/route_antenna.rpt] > 0} {
     error "antenna violations after detailed routing, see $build_dir/route_antenna.rpt"
 }
 
 # FILLER
 # Only plain filler goes in after routing. Decap cells carry M1 shapes that can break spacing to routed wires.
-filler_placement [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+# Each Vt has its own implant layer, and a gap takes filler of its neighbours' Vt.
+set fillers {}
+foreach vt $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement
 

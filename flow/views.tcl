@@ -27,8 +27,10 @@ if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
 
     set physical_only {}
-    foreach master {TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend physical_only ${master}_ASAP7_75t_$primary_vt
+    foreach vt $vt_tags {
+        foreach master {TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend physical_only ${master}_ASAP7_75t_$vt
+        }
     }
     write_verilog -remove_cells $physical_only $views_dir/$top.v
 

@@ -8,3 +8,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 004,c695f58,clock tree,-11.7,-13,8.3,,,71865,16323,insertion 367.1 ps at SS; skew 66.2 ps
 004b,c695f58,global route,-34.6,-187,5.2,0,,,,interpolator products worst; detailed route stopped in iteration 0
 005,(this record),clock tree,-0.7,-2.3,6.2,,,71865,16290,ICGx4 clock gates; insertion 336.3 ps and skew 57.7 ps at SS
+006a,faf4647,global route (clock nets on M5 to M7),,,,,,,,overflow not removed after 25 extra iterations in 20 min; stopped
+006,faf4647,global route,0.52,0,5.12,0,,77589,,three repair rounds on global routes; estimated parasitics
