@@ -6,6 +6,8 @@ FLOW := build/flow
 THREADS := 4
 # The sign-off run builds no layout, so its cores only change its time
 SIGNOFF_JOBS := 12
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS :=
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys -q
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -127,7 +129,7 @@ include flow/views.mk
 .PHONY: signoff
 signoff: finish
 	@status=0; \
-	signoff run signoff/tfe.toml -j $(SIGNOFF_JOBS) --out build/signoff/tfe || status=1; \
+	signoff run signoff/tfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tfe || status=1; \
 	python3 scripts/check_floorplan.py $(BACKEND)/final.odb || status=1; \
 	python3 scripts/check_bitslice.py $(BACKEND)/final.odb $(FLOW)/bitslice_sites.tsv || status=1; \
 	python3 scripts/check_vt.py $(BACKEND)/final.odb || status=1; \

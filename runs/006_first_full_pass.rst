@@ -12,10 +12,27 @@ routing and repair at 4 threads, detailed routing at 8.
 RTL freeze
 ==========
 
-We declare RTL freeze with this run. No report line of the sign-off run
-below asked for an RTL change: structure and crossings needed only entries in
-``signoff/tfe.toml`` for the reserved port bits and the configuration
-crossing. The outline is frozen as the floorplan of run 002 built it:
+We declare RTL freeze with this run. The logic and function groups of
+``signoff run`` on the clock-tree database (``-D stage=clock_tree``) asked for
+no RTL change. Bench, coverage, mutants, gate simulation, size, equivalence
+and the RTL match passed as they stood, and structure and crossings needed
+only entries in ``signoff/tfe.toml`` for the reserved port bits and the
+configuration crossing::
+
+    FAIL  structure    4 of 6 items passed, 40 s
+            fail constant_output: 16 constant outputs not listed under [[allow]] ...
+            fail unread_input: 16 unread inputs not listed under [[allow]] ...
+    FAIL  crossings    2 of 3 items passed, 100 s
+            fail unlisted/func: 86 crossings with no [[crossing]] entry ...
+
+and after the entries::
+
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  crossings    6 of 6 items passed, 92 s
+
+Timing, layout and the decks have not yet judged a routed database, so a
+change that they ask for will come as an ECO on the frozen design. The
+outline is frozen as the floorplan of run 002 built it:
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +104,40 @@ before. This stays open.
 
 Detailed routing
 ================
+
+The first detailed routing, at 8 threads, reached 0 violations in its fifth
+iteration, about 2 h 35 min after the stage started:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - iteration
+     - violations after it
+     - time
+   * - 0
+     - 28,462
+     - 34 min 35 s (10,551 of them M2 end-of-line keep-out)
+   * - 1
+     - 6,385
+     - 50 min 42 s
+   * - 2
+     - 5,713
+     - 39 min 30 s
+   * - 3
+     - 187
+     - about 20 min
+   * - 4
+     - 0
+     - about 2 min
+
+The stage then stopped in filler placement before it wrote its database::
+
+    [ERROR DPL-0050] No fillers found for RVTN.
+
+The filler list held only LVT cells, and gaps beside RVT cells need RVT
+filler for their implant layer. ``flow/route.tcl`` now saves
+``route_unfilled.odb`` right after routing, fills with the filler cells of all
+three Vts (tried first on the global-route database), and runs at 14 threads
+as the only job on the machine. The second detailed routing below is that
+stage run again from the same global routes.

@@ -21,32 +21,35 @@ what is open, and which commit and run each figure comes from.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +1.05 ps after placement (ideal clocks); -0.7 ps (TNS -2.3 ps) after the clock tree; both on estimated wires | runs 002 (commit 061b526) and 005 |
+| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +0.52 ps on global routes after three repair rounds (estimated parasitics); extracted timing not yet measured | run 006 (commit faf4647) |
+| hold at FF | no negative slack | +5.12 ps on global routes, both modes' paths repaired | run 006 |
 | sustained track rate | 4,800 lane cycles per reference track | 3 lanes x 1,470 cycles = 4,410 | bench `workload`, commit 1d822b8 |
-| cells | about 50,000 (the locked limit plans 100,000) | 71,865 after synthesis | run 002 |
-| starting utilization and outline | 54%, 1.6:1 | 213.79 x 133.65 um (1.600), 55.3% after placement | run 002, `scripts/check_floorplan.py` |
+| cells | about 50,000 (the locked limit plans 100,000) | 71,865 after synthesis; 77,589 placed after repair | runs 002 and 006 |
+| outline (frozen) | 54%, 1.6:1 | die 215.946 x 135.810 um (29,327.6 um2), core 213.786 x 133.650 um; 57.2% after repair | run 006, `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 1.7% | run 002, `scripts/check_vt.py` |
 | bit-slice placement | each flop within 2 um of its site | 672 flops, all on their sites | run 002, `scripts/check_bitslice.py` |
-| signal layers | M1 to M7 | M1 to M7 in global routing, 0 overflow; detailed routing unfinished | run 003 |
+| signal layers | M1 to M7 | global routing with 0 overflow; detailed routing reached 0 violations on M2 to M7 in run 006's first attempt, whose database was lost | run 006 |
 | clk_core insertion delay and skew | 350 ps, 80 ps at SS | 336.3 ps and 57.7 ps after the clock tree, before routing | run 005, `scripts/check_clock_tree.py` |
-| static IR drop | 3% per rail | not run yet | open |
+| static IR drop | 3% per rail | not measured | open |
 | port budgets (470, 590, 1,290 ps) | met at sign-off | constraints pass `signoff --early`; slack not measured after routing | run 002 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 99.8% lines, 99.4% branches, 29 of 30 and 19 of 20 | commit 1d822b8 |
+| bench, coverage, mutants, gate simulation | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs on RTL and on both netlists from four starts, 99.8% lines, 99.4% branches, mutants pass | run 006 (`--only logic,function` on the clock-tree database) |
+| equivalence, RTL match, structure, crossings | proved, listed | all pass on the clock-tree database | run 006 |
 | sign-off | SIGNOFF PASS | whole run not made yet | open |
+
+RTL freeze is declared at run 006 (commit faf4647 for the flow, RTL unchanged
+since run 002). The frozen outline is stated in `doc/specification.rst`.
 
 ## Open items
 
-- The design has not been routed to the end or signed off. Run 003 took an
-  earlier full-size placement through scan stitching, the clock tree and
-  global routing (no overflow), and its first detailed-routing iteration
-  left 30,451 violations, mostly M2 end-of-line keep-out. Run 004 routed run
-  002's placement globally with no overflow and -34.6 ps of estimated setup. There is no GDS,
-  final netlist or whole `signoff` run yet, so the timing with extracted
-  parasitics, clocks, power, IR drop, DRC, LVS and the port skew checks have
-  no verdict.
-- `clk_core` insertion delay is 336.3 ps at SS after the clock tree with the
-  clock gates sized up to ICGx4 (run 005), 14 ps inside the 350 ps target
-  before routing adds its wires. The tree of run 005 has not been routed.
+- The whole `signoff run` has not been made on a routed database. Detailed
+  routing of run 006 reached 0 violations after five iterations and then
+  stopped in filler placement before it saved the database; the stage now
+  saves first and fills every Vt. The second routing (14 threads) is the next
+  step, then `make signoff`. Until then timing with extracted parasitics,
+  clocks, power, IR drop, DRC, LVS and the port skew checks have no verdict.
+- The clock nets route on M4 to M7. The specification puts the clock wires on
+  M5 and above, and global routing with the clock nets on M5 to M7 had not
+  removed its overflow after 25 extra iterations (run 006).
 - The design is 71,865 cells against the requirements' estimate of about
   50,000. The field interpolator (21,700 cells against 12,000 planned), the
   register file with the operand network (15,800) and the eight-plane
@@ -55,9 +58,8 @@ what is open, and which commit and run each figure comes from.
   their output flops directly rather than entering a flop first, so these
   three inputs are not registered next to their pins as the specification asks
   (`doc/interface.rst`).
-- The `shift` mode is not timed in the flow, only at sign-off, and the
-  crossings of `config_crossing` are not yet listed in `signoff/tfe.toml`
-  beyond the resets.
+- The hand-off views (`make views`: LEF, SS and FF timing models, SPEF,
+  netlist, SDC, GDS) have been built only from the clock-tree database.
 - Flat timing across a hierarchy does not arise: the block is flat.
 
 ## Layout of the repository
@@ -101,7 +103,8 @@ Other targets:
 | `make place` | floorplan, power grid, scan substitution and placement |
 | `make model` | regenerates the kernel ROM and its report |
 | `make test` | model, unit and reset tests |
-| `make signoff` | every stage to GDS, then the whole sign-off run and the project's own checks |
+| `make signoff` | every stage to GDS, then the whole sign-off run, the project's own checks and the hand-off views |
+| `make views` | hand-off views of the final database in `build/views/`: LEF, SS and FF timing models, SPEF, netlist, SDC and GDS |
 
 `build/` is a link to a folder outside the checkout (for example
 `ln -s /var/cache/tfe-build build`); every result in it is rebuilt by `make`
