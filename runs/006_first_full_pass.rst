@@ -141,3 +141,48 @@ filler for their implant layer. ``flow/route.tcl`` now saves
 three Vts (tried first on the global-route database), and runs at 14 threads
 as the only job on the machine. The second detailed routing below is that
 stage run again from the same global routes.
+
+The second detailed routing (14 threads) went the same way, violation for
+violation, in 1 h 33 min, and the stage took 1 h 41 min in all (30 GB)::
+
+    Number of violations = 28462.    iteration 0, 23 min 45 s
+    Number of violations = 6385.     iteration 1, 32 min 04 s
+    Number of violations = 5713.     iteration 2, 22 min 33 s
+    Number of violations = 187.      iteration 3, 12 min 40 s
+    Number of violations = 0.        iteration 4,  2 min 17 s
+    Total wire length = 638230 um.
+    Total number of vias = 966777.
+
+The stage's own report after extraction (both corners loaded) gave setup
++98.76 ps and hold -29.35 ps (TNS -898 ps). ``make finish`` then wrote the
+final database, DEF, netlist and GDS in about a minute.
+
+.. image:: routed_006.png
+   :width: 600
+
+*Routed tfe of run 006, all metals drawn alike; the dense area in the west
+half is the datapath.*
+
+Own checks on the final database
+================================
+
+``scripts/check_clock_tree.py`` (extracted parasitics, one corner a
+session)::
+
+    PASS  SS insertion delay 215.9 ps (limit 350)
+    PASS  SS skew 46.5 ps (limit 80)
+    PASS  FF insertion delay 127.1 ps (limit 350)
+    PASS  FF skew 26.2 ps (limit 80)
+
+The tree of run 005 read 336.3 ps at SS on placement estimates, so the
+extracted clock wires are faster than the estimate.
+
+``scripts/check_vt.py``: SLVT is 3.97% of 77,589 cells.
+``scripts/check_bitslice.py``: 672 sites, worst distance 0.000 um, bit order
+equal in every lane. ``scripts/check_floorplan.py`` first read 94.4% of the
+core because it counted the filler, and now leaves filler and decap out:
+57.2% (cells 10,173 um2, macros 6,180 um2), the frozen outline holds.
+
+The scan shift simulation first stopped at compile, because the final
+netlist has the ``ICGx4_ASAP7_75t_L`` clock gates and ``tb/models`` held only
+the ``ICGx1`` model. A model of the ``ICGx4`` was added.

@@ -102,6 +102,9 @@ def check_design(report, block, settings):
         if master.isBlock():
             macros.append(inst)
             macro_area += area
+        elif master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP")):
+            # Filler and decap take no share of the utilization
+            continue
         else:
             cells.append(inst)
             cell_area += area

@@ -1,0 +1,19 @@
+// Behavioural model of the sized-up clock gate that the clock-tree stage puts in the netlist.
+module ICGx4_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
