@@ -186,3 +186,36 @@ core because it counted the filler, and now leaves filler and decap out:
 The scan shift simulation first stopped at compile, because the final
 netlist has the ``ICGx4_ASAP7_75t_L`` clock gates and ``tb/models`` held only
 the ``ICGx1`` model. A model of the ``ICGx4`` was added.
+
+``tests/scan/run_scan_shift.py`` on ``final.v``: every chain returns its
+pattern (262 and 7 x 867 or 868 flops), 6,337 of 6,337 scan flops shifted.
+
+Sign-off on the final database
+==============================
+
+``signoff run signoff/tfe.toml --only timing`` and ``--only
+routing,placement,grid,macros,antenna,power,ir`` ran side by side on the
+final database (``build/signoff/timing_006``, ``build/signoff/layout_006``).
+What had reported when this record was written::
+
+    PASS  parasitics   3 of 3 items passed, 551 s
+    FAIL  electrical   5 of 13 items passed, 551 s
+            fail slew/func/SS: 599 pins over; worst u_operand_network._34886_/A1 0.3838 ns (at most 0.32)
+            fail capacitance/func/FF: 1 pins over; worst u_register_file._48698_/Y 23.57 fF (at most 23.04)
+    FAIL  slack        34 of 36 items passed, 553 s
+            fail hold/func/FF: -0.005656 ns (at least 0), u_field_interpolator.gen_bank[2].u_bank.enable_reg/QN
+                 to u_field_interpolator.gen_bank[2].u_bank.u_ram/ce_in; 5 of 13553 endpoints miss, by 0.01437 ns in all
+            fail hold/shift/FF: (the same)
+            note: paths that touch fakeram_256x64, fakeregfile_128x64 are estimates: the timing views are typical only
+    PASS  corners      11 of 11 items passed, 553 s
+    PASS  placement    4 of 4 items passed, 93 s
+    PASS  grid         7 of 7 items passed, 139 s
+    PASS  macros       11 of 11 items passed, 269 s
+    N/A   antenna      the kit has no antenna rules
+
+The worst setup path in the reports is +6.5 ps at SS in both modes. The
+misses stand in ``signoff/pending`` with their figures. The clocks, sdc,
+constrained and exceptions checks, routing, power and IR drop had not
+reported, and DRC, LVS and the function and logic groups on the final
+netlist were not started; they are the first work of the next run, with the
+ECO stage for the hold, slew and capacitance misses.

@@ -21,32 +21,39 @@ what is open, and which commit and run each figure comes from.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +0.52 ps on global routes after three repair rounds (estimated parasitics); extracted timing not yet measured | run 006 (commit faf4647) |
-| hold at FF | no negative slack | +5.12 ps on global routes, both modes' paths repaired | run 006 |
+| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +6.5 ps in both modes, extracted parasitics (paths through the SRAMs are estimates: typical-only views) | run 006, `signoff run --only timing` on the final database (commit 533d26d) |
+| hold at FF | no negative slack | -5.7 ps, 5 of 13,553 endpoints, in both modes (pending) | run 006, `signoff run --only timing` |
 | sustained track rate | 4,800 lane cycles per reference track | 3 lanes x 1,470 cycles = 4,410 | bench `workload`, commit 1d822b8 |
 | cells | about 50,000 (the locked limit plans 100,000) | 71,865 after synthesis; 77,589 placed after repair | runs 002 and 006 |
 | outline (frozen) | 54%, 1.6:1 | die 215.946 x 135.810 um (29,327.6 um2), core 213.786 x 133.650 um; 57.2% after repair | run 006, `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 1.7% | run 002, `scripts/check_vt.py` |
-| bit-slice placement | each flop within 2 um of its site | 672 flops, all on their sites | run 002, `scripts/check_bitslice.py` |
-| signal layers | M1 to M7 | global routing with 0 overflow; detailed routing reached 0 violations on M2 to M7 in run 006's first attempt, whose database was lost | run 006 |
-| clk_core insertion delay and skew | 350 ps, 80 ps at SS | 336.3 ps and 57.7 ps after the clock tree, before routing | run 005, `scripts/check_clock_tree.py` |
+| SLVT share | at most 25% of cells | 3.97% of 77,589 cells | run 006, `scripts/check_vt.py` |
+| bit-slice placement | each flop within 2 um of its site | 672 flops, all on their sites | run 006, `scripts/check_bitslice.py` |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 detailed-routing violations, 638,230 um of wire | run 006 |
+| clk_core insertion delay and skew | 350 ps, 80 ps at SS | 215.9 ps and 46.5 ps at SS, 127.1 ps and 26.2 ps at FF, extracted | run 006, `scripts/check_clock_tree.py` |
 | static IR drop | 3% per rail | not measured | open |
-| port budgets (470, 590, 1,290 ps) | met at sign-off | constraints pass `signoff --early`; slack not measured after routing | run 002 |
+| port budgets (470, 590, 1,290 ps), slew and capacitance | met at sign-off | port paths within the setup and hold figures above (the port-skew item of `clocks` had not reported when the session ended); 599 pins over the 0.32 ns slew limit and one over its capacitance limit (pending) | run 006, `signoff run --only timing` |
 | bench, coverage, mutants, gate simulation | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs on RTL and on both netlists from four starts, 99.8% lines, 99.4% branches, mutants pass | run 006 (`--only logic,function` on the clock-tree database) |
 | equivalence, RTL match, structure, crossings | proved, listed | all pass on the clock-tree database | run 006 |
-| sign-off | SIGNOFF PASS | whole run not made yet | open |
+| scan chains | 8 chains, balanced within 10% | 8 chains, 6,337 flops shifted on the final netlist, spread 0.1% | run 006, `tests/scan/run_scan_shift.py` |
+| sign-off | SIGNOFF PASS | whole run not made yet; timing, placement, grid and macros judged on the final database | open |
 
 RTL freeze is declared at run 006 (commit faf4647 for the flow, RTL unchanged
 since run 002). The frozen outline is stated in `doc/specification.rst`.
 
 ## Open items
 
-- The whole `signoff run` has not been made on a routed database. Detailed
-  routing of run 006 reached 0 violations after five iterations and then
-  stopped in filler placement before it saved the database; the stage now
-  saves first and fills every Vt. The second routing (14 threads) is the next
-  step, then `make signoff`. Until then timing with extracted parasitics,
-  clocks, power, IR drop, DRC, LVS and the port skew checks have no verdict.
+- The whole `signoff run` has not been made. Run 006 routed the design to 0
+  violations and wrote the final database, netlist and GDS; on it, `signoff
+  run --only timing` and `--only placement,grid,macros,routing,antenna,power,ir`
+  were started. Timing, parasitics, corners, placement, grid and macros had
+  reported when this record was written (setup met, hold and electrical
+  listed in `signoff/pending`); clocks, sdc, constrained, exceptions,
+  routing, power, IR drop, DRC and LVS have no verdict on the routed
+  database yet, and the function and logic groups were run on the clock-tree
+  database only.
+- Hold misses 5 endpoints by up to 5.7 ps at FF, 599 pins exceed the slew
+  limit and one the capacitance limit. The scripted ECO stage (`make eco`)
+  has not yet been run on the routed database.
 - The clock nets route on M4 to M7. The specification puts the clock wires on
   M5 and above, and global routing with the clock nets on M5 to M7 had not
   removed its overflow after 25 extra iterations (run 006).
@@ -60,6 +67,8 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
   (`doc/interface.rst`).
 - The hand-off views (`make views`: LEF, SS and FF timing models, SPEF,
   netlist, SDC, GDS) have been built only from the clock-tree database.
+- The layout picture of run 006 (`runs/routed_006.png`) draws every metal in
+  one colour.
 - Flat timing across a hierarchy does not arise: the block is flat.
 
 ## Layout of the repository
