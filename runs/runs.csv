@@ -10,3 +10,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 005,(this record),clock tree,-0.7,-2.3,6.2,,,71865,16290,ICGx4 clock gates; insertion 336.3 ps and skew 57.7 ps at SS
 006a,faf4647,global route (clock nets on M5 to M7),,,,,,,,overflow not removed after 25 extra iterations in 20 min; stopped
 006,faf4647,global route,0.52,0,5.12,0,,77589,,three repair rounds on global routes; estimated parasitics
+006b,533d26d,detailed route and finish,6.5,0,-5.7,0,0,77589,16353,sign-off timing at SS and FF with extracted parasitics; 5 hold endpoints and 599 slew pins missed; insertion 215.9 ps
