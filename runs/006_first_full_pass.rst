@@ -213,9 +213,21 @@ What had reported when this record was written::
     PASS  macros       11 of 11 items passed, 269 s
     N/A   antenna      the kit has no antenna rules
 
-The worst setup path in the reports is +6.5 ps at SS in both modes. The
-misses stand in ``signoff/pending`` with their figures. The clocks, sdc,
-constrained and exceptions checks, routing, power and IR drop had not
-reported, and DRC, LVS and the function and logic groups on the final
-netlist were not started; they are the first work of the next run, with the
-ECO stage for the hold, slew and capacitance misses.
+Later in the same runs::
+
+    PASS  power        4 of 4 items passed, 726 s
+            pass total: 65.98 mW on the run test=workload, mode func, corner TT
+    PASS  routing      5 of 5 items passed, 918 s
+    PASS  constrained  19 of 19 items passed, 922 s
+    PASS  clocks       16 of 16 items passed, 922 s
+    PASS  exceptions   3 of 3 items passed, 922 s
+    PASS  sdc          21 of 21 items passed, 922 s
+    setup_slack_ns=0.006466 hold_slack_ns=-0.005656 clock_latency_ns=0.29164
+    clock_skew_ns=0.058479 port_skew_ns=0.025422 clock_slew_ps=49.722
+
+The power figure is an estimate, because the SRAM views are typical only.
+The misses stand in ``signoff/pending`` with their figures. IR drop had not
+reported when this record was written, and DRC, LVS and the function and
+logic groups on the final netlist were not started. They are the first work
+of the next run, with the ECO stage for the hold, slew and capacitance
+misses.
