@@ -225,9 +225,13 @@ Later in the same runs::
     setup_slack_ns=0.006466 hold_slack_ns=-0.005656 clock_latency_ns=0.29164
     clock_skew_ns=0.058479 port_skew_ns=0.025422 clock_slew_ps=49.722
 
-The power figure is an estimate, because the SRAM views are typical only.
-The misses stand in ``signoff/pending`` with their figures. IR drop had not
-reported when this record was written, and DRC, LVS and the function and
+    FAIL  ir           0 of 2 items passed, 1106 s
+            fail drop/VDD: 6.4291 % (at most 3), 45 mV at u_context_store.u_bank_1.u_ram (11.254, 105.792)
+            fail drop/VSS: 8.7084 % (at most 3), 61 mV at clkbuf_macro_u_field_interpolator_gen_bank_6__u_bank_u_ram (186.732, 134.46)
+
+Power and drop are estimates, because the SRAM views are typical only; the
+macros take 47.8 mW of the 66.0 mW. The misses stand in ``signoff/pending``
+with their figures. DRC, LVS and the function and
 logic groups on the final netlist were not started. They are the first work
 of the next run, with the ECO stage for the hold, slew and capacitance
 misses.

@@ -30,12 +30,12 @@ what is open, and which commit and run each figure comes from.
 | bit-slice placement | each flop within 2 um of its site | 672 flops, all on their sites | run 006, `scripts/check_bitslice.py` |
 | signal layers | M1 to M7 | routed on M2 to M7, 0 detailed-routing violations, 638,230 um of wire | run 006 |
 | clk_core insertion delay and skew | 350 ps, 80 ps at SS | 215.9 ps and 46.5 ps at SS, 127.1 ps and 26.2 ps at FF, extracted | run 006, `scripts/check_clock_tree.py` |
-| power and static IR drop | 3% per rail | 65.98 mW at TT on the workload run (estimate: typical-only SRAM views); IR drop not reported yet | run 006, `signoff run --only power,ir` |
+| power and static IR drop | 3% per rail | 65.98 mW at TT on the workload run; drop 6.43% on VDD and 8.71% on VSS (pending); both estimates on the typical-only SRAM views | run 006, `signoff run --only power,ir` |
 | port budgets (470, 590, 1,290 ps), slew and capacitance | met at sign-off | port paths within the setup and hold figures above, port skew 25.4 ps, clocks, sdc, constrained and exceptions pass; 599 pins over the 0.32 ns slew limit and one over its capacitance limit (pending) | run 006, `signoff run --only timing` |
 | bench, coverage, mutants, gate simulation | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs on RTL and on both netlists from four starts, 99.8% lines, 99.4% branches, mutants pass | run 006 (`--only logic,function` on the clock-tree database) |
 | equivalence, RTL match, structure, crossings | proved, listed | all pass on the clock-tree database | run 006 |
 | scan chains | 8 chains, balanced within 10% | 8 chains, 6,337 flops shifted on the final netlist, spread 0.1% | run 006, `tests/scan/run_scan_shift.py` |
-| sign-off | SIGNOFF PASS | whole run not made yet; on the final database every timing check, placement, grid, macros, routing and power pass except slack (hold) and electrical | open |
+| sign-off | SIGNOFF PASS | whole run not made yet; on the final database every timing check, placement, grid, macros, routing and power pass except slack (hold), electrical and IR drop | open |
 
 RTL freeze is declared at run 006 (commit faf4647 for the flow, RTL unchanged
 since run 002). The frozen outline is stated in `doc/specification.rst`.
@@ -45,8 +45,8 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
 - The whole `signoff run` has not been made. Run 006 routed the design to 0
   violations and wrote the final database, netlist and GDS; on it, `signoff
   run --only timing` and `--only placement,grid,macros,routing,antenna,power,ir`
-  were started. All of them reported except IR drop: only slack (hold) and
-  electrical failed, and they are listed in `signoff/pending`. DRC and LVS
+  were started. All of them reported: slack (hold), electrical and IR drop
+  failed, and they are listed in `signoff/pending`. DRC and LVS
   were not run, and the function and logic groups were run on the
   clock-tree database only.
 - Hold misses 5 endpoints by up to 5.7 ps at FF, 599 pins exceed the slew
