@@ -1,5 +1,4 @@
 BACKEND := build/backend
-SIGNOFF_OUT ?= build/signoff/tfe
 
 .PHONY: stitch clock_tree global_route route finish eco eco-finish backend check-clock-tree check-scan clean-backend
 
@@ -63,19 +62,34 @@ $(BACKEND)/final.odb: $(BACKEND)/finish.stamp
 
 backend: finish
 
+# PRE-ECO TIMING
+# The ECO is judged on the parasitics that sign-off extracts from the final database. Misses are expected at
+# this point, so the run's verdict does not stop make; the extracted parasitics must exist.
+PRE_ECO_OUT := build/signoff/pre_eco
+
+$(PRE_ECO_OUT)/parasitics/SS.spef: $(BACKEND)/final.odb
+	@echo "== sign-off timing before the ECO"
+	@signoff run signoff/tfe.toml -j $(SIGNOFF_JOBS) --only timing -D stage=final --out $(PRE_ECO_OUT) \
+		> build/signoff/pre_eco.out 2>&1 || true
+	@tail -3 build/signoff/pre_eco.out
+	@test -s $(PRE_ECO_OUT)/parasitics/SS.spef -a -s $(PRE_ECO_OUT)/parasitics/FF.spef
+
 # ECO
-# Runs on the final database with the parasitics of the last sign-off run, and finishes under its own name
+# Repairs slew, capacitance, setup and hold on the routed database, and finishes under its own name
 eco: $(BACKEND)/eco_final.odb
 
-$(BACKEND)/eco.stamp: $(BACKEND)/final.odb $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) constraints/func.sdc \
-		$(SETUP) flow/eco.tcl FORCE
+$(BACKEND)/eco.stamp: $(BACKEND)/final.odb $(PRE_ECO_OUT)/parasitics/SS.spef constraints/func.sdc $(SETUP) \
+		flow/eco.tcl FORCE
 	$(digest)
 
 $(BACKEND)/eco.odb: $(BACKEND)/eco.stamp
 	@echo "== eco"
-	@SIGNOFF_OUT=$(SIGNOFF_OUT) $(OPENROAD) flow/eco.tcl > $(BACKEND)/eco.log 2>&1 || (tail -30 $(BACKEND)/eco.log; exit 1)
+	@SIGNOFF_OUT=$(PRE_ECO_OUT) $(OPENROAD) flow/eco.tcl > $(BACKEND)/eco.log 2>&1 || (tail -30 $(BACKEND)/eco.log; exit 1)
 
-$(BACKEND)/eco_final.odb: $(BACKEND)/eco.odb flow/finish.tcl flow/layout_picture.py
+$(BACKEND)/eco_final.stamp: $(BACKEND)/eco.odb $(SETUP) flow/finish.tcl flow/layout_picture.py FORCE
+	$(digest)
+
+$(BACKEND)/eco_final.odb: $(BACKEND)/eco_final.stamp
 	@echo "== eco finish"
 	@FINISH_FROM=eco FINISH_NAME=eco_final $(OPENROAD) flow/finish.tcl > $(BACKEND)/eco_finish.log 2>&1 \
 		|| (tail -30 $(BACKEND)/eco_finish.log; exit 1)
@@ -84,8 +98,8 @@ $(BACKEND)/eco_final.odb: $(BACKEND)/eco.odb flow/finish.tcl flow/layout_picture
 check-clock-tree: $(BACKEND)/clock_tree.odb
 	python3 scripts/check_clock_tree.py $(BACKEND)/clock_tree.odb
 
-check-scan: $(BACKEND)/final.odb
-	python3 tests/scan/run_scan_shift.py $(BACKEND)/final.v --chains $(BACKEND)/scan_chains.tsv
+check-scan: $(BACKEND)/eco_final.odb
+	python3 tests/scan/run_scan_shift.py $(BACKEND)/eco_final.v --chains $(BACKEND)/scan_chains.tsv
 
 clean-backend:
 	rm -rf $(BACKEND)

@@ -93,9 +93,14 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
-# Straps wider than 1 um need 1 um of spacing along long runs
-set m8_strap {1.6 2.0 20.0 4.0}
-set m9_strap {1.6 2.0 20.0 4.0}
+# An M8 strap gets its via stack down to M5 only where no M6 strap of the other net lies under it. The M8
+# straps therefore sit in the 4.7 um gaps between M6 pairs, on the M6 pitch: a VSS strap in one gap and a
+# VDD strap in the next, 5.4 um apart (run 006 lost the stacks of three M8 straps per net on a 20 um pitch).
+lassign $m6_strap m6_width m6_spacing m6_pitch m6_offset
+set m8_width 1.6
+set m8_offset [format %.3f [expr {$m6_offset + ($m6_pitch + $m6_width + $m6_spacing) / 2.0}]]
+set m8_strap [list $m8_width [format %.3f [expr {$m6_pitch - $m8_width}]] [expr {2 * $m6_pitch}] $m8_offset]
+set m9_strap $m8_strap
 
 # PLACEMENT
 set place_density 0.62

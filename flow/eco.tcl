@@ -38,6 +38,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
+report_check_types -max_slew -max_capacitance
 
 # REPAIR
 # Cells that exist now are locked, so that only new and resized cells move in legalization
@@ -55,6 +56,9 @@ foreach vt $vt_tags {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 global_route -start_incremental
+# Sign-off's slews on extracted wires came out up to 20% over the global-route estimate (run 006: 599 load pins
+# over the SS limit), so slew and capacitance are repaired here with a margin on the extracted values.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 foreach inst $existing {
@@ -73,7 +77,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isSignal]} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] $net
         }
     }
@@ -102,3 +106,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
+report_check_types -max_slew -max_capacitance

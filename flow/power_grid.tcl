@@ -43,4 +43,36 @@ foreach inst [[ord::get_db_block] getInsts] {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Every M8 strap must reach the straps below it. A strap that pdngen could not connect is still fed from M9
+# and passes check_power_grid, but carries no current down.
+foreach net_name {VDD VSS} {
+    set straps {}
+    set stacks {}
+    foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {[[$via getTopLayer] getName] eq "M8"} {
+                    lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M8"} {
+                lappend straps [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    foreach strap $straps {
+        lassign $strap low high
+        set count 0
+        foreach y $stacks {
+            if {$y >= $low && $y <= $high} {
+                incr count
+            }
+        }
+        if {$count == 0} {
+            error "$net_name M8 strap at y [expr {$low / 1000.0}] um has no vias down to M7"
+        }
+    }
+    puts "$net_name: [llength $straps] M8 straps, [llength $stacks] vias down to M7"
+}
+
 write_db $build_dir/power_grid.odb

@@ -1,15 +1,15 @@
 include = "signoff/tfe.limits.toml"
 design = "design.json"
 
-# The database under judgement is the final one; -D stage=clock_tree (or route) judges the logic and function
-# of an earlier stage's database while the later stages run
+# The database under judgement is the ECO's final one. -D stage=final judges the routed database before the
+# ECO, and -D stage=clock_tree the logic and function of an earlier database while the later stages run.
 [vars]
-stage = "final"
+stage = "eco_final"
 
 [files]
 synth = "build/flow/synth.v"
 odb = "build/backend/$stage.odb"
-gds = "build/backend/final.gds"
+gds = "build/backend/$stage.gds"
 
 # MODES
 [[mode]]
