@@ -447,5 +447,40 @@ sized for a static drop of at most 3% per rail at the workload's power, with
 power in all). The chip's grid above the block takes its own share of the
 drop, so the block's 3% is the block's alone.
 
+.. list-table:: Straps (width and pitch per net, in um)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+
+Every via between M5 and M9 joins two straps. M7 gives up about an eighth of
+its tracks to the straps for this. A stack from M8 straight down to M5 would
+need M6 and M7 pads as tall as the M8 strap, which the M6 width and V7
+enclosure rules forbid, and an M8 strap over an M6 strap of the other net gets
+no stack at all. Run 006 had both faults (a drop of 8.7% on VSS). The
+power-grid stage fails on an M8 strap without vias to M7.
+
 SLVT cells are held at or below 25% of the cell count, for the chip's leakage
 budget. LVT is unrestricted.

@@ -93,13 +93,11 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
-# An M8 strap gets its via stack down to M5 only where no M6 strap of the other net lies under it. The M8
-# straps therefore sit in the 4.7 um gaps between M6 pairs, on the M6 pitch: a VSS strap in one gap and a
-# VDD strap in the next, 5.4 um apart (run 006 lost the stacks of three M8 straps per net on a 20 um pitch).
-lassign $m6_strap m6_width m6_spacing m6_pitch m6_offset
-set m8_width 1.6
-set m8_offset [format %.3f [expr {$m6_offset + ($m6_pitch + $m6_width + $m6_spacing) / 2.0}]]
-set m8_strap [list $m8_width [format %.3f [expr {$m6_pitch - $m8_width}]] [expr {2 * $m6_pitch}] $m8_offset]
+# M7 carries straps so that every via between M5 and M9 joins two straps. Via stacks from M8 straight down to
+# M5 need pads on M6 and M7 as tall as the M8 strap, which break the M6 width and V7 enclosure rules (run 006).
+# 0.544 um is an odd multiple of the M7 minimum width, as the deck asks.
+set m7_strap {0.544 0.256 10.8 2.0}
+set m8_strap {1.6 3.8 10.8 3.4}
 set m9_strap $m8_strap
 
 # PLACEMENT

@@ -24,7 +24,7 @@ unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 
 # LAYER ADJUSTMENTS
-# M2 and M3 carry most pin access and lose more of their capacity. M5 and M6 hold the power straps, which
+# M2 and M3 carry most pin access and lose more of their capacity. M5 to M7 hold the power straps, which
 # global routing already sees as blockages. With 0.50 on M2 (run 004) global routing needed nine extra
 # iterations to clear M2 overflow while M7 carried 8% of its capacity, and the first detailed iteration of
 # run 003 left 11,124 end-of-line keep-out violations on M2; the upper layers take more of the wiring here.

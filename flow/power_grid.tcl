@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap] {
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
     lassign $strap width spacing pitch offset
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
@@ -19,9 +19,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The stack from M6 up to M8 passes M7 with pads only, so M7 stays for signals. Default via arrays break
-# the V6 and V8 spacing rules, hence the cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Default via arrays break the V6, V7 and V8 spacing rules, hence the cut pitches
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
