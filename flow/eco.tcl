@@ -89,6 +89,8 @@ dict for {name net} $touched {
 }
 puts "Nets rerouted: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+# The router takes the whole die again, so it gets the cores of the routing stage; this stage also runs alone
+set_thread_count 14
 # Layers come from set_routing_layers (M2 to M7 for signals), which the router reads
 detailed_route \
     -output_drc $build_dir/eco_drc.rpt \
