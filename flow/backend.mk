@@ -98,8 +98,8 @@ $(BACKEND)/eco_final.odb: $(BACKEND)/eco_final.stamp
 check-clock-tree: $(BACKEND)/clock_tree.odb
 	python3 scripts/check_clock_tree.py $(BACKEND)/clock_tree.odb
 
-check-scan: $(BACKEND)/eco_final.odb
-	python3 tests/scan/run_scan_shift.py $(BACKEND)/eco_final.v --chains $(BACKEND)/scan_chains.tsv
+check-scan: $(BACKEND)/final.odb
+	python3 tests/scan/run_scan_shift.py $(BACKEND)/final.v --chains $(BACKEND)/scan_chains.tsv
 
 clean-backend:
 	rm -rf $(BACKEND)

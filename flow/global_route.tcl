@@ -43,14 +43,15 @@ report_worst_slack -min
 # Each round reroutes the nets that repair changed, and rerouting can lengthen a net by a detour: in run 006 a
 # hold round after one full round took setup from -17 to -102 ps through two nets of 35 and 55 fF whose
 # drivers were never resized. Every round therefore repairs slew and capacitance, setup and hold, and a
-# round follows while any is still missed, up to four. Slews on extracted wires came out up to 20% over these
-# estimates in run 006 (599 load pins over the SS limit at sign-off), hence the slew margin.
+# round follows while any is still missed, up to four. Against sign-off's extracted parasitics, these estimates
+# read slews up to 20% low and hold 10.8 ps high in run 006 (599 slew pins and 5 hold endpoints missed at
+# sign-off), hence the slew and hold margins.
 proc repair_round {round} {
     global build_dir
     global_route -start_incremental
     repair_design -slew_margin 15 -cap_margin 5
     repair_timing -setup -repair_tns 100 -max_passes 5
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 10
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/global_route_congestion_$round.rpt
     estimate_parasitics -global_routing

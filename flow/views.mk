@@ -1,5 +1,5 @@
 VIEWS ?= build/views
-VIEWS_FROM ?= eco_final
+VIEWS_FROM ?= final
 
 .PHONY: views check-views
 
