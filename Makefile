@@ -124,18 +124,17 @@ include flow/backend.mk
 include flow/views.mk
 
 # SIGN-OFF
-# Every stage to the final views, then the whole sign-off run and the project's own checks. A miss of an own
-# check is reported and the others still run; the target fails if any of them failed. The ECO stage is not
-# in this chain yet: its detailed routing takes the whole die again (runs/007).
+# Every stage to the ECO's final views, then the whole sign-off run and the project's own checks. A miss of an
+# own check is reported and the others still run; the target fails if any of them failed.
 .PHONY: signoff
-signoff: finish
+signoff: eco
 	@status=0; \
 	signoff run signoff/tfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tfe || status=1; \
-	python3 scripts/check_floorplan.py $(BACKEND)/final.odb || status=1; \
-	python3 scripts/check_bitslice.py $(BACKEND)/final.odb $(FLOW)/bitslice_sites.tsv || status=1; \
-	python3 scripts/check_vt.py $(BACKEND)/final.odb || status=1; \
-	python3 scripts/check_clock_tree.py $(BACKEND)/final.odb || status=1; \
-	python3 tests/scan/run_scan_shift.py $(BACKEND)/final.v --chains $(BACKEND)/scan_chains.tsv || status=1; \
+	python3 scripts/check_floorplan.py $(BACKEND)/eco_final.odb || status=1; \
+	python3 scripts/check_bitslice.py $(BACKEND)/eco_final.odb $(FLOW)/bitslice_sites.tsv || status=1; \
+	python3 scripts/check_vt.py $(BACKEND)/eco_final.odb || status=1; \
+	python3 scripts/check_clock_tree.py $(BACKEND)/eco_final.odb || status=1; \
+	python3 tests/scan/run_scan_shift.py $(BACKEND)/eco_final.v --chains $(BACKEND)/scan_chains.tsv || status=1; \
 	python3 scripts/check_reset_x.py || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status

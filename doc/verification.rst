@@ -138,3 +138,8 @@ Own scripts
    * - ``tests/scan/run_scan_shift.py``
      - a pattern shifted through every chain of the netlist (Verilator)
      - a netlist with chain 3 cut at position 400
+   * - ``flow/power_grid.tcl`` (supply checks)
+     - every supply pin connected, ``check_power_grid`` on both nets, every
+       M8 strap joined to M7 by vias
+     - the grid of run 006 (M8 on a 20 um pitch), whose VDD strap at
+       107.88 um had no vias down to M7

@@ -75,7 +75,7 @@ $(PRE_ECO_OUT)/parasitics/SS.spef: $(BACKEND)/final.odb
 	@test -s $(PRE_ECO_OUT)/parasitics/SS.spef -a -s $(PRE_ECO_OUT)/parasitics/FF.spef
 
 # ECO
-# Repairs slew, capacitance, setup and hold on the routed database, and finishes under its own name
+# Mends slew misses on the routed database by Vt swaps, and finishes under its own name
 eco: $(BACKEND)/eco_final.odb
 
 $(BACKEND)/eco.stamp: $(BACKEND)/final.odb $(PRE_ECO_OUT)/parasitics/SS.spef constraints/func.sdc $(SETUP) \
@@ -98,8 +98,8 @@ $(BACKEND)/eco_final.odb: $(BACKEND)/eco_final.stamp
 check-clock-tree: $(BACKEND)/clock_tree.odb
 	python3 scripts/check_clock_tree.py $(BACKEND)/clock_tree.odb
 
-check-scan: $(BACKEND)/final.odb
-	python3 tests/scan/run_scan_shift.py $(BACKEND)/final.v --chains $(BACKEND)/scan_chains.tsv
+check-scan: $(BACKEND)/eco_final.odb
+	python3 tests/scan/run_scan_shift.py $(BACKEND)/eco_final.v --chains $(BACKEND)/scan_chains.tsv
 
 clean-backend:
 	rm -rf $(BACKEND)

@@ -1,5 +1,5 @@
 VIEWS ?= build/views
-VIEWS_FROM ?= final
+VIEWS_FROM ?= eco_final
 
 .PHONY: views check-views
 

@@ -1,10 +1,10 @@
 include = "signoff/tfe.limits.toml"
 design = "design.json"
 
-# The database under judgement is the final one. -D stage=eco_final judges the ECO's database, and
-# -D stage=clock_tree the logic and function of an earlier database while the later stages run.
+# The database under judgement is the ECO's final one. -D stage=final judges the routed database before the
+# ECO, and -D stage=clock_tree the logic and function of an earlier database while the later stages run.
 [vars]
-stage = "final"
+stage = "eco_final"
 
 [files]
 synth = "build/flow/synth.v"

@@ -1,0 +1,204 @@
+=====================================================
+Run 007: power grid through M7, ECO stage, clean build
+=====================================================
+
+Run 007 mends the two layout faults that run 006 left (static drop and the
+DRC deck), adds the ECO stage to ``make signoff``, and then rebuilds the
+block from a clean checkout to GDS and runs the whole sign-off. The RTL and
+constraints are those of run 006.
+
+Static drop
+===========
+
+Run 006 dropped 6.43% on VDD and 8.71% on VSS against 3%::
+
+    fail drop/VDD: 6.4291 % (at most 3), 45 mV at u_context_store.u_bank_1.u_ram (11.254, 105.792)
+    fail drop/VSS: 8.7084 % (at most 3), 61 mV at clkbuf_macro_u_field_interpolator_gen_bank_6__u_bank_u_ram (186.732, 134.46)
+
+The drop was not local to the macros. On the VSS voltage map the whole band
+above y = 96 um sat at 55 to 61 mV, while the south half stayed under 7 mV.
+The current through the vias between M7 and M8 showed why. Of the seven M8
+straps of each net only four carried current down, and VSS had none above
+y = 92 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - M8 strap (um)
+     - VDD current (mA)
+     - M8 strap (um)
+     - VSS current (mA)
+   * - 8.7
+     - 22.4
+     - 5.1
+     - 13.1
+   * - 28.7
+     - 0
+     - 25.1
+     - 16.4
+   * - 48.7
+     - 14.9
+     - 45.1
+     - 0
+   * - 68.7
+     - 18.8
+     - 65.1
+     - 16.8
+   * - 88.7
+     - 0
+     - 85.1
+     - 48.0
+   * - 108.7
+     - 0
+     - 105.1
+     - 0
+   * - 128.7
+     - 38.2
+     - 125.1
+     - 0
+
+The M8 straps joined M5 through via stacks that passed M6 and M7 on pads.
+On a 20 um pitch, some M8 straps lay over an M6 strap of the other net
+(for example VDD at 27.88 to 29.48 um over VSS M6 at 28.449 to 28.737 um),
+and pdngen left those without a stack. Such a strap is still fed from M9,
+so ``check_power_grid`` passed. The power-grid stage now fails on an M8
+strap without vias down to M7; it fails on the run 006 grid::
+
+    Error: pg.tcl, 76 VDD M8 strap at y 107.88 um has no vias down to M7
+
+DRC
+===
+
+``signoff run --only drc,lvs -D stage=final`` on run 006's GDS passed LVS
+and failed DRC on two rules that stock blocks do not break::
+
+    PASS  lvs          7 of 7 items passed, 311 s
+    FAIL  drc          3 of 5 items passed, 1435 s
+            fail rule/M6.W.2: 73 of 'Max. vertical width of M6 : 640nm' at (39.37, 48.68) in tfe, ...
+            fail rule/V7.M7.EN.1: 22 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+
+Both lie at the same stacks. The stack's via arrays took the whole overlap
+of the 0.12 um M5 strap and the 1.6 um M8 strap (21 cuts in one column), so
+its M6 pad was 1.51 um tall and its M7 pad 32 nm wide, with the end cuts
+flush to its edges.
+
+Grid change
+===========
+
+M7 now carries straps of 0.544 um (an odd multiple of the M7 minimum width,
+as rule M7.W.3 asks) on a 10.8 um pitch, and every via between M5 and M9
+joins two straps: M6 to M7 and M7 to M8 with a 78 nm cut pitch, M8 to M9
+with 114 nm. M8 and M9 went to a 10.8 um pitch as well. The stacks from M8 to
+M5 are gone.
+
+Both grids were judged on run 006's routed database, with its grid ripped
+up and rebuilt, by a scratch run of OpenROAD's ``analyze_power_grid`` with
+the instance powers, layer resistances and M9 feed points of run 006's
+sign-off log. This is not a sign-off result, and the signal wires of run 006
+stayed in place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - grid
+     - VDD drop
+     - VSS drop
+   * - run 006 (as signed off)
+     - 6.43%
+     - 8.71%
+   * - run 006, rebuilt by the same script
+     - 6.43%
+     - 8.71%
+   * - M8 in the gaps between M6 pairs, M5-to-M8 stacks
+     - 1.03%
+     - 1.01%
+   * - M7 straps, no stacks (this run)
+     - 1.49%
+     - 1.30%
+
+The second row shows that the scratch analysis repeats the sign-off figure.
+The third grid was dropped for its stacks' DRC errors. On run 006's placed
+database with the new grid (no signal wires), ``signoff run --only drc``
+passed, with 62 of the 308 windows drawn::
+
+    PASS  drc          3 of 3 items passed, 472 s
+            note: 37986 markers lie in 11 rules that stock blocks break too, and are not judged
+
+The drop figures are estimates, since the SRAM views are typical only.
+
+ECO stage
+=========
+
+``flow/eco.tcl`` had not run before. On run 006's final database, with the
+parasitics of run 006's sign-off timing, its first attempt stopped after the
+repairs on a call that does not exist (``dbITerm isSignal``), which is fixed.
+The second attempt repaired, in the stage's own report (SPEF for unchanged
+nets, wire-load estimates for new ones)::
+
+    worst slack max 6.47
+    worst slack min -5.66
+    [INFO RSZ-0034] Found 213 slew violations.
+    [INFO RSZ-0036] Found 7 capacitance violations.
+    [INFO RSZ-0038] Inserted 209 buffers in 213 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 11 endpoints with hold violations.
+        final |       0 |      11 |            0 |    +0.0% |   5.136 |   0.000 | ...gen_bank[6].u_bank.u_ram/we_in
+    Nets rerouted: 485
+
+The stage's starting slacks equal sign-off's (+6.5 ps and -5.7 ps). Its
+detailed routing then took the whole die again, not only the 485 nets::
+
+    Completing 30% with 3820 violations.
+        elapsed time = 00:08:00, memory = 27542.29 (MB).
+    Completing 70% with 6529 violations.
+        elapsed time = 00:19:34, memory = 27671.73 (MB).
+
+At 10 threads this is the pace of the first full routing, so it would have
+needed more than an hour, and it was stopped to leave the memory to the
+clean build. ``make signoff`` therefore stops at the final database, and
+``make eco`` (sign-off timing on the final database, the ECO, and its own
+finish to ``eco_final``) stays a stage of its own. To need less from it,
+repair on global routes now keeps a 15% slew margin and a 15 ps hold margin,
+since the estimates there read slews up to 20% low and hold 10.8 ps high
+against sign-off in run 006.
+
+Clean build
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone with an empty
+``build/`` (commit 0d798bc for synthesis to the clock tree, aeccb2a from
+global routing on; the commits between change only the ECO stage, the
+global-route margins and the ``signoff`` target). Every stage ran at
+4 threads, detailed routing at 14.
+
+The clock-tree stage ended at -0.73 ps setup and +6.17 ps hold on
+placement estimates. Global routing needed 7 extra iterations and ended
+with no overflow; M7 now carries 10.8% of its capacity. Repair on global
+routes, with the new margins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - after
+     - setup WNS
+     - hold WNS
+     - repairs
+   * - global route
+     - -111.2 ps
+     - -10.8 ps
+     -
+   * - round 1
+     - -62.1 ps
+     - +2.7 ps
+     - 176 slew nets, 287 + 44 buffers, 1,575 hold buffers
+   * - round 2
+     - -1.1 ps
+     - +11.7 ps
+     - 47 slew nets, 84 + 3 buffers, 162 hold buffers
+   * - round 3
+     - +0.19 ps
+     - +15.0 ps
+     - 1 slew net, 3 buffers, 1 hold buffer
