@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
-SUPPLY_LAYERS = {"M1", "M2", "M4", "M5", "M6", "M8", "M9"}
+SUPPLY_LAYERS = {"M1", "M2", "M4", "M5", "M6", "M7", "M8", "M9"}
 ORIENTATIONS = {"R0", "MY"}
 TARGET_UTILIZATION = 0.54
 ASPECT_RATIO = 1.6
@@ -273,8 +273,8 @@ def check_design(report, block, settings):
     report.item("routing/signal_layers", not wrong_wires,
                 "signal wires on M1..M7 only" + (f"; first {wrong_wires[0]}" if wrong_wires else ""))
     report.item("routing/supply_layers", bool(supply_layers) and supply_layers <= SUPPLY_LAYERS
-                and {"M1", "M2", "M5", "M6", "M8", "M9"} <= supply_layers,
-                f"supply straps on {' '.join(sorted(supply_layers)) or 'nothing'} (plan M1 M2 M5 M6 M8 M9, M4 in macros)")
+                and {"M1", "M2", "M5", "M6", "M7", "M8", "M9"} <= supply_layers,
+                f"supply straps on {' '.join(sorted(supply_layers)) or 'nothing'} (plan M1 M2 M5 to M9, M4 in macros)")
 
     # SCAN
     plain = [inst.getName() for inst in cells if inst.getMaster().getName().startswith(("DFF", "DHL", "DLL"))]
