@@ -128,10 +128,11 @@ passed, with 62 of the 308 windows drawn::
 
 The drop figures are estimates, since the SRAM views are typical only.
 
-ECO stage
-=========
+ECO by repair and rerouting
+===========================
 
-``flow/eco.tcl`` had not run before. On run 006's final database, with the
+The ECO stage of run 006 (repair with buffers, then detailed routing of the
+touched nets) had not run before. On run 006's final database, with the
 parasitics of run 006's sign-off timing, its first attempt stopped after the
 repairs on a call that does not exist (``dbITerm isSignal``), which is fixed.
 The second attempt repaired, in the stage's own report (SPEF for unchanged
@@ -157,12 +158,10 @@ detailed routing then took the whole die again, not only the 485 nets::
 
 At 10 threads this is the pace of the first full routing, so it would have
 needed more than an hour, and it was stopped to leave the memory to the
-clean build. ``make signoff`` therefore stops at the final database, and
-``make eco`` (sign-off timing on the final database, the ECO, and its own
-finish to ``eco_final``) stays a stage of its own. To need less from it,
-repair on global routes now keeps a 15% slew margin and a 15 ps hold margin,
-since the estimates there read slews up to 20% low and hold 10.8 ps high
-against sign-off in run 006.
+clean build. To need less from an ECO, repair on global routes now keeps a
+15% slew margin and a 15 ps hold margin, since the estimates there read slews
+up to 20% low and hold 10.8 ps high against sign-off in run 006. The first
+clean build below ran with ``make signoff`` stopping at the final database.
 
 Clean build
 ===========
@@ -202,3 +201,110 @@ routes, with the new margins:
      - +0.19 ps
      - +15.0 ps
      - 1 slew net, 3 buffers, 1 hold buffer
+
+Detailed routing went as in run 006 and ended clean in its fifth iteration
+(1 h 28 min at 14 threads, 30 GB at its peak)::
+
+    Number of violations = 27702.    iteration 0
+    Number of violations = 6408.     iteration 1
+    Number of violations = 5705.     iteration 2
+    Number of violations = 157.      iteration 3
+    Number of violations = 2.        iteration 4 (first pass)
+    Number of violations = 0.
+    Total wire length = 625630 um.
+    Total number of vias = 965667.
+
+``make finish`` wrote the final database, netlist and GDS, and the whole
+sign-off run followed (``-j 12``, 21 min)::
+
+    PASS  lvs          7 of 7 items passed, 539 s
+    OPEN  electrical   5 of 13 items passed, 598 s
+            fail slew/func/SS: 40 pins over; worst u_operand_network._33433_/B 0.347 ns (at most 0.32) ...
+            fail capacitance/func/FF: 1 pins over; worst u_register_file._48826_/Y 23.48 fF (at most 23.04) ...
+    FAIL  slack        36 of 37 items passed, 603 s
+            fail pending/hold/*/FF: nothing fails under the pending row tfe:slack:hold/*/FF: remove the row
+    FAIL  ir           2 of 3 items passed, 980 s
+            fail pending/*: nothing fails under the pending row tfe:ir: remove the row
+    PASS  drc          3 of 3 items passed, 1190 s
+            note: 56481 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 1191 s
+    PASS  routing      5 of 5 items passed, 1246 s
+    SIGNOFF FAIL tfe (not signed off): 24 passed; failed: ir, slack; open: electrical; not applicable:
+        lock, frozen, antenna, rebuilt, levels, faults, record
+
+Slack and IR failed only because their pending rows no longer had anything
+under them. The figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 006
+     - run 007
+   * - setup WNS at SS
+     - +6.5 ps
+     - +11.2 ps
+   * - hold WNS at FF
+     - -5.7 ps (5 endpoints)
+     - +3.2 ps
+   * - slew pins over 0.32 ns at SS
+     - 599 (worst 0.384 ns)
+     - 40 (worst 0.347 ns)
+   * - capacitance pins over
+     - 1 (23.57 fF)
+     - 1 (23.48 fF)
+   * - IR drop
+     - 8.71%
+     - 1.49% (10.4 mV)
+   * - DRC
+     - M6.W.2, V7.M7.EN.1 (95 markers)
+     - 0
+   * - placed cells
+     - 77,589
+     - 79,308
+   * - utilization
+     - 57.2%
+     - 57.7%
+   * - wire
+     - 638,230 um
+     - 625,630 um
+   * - power at TT (estimate)
+     - 65.98 mW
+     - 65.96 mW
+
+The own checks passed except ``scripts/check_floorplan.py``, which still held
+the supply layers to the old plan without M7::
+
+    FAIL  routing/supply_layers: supply straps on M1 M2 M5 M6 M7 M8 M9 (plan M1 M2 M5 M6 M8 M9, M4 in macros)
+
+The plan now has M7, and the check fails on the run 006 database, which has
+no M7 straps. Clock tree: 215.9 ps and 46.5 ps skew at SS, 127.1 ps and
+26.2 ps at FF. SLVT 3.89% of 79,308 cells; bit-slice placement, scan shift
+(8 chains, 6,337 flops), reset X and the hand-off views (``make views`` from
+the final database, ``scripts/check_views.py``) pass.
+
+ECO by Vt swap
+==============
+
+An ECO that adds a buffer costs a detailed routing of the whole die, so the
+ECO stage now mends slew misses without new wires. ``flow/eco.tcl`` reads
+the final database with the parasitics that sign-off extracted from it, and
+moves the driver of each late net to the next faster Vt (R to L, L to SL),
+whose cell has the same footprint and pins. On run 007's final database and
+its sign-off parasitics, the stage's own analysis started from sign-off's
+figures and cleared every slew miss in one round::
+
+    worst slack max 11.20
+    worst slack min 3.17
+    Round 1: 12 drivers of late nets, 12 moved to a faster Vt
+    worst slack max 11.20
+    worst slack min 3.17
+
+Nine ``BUFx2``, two inverters and one ``OR3x1`` moved (nine from R to L, three
+from L to SL). The capacitance miss is out of its reach: the driver is an
+``AOI21x1``, the largest AOI21, every Vt has the same 23.04 fF limit, and the
+load is mostly wire to one far scan flop. It stays in ``signoff/pending``.
+``make signoff`` now runs sign-off timing on the final database, the ECO, its
+finish to ``eco_final``, and then the whole run and the own checks on
+``eco_final``.
