@@ -308,3 +308,31 @@ load is mostly wire to one far scan flop. It stays in ``signoff/pending``.
 ``make signoff`` now runs sign-off timing on the final database, the ECO, its
 finish to ``eco_final``, and then the whole run and the own checks on
 ``eco_final``.
+
+Sign-off after the ECO
+======================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again in the same clone at
+commit 1e80903. Synthesis to the final database were up to date by their
+content stamps; sign-off timing on the final database (16 min), the ECO
+(the same 12 swaps as above) and its finish followed, then the whole run on
+``eco_final`` (23 min)::
+
+    OPEN  electrical   7 of 13 items passed, 619 s
+            fail capacitance/func/FF: 1 pins over; worst u_register_file._48826_/Y 23.48 fF (at most 23.04) [open: ...]
+    PASS  slack        36 of 36 items passed, 631 s
+    PASS  ir           2 of 2 items passed, 1390 s
+    PASS  drc          3 of 3 items passed, 1368 s
+    SIGNOFF OPEN tfe (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna,
+        rebuilt, levels, faults, record
+
+Setup (+11.2 ps at SS), hold (+3.2 ps at FF), power (65.96 mW) and drop
+(1.49%) are as before the ECO to the figures' last digit. The own checks
+(floorplan, bit-slice, SLVT 3.89%, clock tree, scan shift on
+``eco_final.v``, reset X, views) passed. ``runs/signoff.csv`` holds this
+run's figures.
+
+Not run or not judged: the ``lock`` check has no locked copy in a clean
+checkout; the DRC deck ran on 62 of 308 windows, as sign-off draws them; the
+drop and power rest on typical-only SRAM views and are estimates. The ECO
+that adds buffers and routes again was stopped, as described above.

@@ -13,3 +13,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 006b,533d26d,detailed route and finish,6.5,0,-5.7,0,0,77589,16353,sign-off timing at SS and FF with extracted parasitics; 5 hold endpoints and 599 slew pins missed; insertion 215.9 ps
 006c,533d26d,sign-off DRC and LVS on the final database,,,,,95,77589,16353,LVS passes; DRC M6.W.2 and V7.M7.EN.1 at the M5-to-M8 stacks (62 of 308 windows); 3 of 7 M8 straps per net had no stack (8.71% drop)
 007,aeccb2a,detailed route and finish (clean checkout),11.2,0,3.2,0,0,79308,16361,make signoff from an empty build/: every check but electrical passes; IR 1.49%; 40 slew pins and 1 capacitance pin over
+007b,1e80903,ECO (Vt swap) and whole sign-off (clean checkout),11.2,0,3.2,0,0,79308,16361,SIGNOFF OPEN: 26 checks pass; 12 Vt swaps clear 40 slew pins; one capacitance pin (23.48 fF vs 23.04) pending

@@ -15,17 +15,19 @@ the tracks' context.
 *Routed design of run 007 (commit aeccb2a), die 215.95 x 135.81 um; the
 regular lines are the power straps.*
 
-The design is **not signed off**. The whole `signoff run` made by `make
-signoff` from a clean checkout (run 007) passes every check except
-electrical, where one driver exceeds its capacitance limit by 0.33 fF. The
-tables below say what is closed and what is open, and which commit and run
-each figure comes from.
+The design is **not signed off**. The whole `signoff run` that `make
+signoff` makes from a clean checkout (run 007, ECO included) gives SIGNOFF
+OPEN: 26 checks pass, and electrical stays open on one driver that exceeds
+its capacitance limit by 0.33 to 0.44 fF (`signoff/pending`). The tables
+below say what is closed and what is open, and which commit and run each
+figure comes from.
 
 ## Targets and measured results
 
 Figures are from run 007, the `make signoff` of a clean checkout (commits
-0d798bc to aeccb2a for the layout, `build/signoff/tfe/report.json`), unless
-the row says otherwise. Power, IR drop and paths through the SRAMs are
+0d798bc to aeccb2a for the layout, 1e80903 for the ECO and the checks;
+`build/signoff/tfe/report.json` of the ECO's final database), unless the row
+says otherwise. Power, IR drop and paths through the SRAMs are
 estimates, because the SRAM views are typical only.
 
 | target | limit | measured | from |
@@ -41,14 +43,14 @@ estimates, because the SRAM views are typical only.
 | clk_core insertion delay and skew | 350 ps, 80 ps at SS | 215.9 ps and 46.5 ps at SS, 127.1 ps and 26.2 ps at FF, extracted | run 007, `scripts/check_clock_tree.py` |
 | power and static IR drop | 3% per rail | 65.96 mW at TT on the workload run (47.8 mW in the macros); drop 1.49% (10.4 mV) | run 007, `signoff run` (power, ir) |
 | port budgets (470, 590, 1,290 ps), clocks and constraints | met at sign-off | port skew 21.8 ps, clock slew 51.6 ps; clocks, sdc, constrained, exceptions, corners and parasitics pass | run 007, `signoff run` |
-| slew and capacitance | Liberty limits | 40 load pins over the 0.32 ns slew limit (worst 0.347 ns) before the ECO; one driver at 23.37 to 23.48 fF against 23.04 fF (pending) | run 007, `signoff run` on the final database |
+| slew and capacitance | Liberty limits | slew met after the ECO (40 load pins over 0.32 ns before it, worst 0.347 ns); one driver at 23.37 to 23.48 fF against 23.04 fF (pending) | run 007, `signoff run` before and after the ECO |
 | bench, coverage, mutants, gate simulation | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | every run on RTL and on both netlists, 99.8% lines, 99.4% branches, 96.7% of mutants (95% of control mutants), gate simulation 20 of 20 | run 007, `signoff run` |
 | equivalence, RTL match, structure, crossings | proved, listed | all pass | run 007, `signoff run` |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations (62 of 308 windows drawn), LVS 7 of 7 | run 007, `signoff run` |
 | scan chains | 8 chains, balanced within 10% | 8 chains, 6,337 flops shifted on the final netlist, spread 0.1% | run 007, `tests/scan/run_scan_shift.py` |
 | reset | no control output unknown after each reset | passes | run 007, `scripts/check_reset_x.py` |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built from the final database, `scripts/check_views.py` passes | run 007, `make views` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, electrical open, and slack and ir failed only on pending rows that no longer failed (since removed) | run 007, `make signoff` |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS | built from the ECO's final database, `scripts/check_views.py` passes | run 007, `make views` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, electrical open (one capacitance pin); lock, frozen, antenna, rebuilt, levels, faults and record not applicable | run 007, `make signoff` |
 
 RTL freeze is declared at run 006 (commit faf4647 for the flow, RTL unchanged
 since run 002). The frozen outline is stated in `doc/specification.rst`.
@@ -60,10 +62,9 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
   far scan flop. The ECO stage swaps Vt, which keeps every wire, and all Vts
   have the same limit; a buffer or a move needs detailed routing again, which
   took the whole die (runs/007). It stands in `signoff/pending`.
-- The ECO stage (`make eco`) moves the drivers of the 40 late slew pins to a
-  faster Vt. On the final database's parasitics, 12 swaps clear every slew
-  miss with setup and hold unchanged; its sign-off run is recorded in
-  runs/007 once made.
+- The ECO stage mends slew only by Vt swaps (12 cells in run 007), because
+  an ECO with new buffers needs detailed routing of the whole die again
+  (over an hour here). The capacitance pin above needs such an ECO.
 - The clock nets route on M4 to M7. The specification puts the clock wires on
   M5 and above, and global routing with the clock nets on M5 to M7 had not
   removed its overflow after 25 extra iterations (run 006).
