@@ -62,3 +62,9 @@ load_ff = 4
 figure = "lane_cycles_per_track"
 value = "bench_track_cycles * bench_lanes"
 max = 4800
+
+# FROZEN OUTLINE
+# Die of the outline frozen at RTL freeze: 54% utilization at 1.6:1, 215.946 x 135.810 um
+[[goal]]
+figure = "die_area_um2"
+max = 29328
