@@ -5,7 +5,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. Each row below is a fault that was
 shown with a failing case, the fix now in the specification, and the test or
-run that shows the fix. A second set of cases (R2-1 to R2-3) came from a later
+run that shows the fix. A second set of cases (R2-1 to R2-4) came from a later
 reading of the plan and the requirements.
 
 Whether each covering test passes on the design as it stands is in the
@@ -142,3 +142,18 @@ README's table of open items.
      - The first overflow fixes the saturation direction and flag until the
        next load, and the order of the terms is part of the result.
      - ``tests/model/test_fit.py``; lane unit test (``tests/unit/``)
+   * - R2-4
+     - The plan registers every port next to its pin. A registered
+       ``res_ready`` (or ``axi_bready``, ``axi_rready``) reaches the output
+       register one cycle late, so a beat that the sink has already taken is
+       offered again, unless each stream gets a second, skid output register.
+     - medium
+     - The three ready inputs select the hold multiplexer of their output
+       registers directly, as ``interface.rst`` states. Every other input is
+       captured next to its pin. The ready paths are pin, multiplexer select
+       and flop, and they are held to the port budgets (590 ps for ``res_``,
+       1,290 ps for ``axi_``) like every other port. The RTL is unchanged, so
+       the frozen design stays as it is.
+     - sign-off timing in ``func`` (port budgets and port skew); bench
+       ``backpressure`` (``res_ready`` low at random and in stalls) and
+       ``axi`` (``axi_bready`` and ``axi_rready`` held low at random)

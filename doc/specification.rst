@@ -341,6 +341,18 @@ estimate of 7,400 um2 of cells gave a core of about 200 x 126 um. The
 synthesized design of run 002 has about 9,250 um2 of cells with their scan
 flops, so the core is 28,573 um2, 213.79 x 133.65 um.
 
+The plan's size is the synthesized count at ``LANES`` = 3, the smallest lane
+count allowed: 71,855 cells (run 007). The requirements give about 50,000 as
+an estimate, and the plan's first count of 52,000 undercounted three units
+(``runs/001_first_synthesis.rst``):
+
+* the field interpolator, whose eight 21 x 13 products per cycle and five
+  13 x 13 weight multipliers take most of its cells;
+* the register file and operand network, because every lane, the divider and
+  the interpolator select from sixteen 24-bit buses;
+* the configuration registers, because the eight-plane table holds 8 x 6
+  registers.
+
 The outline is frozen at RTL freeze (``runs/006_first_full_pass.rst``):
 
 .. list-table::
@@ -419,9 +431,13 @@ Port budgets
 
 Each interface has a budget outside the block, counted from the mean clock
 arrival at the registers: 470 ps for ``trk_``, 590 ps for ``res_`` and
-1,290 ps for ``axi_``, for inputs and outputs alike. Every port is registered
-next to its pin, so the block's share of the 1.176 ns period is one pin-to-flop
-wire and at most a buffer.
+1,290 ps for ``axi_``, for inputs and outputs alike. Every output comes from a
+flop and every input is captured in a flop next to its pin, so the block's
+share of the 1.176 ns period is one pin-to-flop wire and at most a buffer. The
+three ready inputs (``res_ready``, ``axi_bready``, ``axi_rready``) are the
+exception, because a registered ready would stop the output register one cycle
+too late. Each selects the hold multiplexer of its output flops, which adds
+one multiplexer to its path inside the block (design review R2-4).
 
 Clock tree
 ----------
