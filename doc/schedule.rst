@@ -60,7 +60,8 @@ The cycle count of a batch is built from these parts:
    * - phase
      - cycles
    * - load
-     - 9 per context
+     - 9 per context, one store word a cycle in word order 0 to 8, with the
+       packet taken from the track input in the cycle of word 8
    * - kernel run
      - ``(R * n + S - 1) * II``
    * - kernel change

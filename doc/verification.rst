@@ -68,11 +68,32 @@ Each runner builds its benches with Verilator and compares every result with
        load and unload words, flags, the idle rule
      - liveness, an unload word and the idle counter, each broken in turn
 
-Two broken copies of the crossing still pass its bench: the ``armed_q`` term
-taken out of the clearing of the core reset mark, and the cfg reset mark
-cleared without waiting for its echo. Both need a skew between two
-synchronizers or a reset shorter than one clock, which a zero-delay
-simulation does not produce.
+The crossing bench runs with a synchronizer model
+(``tests/unit/synchronizer_skew.sv``) whose first flop takes a changing input
+one edge late at random, at the specified clocks with two phase offsets and
+with ``clk_core`` slower than ``clk_cfg``, and with one-cycle resets of each
+domain in mid-transfer (a core reset twice, the second swept in 125 ps steps).
+The cfg reset mark cleared without waiting for its echo now fails it
+(unexpected field-map writes and wrong read data). The ``armed_q`` term taken
+out of the clearing of the core reset mark still passes. The cfg half drops
+the request and raises the echo on one ``clk_cfg`` edge, so the core sees the
+two within one cycle of each other, and taking the stale request again would
+need two cycles of skew between the synchronizers. This broken copy stays a
+listed miss.
+
+The two mutants that survive sign-off's mutant check change no port of the
+top level, so only unit benches catch them:
+
+* a bit of the divider's leading-zero count (``leading_zero_count.sv``,
+  ``count_2[5]``) matters only for operands of magnitude 4 to 15, which the
+  kernels never divide. The divider bench runs every magnitude below 64 and
+  fails on it (864 errors in 25,488 results).
+* a bit of the sequencer's load word counter (``load_word_q[2]``) loads the
+  nine words in another order with the same store contents. The sequencer
+  bench checks the load order of ``schedule.rst`` and fails on it.
+
+Sign-off's mutant check runs only the top-level bench, so its figure still
+counts both as survivors.
 
 Top-level bench
 ===============
@@ -87,11 +108,16 @@ ready pulses, results held until taken, counters. Its ten runs are
 ``workload`` run prints ``FIGURE track_cycles`` and ``FIGURE lanes``.
 
 A flipped bit in one expected word fails the run that reads it. Of the 30 and
-20 mutants that ``signoff`` draws, the bench catches 29 and 19. The two
-survivors change no output of this design: a leading-zero bit of the
-divider's dividend matters only for a dividend of magnitude 4 to 15, which
-the program never divides, and an inverted bit of the load word counter still
-writes every load word once, in another order.
+20 mutants that ``signoff`` draws, the bench catches 29 and 19 (the two
+survivors are described below). The ``tracks`` run ends with a sweep of hit
+errors, in which every plane of four eight-track segments has its own error
+between 2 and 8 mm and the hits lie 130 to 200 mm off the path, so a one-bit
+gain error in a lane's adder shows in q/p. It fails on a stuck carry bit of
+lane 0's adder (6 errors on 4 tracks), which only one track of the
+``saturation`` run caught before. ``tests/make_cases.py`` stops if the kernel
+ROM leaves any lane with fewer than two multi-term gain sums per plane update
+in the sweep, so a change of ROM cannot take the case away unseen. The sweep
+sets the saturation flag on 33 of the run's 57 tracks.
 
 In the ``axi`` run, ``clk_cfg`` runs at 1/3.3 of the ``clk_core`` rate for its
 last stretch, because at the exact 2:1 ratio the core half of the crossing
@@ -116,8 +142,9 @@ Own scripts
    * - ``scripts/check_floorplan.py``
      - utilization, outline (ratio, and the die and core frozen at RTL
        freeze), halos and keep-outs, pin sides, macro orientation, routing
-       layers, scan flops and chains
-     - a context bank turned R180; a die widened by 0.54 um
+       layers (clock trunk and branches from M5), scan flops and chains
+     - a context bank turned R180; a die widened by 0.54 um; clock nets
+       allowed from M4
    * - ``scripts/check_bitslice.py``
      - each lane and register-file flop within 2 um of its site, bit order
        across lanes
@@ -130,11 +157,23 @@ Own scripts
        at SS and FF
      - a missing database; the clock tree of run 003 (394.8 ps at SS)
    * - ``scripts/check_views.py``
-     - the hand-off views: pins of the LEF, both timing models and the
-       netlist agree, every timed port has its arcs, and FF clock-to-output
-       is faster than SS
+     - the hand-off views: every view present and not empty, pins of the
+       LEF, both timing models and the netlist agree, pin sides and layers
+       as the floorplan sets them, LEF obstructions on M1 to M7 and the M8
+       straps with supply pins on M9 only, every port has its arcs to its
+       clock, FF clock-to-output faster than SS, SPEF net count, both clocks
+       in both SDC files, GDS layers and die area
      - a LEF without ``trk_data[5]``; an FF model without the ``res_ready``
-       hold arc; the SS model copied in as FF
+       hold arc; the SS model copied in as FF; ``trk_valid`` moved to the
+       south edge on M5; ``res_valid`` related to ``clk_cfg``; a GDS on the
+       wrong layers; an empty FF SPEF and a missing shift SDC
+   * - ``flow/bitslice.tcl`` (run on its own)
+     - every lane and register-file flop found by name and placed, none more
+       than 2 um from its site
+     - a database with one register-file flop renamed
+   * - ``flow/config.tcl`` (``corner_libs``)
+     - one Liberty file for each group, Vt and corner
+     - a library folder holding two different SIMPLE RVT FF files
    * - ``tests/scan/run_scan_shift.py``
      - a pattern shifted through every chain of the netlist (Verilator)
      - a netlist with chain 3 cut at position 400

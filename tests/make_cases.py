@@ -186,9 +186,33 @@ class LaneRecorder(rom_model.RomMachine):
         super().post(cycle, unit, value, flags, live, context)
 
 
-def lane_saturations(config, field_words, batch):
-    """For each context of one batch, the set of lanes whose results saturated."""
-    machine = LaneRecorder(rom_model.load_rom(), rom_model.NumericDomain(config, field_words))
+class SumDomain(rom_model.NumericDomain):
+    """Bit-exact values that also keep the length and shift of the last lane sum."""
+
+    last_sum = None
+
+    def mac(self, terms, shift):
+        self.last_sum = (len(terms), shift)
+        return super().mac(terms, shift)
+
+
+class SumRecorder(rom_model.RomMachine):
+    """Cycle model that counts, for each lane, the live sums of two or more terms rounded at a low shift."""
+
+    def __init__(self, rom, domain, shift_limit):
+        super().__init__(rom, domain)
+        self.shift_limit = shift_limit
+        self.sums = {}
+
+    def post(self, cycle, unit, value, flags, live, context):
+        if live and isinstance(unit, int):
+            length, shift = self.domain.last_sum
+            if length > 1 and shift <= self.shift_limit:
+                self.sums[unit] = self.sums.get(unit, 0) + 1
+        super().post(cycle, unit, value, flags, live, context)
+
+
+def run_kernels(machine, config, batch):
     for context, track in enumerate(batch):
         machine.load(context, track)
     machine.run_kernel("SEED", len(batch), 1, 0)
@@ -196,7 +220,21 @@ def lane_saturations(config, field_words, batch):
         machine.run_kernel("STEP", len(batch), plane["steps"], p)
         machine.run_kernel("PLANE", len(batch), 1, p)
     machine.run_kernel("FINAL", len(batch), 1, len(config["planes"]) - 1)
+
+
+def lane_saturations(config, field_words, batch):
+    """For each context of one batch, the set of lanes whose results saturated."""
+    machine = LaneRecorder(rom_model.load_rom(), rom_model.NumericDomain(config, field_words))
+    run_kernels(machine, config, batch)
     return [machine.saturating.get(context, set()) for context in range(len(batch))]
+
+
+def low_shift_sums(config, field_words, batch, shift_limit):
+    """For each lane, the number of live sums of two or more terms rounded at shift_limit or below."""
+    rom = rom_model.load_rom()
+    machine = SumRecorder(rom, SumDomain(config, field_words), shift_limit)
+    run_kernels(machine, config, batch)
+    return [machine.sums.get(lane, 0) for lane in range(rom["lanes"])]
 
 
 # TRACKS
@@ -241,7 +279,8 @@ def run_workload():
 
 
 def run_tracks():
-    run = Run("tracks", "ordinary tracks, 1 to 8 planes and 1 to 4 steps, partial batches")
+    run = Run("tracks", "ordinary tracks, 1 to 8 planes and 1 to 4 steps, partial batches, then a sweep of hit "
+                          "errors with outlier hits")
     rng = np.random.default_rng(102)
     plans = [
         ([(1, 0)], 3, 150.0),
@@ -256,6 +295,30 @@ def run_tracks():
         tracks = simulated_tracks(rng, config, field_words, count, first_id)
         first_id += count
         run.segment(config, field_words, tracks, batch_idle=24)
+
+    # Sweep of hit errors: every plane of the four segments has its own, 32 from 2 to 8 mm, so the
+    # quotient and remainder parts of each gain differ at every plane update. The remainder part is
+    # added at a shift of 10 or 11, where a carry lost in the middle bits of an accumulate adder
+    # moves the gain by one bit. Hits 130 to 200 mm off the path make that bit show in the results.
+    # Generation stops if the ROM leaves a lane with fewer than two such sums per plane update,
+    # because the sweep would then no longer test that lane.
+    sigmas = np.geomspace(2.0, 8.0, 32)
+    rng = np.random.default_rng(110)
+    for segment in range(4):
+        config = make_config([(2, p % 2) for p in range(8)], 100.0)
+        for p, plane in enumerate(config["planes"]):
+            plane["variance"] = fit.fixed(float(sigmas[segment + 4 * p]) ** 2, 16)
+        field_words = fit.build_field_map(config)
+        tracks = simulated_tracks(rng, config, field_words, 8, first_id)
+        for k, track in enumerate(tracks):
+            for p in range(8):
+                track["hits"][p] += (-1) ** (k + p) * (130 + 10 * p) << 10
+        first_id += 8
+        sums = low_shift_sums(config, field_words, tracks, 11)
+        if min(sums) < 2 * len(tracks) * len(config["planes"]):
+            raise ValueError(f"tracks: sums per lane {sums} in the hit error sweep, expected at least "
+                             f"{2 * len(tracks) * len(config['planes'])} on every lane")
+        run.segment(config, field_words, tracks, batch_idle=24, note="(hit error sweep)")
     return run
 
 

@@ -3,8 +3,6 @@
 
 module axi_crossing_tb;
 
-  localparam int CORE_HALF_PS = 588;
-  localparam int CFG_HALF_PS = 1173;
   localparam int TIMEOUT_CYCLES = 400;
 
   localparam logic [31:0] CAPABILITY = {16'd0, 8'd1, 4'd8, 4'(tfe_pkg::LANES)};
@@ -20,11 +18,25 @@ module axi_crossing_tb;
   logic reset_core;
   logic reset_cfg;
 
-  always #(CORE_HALF_PS) clk_core = ~clk_core;
+  // The cfg half period is not exactly twice the core one, so the edges of the two clocks drift
+  // through every relative phase during a run. Runs can change the periods and the start offset.
+  int core_half_ps = 588;
+  int cfg_half_ps = 1173;
+  int cfg_offset_ps = 317;
 
   initial begin
-    #(317);
-    forever #(CFG_HALF_PS) clk_cfg = ~clk_cfg;
+    void'($value$plusargs("core_half_ps=%d", core_half_ps));
+    void'($value$plusargs("cfg_half_ps=%d", cfg_half_ps));
+    void'($value$plusargs("cfg_offset_ps=%d", cfg_offset_ps));
+    $display("clk_core half period %0d ps, clk_cfg half period %0d ps, offset %0d ps", core_half_ps, cfg_half_ps,
+        cfg_offset_ps);
+    fork
+      forever #(core_half_ps) clk_core = ~clk_core;
+      begin
+        #(cfg_offset_ps);
+        forever #(cfg_half_ps) clk_cfg = ~clk_cfg;
+      end
+    join_none
   end
 
   // AXI PINS
@@ -972,6 +984,120 @@ module axi_crossing_tb;
     read_expect(A_PLANE_COUNT, 32'd5, OKAY);
   endtask
 
+  // Cfg resets from a raw pulse around one clk_cfg edge, so the cfg domain is reset for exactly one
+  // cycle, which is shorter than a clk_core cycle when clk_core runs slower. The staged low half must
+  // be dropped every time, and the high half that follows must end SLVERR without a map write.
+  int cfg_reset_cycles = 0;
+
+  always @(posedge clk_cfg) begin
+    if (reset_cfg) begin
+      cfg_reset_cycles++;
+    end
+  end
+
+  task automatic short_cfg_reset(input logic abort);
+    int cycles_before;
+    cycles_before = cfg_reset_cycles;
+    @(negedge clk_cfg);
+    #(cfg_half_ps - 1 - $urandom_range(0, cfg_half_ps / 4));
+    rst_cfg_n = 1'b0;
+    master_abort = abort;
+    @(posedge clk_cfg);
+    #(1 + $urandom_range(0, cfg_half_ps / 4));
+    rst_cfg_n = 1'b1;
+    repeat (3) @(posedge clk_cfg);
+    if (cfg_reset_cycles - cycles_before != 1) begin
+      fail($sformatf("a short cfg reset lasted %0d clk_cfg cycles", cfg_reset_cycles - cycles_before));
+    end
+  endtask
+
+  task automatic test_short_cfg_reset();
+    logic [1:0]  response;
+    logic [31:0] data;
+    for (int offset = 0; offset < 40; offset++) begin
+      write_expect(16'h8000 + 16'd6 * 16'd8, 32'h5A00_0000 + 32'(offset), OKAY);
+      cfg_cycles(offset % 5);
+      short_cfg_reset(1'b0);
+      cfg_cycles(offset % 3);
+      write_expect(16'h8000 + 16'd6 * 16'd8 + 16'd4, 32'hA500_0000 + 32'(offset), SLVERR);
+      read_expect(A_STATUS, 32'd1, OKAY);
+    end
+
+    // the same pulse in the middle of an access, which then has no response
+    for (int offset = 0; offset < 24; offset++) begin
+      write_expect(A_Z_REFERENCE, 32'd300, OKAY);
+      fork
+        axi_write(A_Z_REFERENCE, 32'd400 + 32'(offset), 4'hF, offset % 2, offset % 3, response);
+        begin
+          cfg_cycles(offset / 2);
+          short_cfg_reset(1'b1);
+        end
+      join
+      master_abort = 1'b0;
+      axi_bready = 1'b0;
+
+      // The core half may still take the cut write after the reset, which the specification
+      // allows, so the next access waits until it can no longer run.
+      cfg_cycles(8);
+      axi_read(A_Z_REFERENCE, 0, data, response);
+      if (response !== OKAY) begin
+        fail("read after a short cfg reset refused");
+      end else if (data != 32'd300 && data != 32'd400 + 32'(offset)) begin
+        fail($sformatf("Z_REFERENCE holds %08h after a short cfg reset", data));
+      end
+    end
+  endtask
+
+  // Two core resets of about one clk_core cycle. A write presented once the slave has seen the
+  // first one waits until the crossing is idle, and the second is swept in 125 ps steps across its
+  // acceptance and its request. The write must never run after the second reset.
+  int address_handshakes = 0;
+
+  always @(posedge clk_cfg) begin
+    if (axi_awvalid && axi_awready) begin
+      address_handshakes++;
+    end
+  end
+
+  task automatic test_double_core_reset();
+    logic [1:0] response;
+    logic       accepted_late;
+    int         starts;
+    logic       finished;
+    for (int step = 0; step < 48; step++) begin
+      write_expect(A_BATCH_IDLE, 32'd500, OKAY);
+      starts = address_handshakes;
+      finished = 1'b0;
+      fork
+        begin
+          @(negedge clk_core);
+          rst_core_n = 1'b0;
+          @(posedge clk_core);
+          #(100);
+          rst_core_n = 1'b1;
+          wait (link_abort);
+          @(negedge clk_cfg);
+          axi_write(A_BATCH_IDLE, 32'd2900 + 32'(step), 4'hF, 0, 0, response);
+          finished = 1'b1;
+        end
+        begin
+          wait (address_handshakes != starts || finished);
+          if (address_handshakes != starts) begin
+            #(step * 125);
+            rst_core_n = 1'b0;
+            @(posedge clk_core);
+            #(100);
+            rst_core_n = 1'b1;
+          end
+        end
+      join
+      if (response !== OKAY && response !== SLVERR) fail("write between two core resets got no response");
+      cfg_cycles(12);
+      accepted_late = (current_executions > 0) && (current_execution_epoch == core_epoch);
+      read_expect(A_BATCH_IDLE, (accepted_late && response === OKAY) ? 32'd2900 + 32'(step) : 32'd64, OKAY);
+    end
+  endtask
+
   task automatic test_counters();
     for (int i = 0; i < 5; i++) begin
       @(negedge clk_core);
@@ -994,17 +1120,27 @@ module axi_crossing_tb;
     cfg_cycles(10);
     started = 1'b1;
 
-    test_reset_values();
-    test_read_write();
-    test_errors();
-    test_running();
-    test_field_window();
-    test_channel_order();
-    test_read_write_together();
-    test_write_read_alternation();
-    test_counters();
-    test_core_reset();
-    test_cfg_reset();
+    // Runs at other clock ratios take only the tests whose timing holds at any ratio.
+    if ($test$plusargs("ratio_free")) begin
+      test_reset_values();
+      test_read_write();
+      test_short_cfg_reset();
+      test_double_core_reset();
+    end else begin
+      test_reset_values();
+      test_read_write();
+      test_errors();
+      test_running();
+      test_field_window();
+      test_channel_order();
+      test_read_write_together();
+      test_write_read_alternation();
+      test_counters();
+      test_core_reset();
+      test_cfg_reset();
+      test_short_cfg_reset();
+      test_double_core_reset();
+    end
 
     cfg_cycles(20);
     if (map_expected) fail("expected field-map write missing");

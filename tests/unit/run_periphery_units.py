@@ -25,9 +25,22 @@ BENCHES = {
     ],
 }
 
+# The crossing bench again with a synchronizer model that takes a changing level one edge late at
+# random: at the specified clocks from two start offsets, and with clk_core slower than clk_cfg, so
+# that a one-cycle cfg reset is shorter than a clk_core cycle.
+SKEW_BENCH = "axi_crossing_tb"
+SKEW_SOURCES = [("tests/unit/synchronizer_skew.sv" if source == "rtl/synchronizer.sv" else source)
+                for source in BENCHES[SKEW_BENCH]]
+SKEW_RUNS = [
+    ["+cfg_offset_ps=317"],
+    ["+cfg_offset_ps=901", "+late_percent=25"],
+    ["+core_half_ps=1400", "+cfg_offset_ps=517", "+ratio_free"],
+]
 
-def run_bench(name, sources, rtl_dir, build_dir, seed):
-    work = build_dir / name
+
+def run_bench(name, sources, rtl_dir, build_dir, seed, runs=((),), label=None):
+    label = label or name
+    work = build_dir / label
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     files = []
@@ -47,26 +60,35 @@ def run_bench(name, sources, rtl_dir, build_dir, seed):
     result = subprocess.run(build, capture_output=True, text=True)
     (work / "build.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
-        print(f"{name}: BUILD FAILED (see {work / 'build.log'})")
+        print(f"{label}: BUILD FAILED (see {work / 'build.log'})")
         return False
 
-    command = [str(work / "obj" / name), f"+verilator+seed+{seed}", "+verilator+rand+reset+2"]
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=600)
-    except subprocess.TimeoutExpired:
-        print(f"{name}: TIMEOUT")
-        return False
-    output = result.stdout + result.stderr
-    (work / "run.log").write_text(output)
-    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
-    for line in lines:
-        if line.startswith("MISMATCH") or "Assertion failed" in line or line.startswith("%Error"):
-            print(f"{name}: {line}")
-    passed = result.returncode == 0 and bool(lines) and lines[-1].strip() == "TEST PASS"
-    summary = [line for line in lines if not line.startswith("MISMATCH")][-3:]
-    for line in summary:
-        print(f"{name}: {line}")
-    print(f"{name}: {'PASS' if passed else 'FAIL'}")
+    passed = True
+    for number, plusargs in enumerate(runs):
+        if len(runs) > 1:
+            print(f"{label}: run {number} {' '.join(plusargs)}")
+        command = [str(work / "obj" / name), f"+verilator+seed+{seed}", "+verilator+rand+reset+2"] + list(plusargs)
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+        except subprocess.TimeoutExpired:
+            print(f"{label}: TIMEOUT")
+            passed = False
+            continue
+        output = result.stdout + result.stderr
+        (work / f"run{number}.log").write_text(output)
+        lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
+        mismatches = [line for line in lines
+                      if line.startswith("MISMATCH") or "Assertion failed" in line or line.startswith("%Error")]
+        for line in mismatches[:20]:
+            print(f"{label}: {line}")
+        if len(mismatches) > 20:
+            print(f"{label}: {len(mismatches) - 20} more mismatches in {work / f'run{number}.log'}")
+        run_passed = result.returncode == 0 and bool(lines) and lines[-1].strip() == "TEST PASS"
+        summary = [line for line in lines if not line.startswith("MISMATCH")][-3:]
+        for line in summary:
+            print(f"{label}: {line}")
+        passed = passed and run_passed
+    print(f"{label}: {'PASS' if passed else 'FAIL'}")
     return passed
 
 
@@ -88,6 +110,10 @@ def main():
             continue
         if not run_bench(name, BENCHES[name], rtl_dir, build_dir, arguments.seed):
             failed.append(name)
+        if name == SKEW_BENCH:
+            label = f"{name} (synchronizer skew)"
+            if not run_bench(name, SKEW_SOURCES, rtl_dir, build_dir, arguments.seed, SKEW_RUNS, "axi_crossing_skew"):
+                failed.append(label)
 
     if failed:
         print("FAILED: " + " ".join(failed))

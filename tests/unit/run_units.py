@@ -287,6 +287,16 @@ def divider_corners(stream):
         for a in roots:
             stream.operation(1, a, stream.rng.randint(WORD_MIN, WORD_MAX), scale)
 
+    # Operands of every magnitude below 64, where the normalizing shift is 18 bits or more
+    small = [value for magnitude in range(64) for value in (magnitude, -magnitude - 1)]
+    for scale in (0, 7, 16, 23, 40, 47):
+        for a in small:
+            for b in (1, 3, -5, 1000, WORD_MAX, WORD_MIN):
+                stream.operation(0, a, b, scale)
+            stream.operation(1, a, stream.rng.randint(WORD_MIN, WORD_MAX), scale)
+        for b in small:
+            stream.operation(0, 0x123456, b, scale)
+
 
 def divider_random(stream, count):
     rng = stream.rng

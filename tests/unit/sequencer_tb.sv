@@ -421,6 +421,31 @@ module sequencer_tb;
     end
   end
 
+  // LOAD ORDER
+  // A context loads in nine cycles, one word a cycle from word 0 to word 8, and the packet is
+  // taken with word 8. The stored words alone do not show the order, so it is checked here.
+  int load_word;
+  int load_context;
+
+  always @(posedge clk) begin
+    if (reset || !store_load_select) begin
+      load_word <= 0;
+    end else begin
+      if (load_word > 8 || !store_write_enable[0] || store_write_address[0][3:0] != 4'(load_word)
+          || (load_word > 0 && int'(store_write_address[0][6:4]) != load_context)) begin
+        $display("BENCH FAIL load cycle %0d wrote bank 0 word %0d of context %0d (enable %b)", load_word,
+            store_write_address[0][3:0], store_write_address[0][6:4], store_write_enable[0]);
+        errors++;
+      end
+      if (packet_taken != (load_word == 8)) begin
+        $display("BENCH FAIL packet taken in load cycle %0d", load_word);
+        errors++;
+      end
+      load_context <= int'(store_write_address[0][6:4]);
+      load_word <= load_word + 1;
+    end
+  end
+
   // LOAD CHECK
   task automatic check_loaded(int loaded, int first_id);
     logic [63:0] word;
