@@ -1,3 +1,25 @@
+# RUN ON ITS OWN
+# Without a loaded design the script reads BITSLICE_DB, and writes BITSLICE_OUT with the flops placed
+set standalone [expr {[ord::get_db_block] eq "NULL"}]
+if {$standalone} {
+    source [file join [file dirname [info script]] config.tcl]
+    set_thread_count $threads
+    if {![info exists ::env(BITSLICE_DB)]} {
+        error "BITSLICE_DB names no database of $top"
+    }
+    set output_db [expr {[info exists ::env(BITSLICE_OUT)] ? $::env(BITSLICE_OUT) : $::env(BITSLICE_DB)}]
+    set sites_file [expr {[info exists ::env(BITSLICE_SITES)] ? $::env(BITSLICE_SITES) \
+        : "[file rootname $output_db]_sites.tsv"}]
+    read_db $::env(BITSLICE_DB)
+    set start_locations {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set start_locations [$inst getName] [$inst getLocation]
+    }
+}
+if {![info exists sites_file]} {
+    set sites_file $build_dir/bitslice_sites.tsv
+}
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -102,7 +124,7 @@ proc row_orient {x y width} {
     error "bit-slice site $x $y lies outside the rows"
 }
 
-set sites [open $build_dir/bitslice_sites.tsv w]
+set sites [open $sites_file w]
 puts $sites "instance\tgroup\tindex\tbit\tx\ty"
 foreach name [lsort -dictionary [dict keys $flops]] {
     lassign [dict get $flops $name] group index bit
@@ -131,3 +153,54 @@ foreach name [lsort -dictionary [dict keys $flops]] {
 }
 close $sites
 puts "Bit-slice flops placed: [dict size $flops] in $lane_count lanes and the register file"
+
+# LEGALIZATION AND DISTANCES
+# The flow legalizes in its placement stage. Alone, the other cells are legalized around the fixed flops
+# only when a flop has moved, so a routed database whose flops sit on their sites keeps its wires. A database
+# before global placement needs no legalization.
+if {$standalone} {
+    set moved 0
+    dict for {name slot} $flops {
+        if {[[$block findInst $name] getLocation] ne [dict get $start_locations $name]} {
+            incr moved
+        }
+    }
+    set placed_cells 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![dict exists $flops [$inst getName]]
+            && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+            incr placed_cells
+        }
+    }
+    puts "Bit-slice flops moved to their sites: $moved, other placed cells: $placed_cells"
+    if {$moved > 0 && $placed_cells > 0} {
+        detailed_placement
+        optimize_mirroring
+    }
+    dict for {name slot} $flops {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
+
+    set tolerance 2.0
+    set far 0
+    set worst 0.0
+    set sites [open $sites_file]
+    gets $sites
+    while {[gets $sites line] >= 0} {
+        lassign [split $line "\t"] name group index bit x y
+        lassign [[$block findInst $name] getLocation] placed_x placed_y
+        set distance [expr {hypot(double($placed_x) / $dbu - $x, double($placed_y) / $dbu - $y)}]
+        set worst [expr {max($worst, $distance)}]
+        if {$distance > $tolerance} {
+            puts [format "Flop %s is %.3f um from its site" $name $distance]
+            incr far
+        }
+    }
+    close $sites
+    puts [format "Bit-slice flops more than %.1f um from their sites: %d, worst %.3f um" $tolerance $far $worst]
+    write_db $output_db
+    puts "Placed database: $output_db, sites: $sites_file"
+    if {$far > 0} {
+        error "$far bit-slice flops lie more than $tolerance um from their sites"
+    }
+}

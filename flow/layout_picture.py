@@ -1,38 +1,133 @@
+import glob
+import os
+import re
+
 import pya
 
-# LAYERS
-# Device layers, the M1 rails and the M8 and M9 straps hide the routing, so the picture shows M2 to M7 in
-# colours of their own, and the die outline
-colours = {
-    (20, 0): 0x2f5fd0,
-    (30, 0): 0x2a9d3a,
-    (40, 0): 0xe08a00,
-    (50, 0): 0xc8323c,
-    (60, 0): 0x8a3fc0,
-    (70, 0): 0x1a9aa0,
-    (235, 0): 0x000000,
+# COLOURS
+# Standard cells take the colour of the unit that their instance name begins with. Clock, repair and port
+# buffers fall under "other", physical-only cells are left out.
+UNITS = {
+    "u_field_interpolator": 0x1f77b4,
+    "gen_lane": 0xd62728,
+    "u_register_file": 0xff7f0e,
+    "u_operand_network": 0xe7ba52,
+    "u_divide_sqrt": 0x9467bd,
+    "u_sequencer": 0x2ca02c,
+    "u_config_registers": 0x17becf,
+    "u_axi_slave": 0x8c564b,
+    "u_config_crossing": 0x8c564b,
+    "u_track_input": 0xe377c2,
+    "u_result_output": 0xbcbd22,
+    "u_context_store": 0x7f7f7f,
+    "other": 0xd0d0d0,
 }
+MACRO_COLOUR = 0x404040
+STRAP_COLOURS = {"M8": 0x000000, "M9": 0x1a3a8a}
+PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+WIDTH = 800
+
+# The finishing stage passes gds, layers and picture with klayout -rd. The DEF beside the GDS gives the
+# instance names and the straps, and the platform's LEFs give the cell sizes.
+design_def = os.path.splitext(gds)[0] + ".def"
+lef_dir = os.path.join(os.path.dirname(os.path.dirname(layers)), "lef")
+
+# CELL SIZES
+sizes = {}
+for lef in glob.glob(os.path.join(lef_dir, "*.lef")):
+    master = None
+    with open(lef) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif master and words[:1] == ["SIZE"]:
+                sizes[master] = (float(words[1]), float(words[3]))
+
+# INSTANCES AND STRAPS
+units = {}
+macros = []
+straps = {layer: [] for layer in STRAP_COLOURS}
+die = None
+scale = 1000.0
+component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+stripe = re.compile(r"(?:ROUTED|NEW)\s+(M8|M9)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)")
+section = None
+with open(design_def) as lines:
+    for line in lines:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            scale = float(line.split()[3])
+        elif line.startswith("DIEAREA"):
+            numbers = [float(value) / scale for value in re.findall(r"-?\d+", line)]
+            die = pya.DBox(*numbers[:4])
+        elif line.startswith(("COMPONENTS", "SPECIALNETS")):
+            section = line.split()[0]
+        elif line.startswith("END "):
+            section = None
+            # NETS is most of the file and carries nothing drawn here
+            if line.startswith("END SPECIALNETS"):
+                break
+        elif section == "COMPONENTS":
+            match = component.match(line)
+            if not match or PHYSICAL_ONLY.match(match.group(2)):
+                continue
+            name, master, x, y, orientation = match.groups()
+            width, height = sizes[master]
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            box = pya.DBox(float(x) / scale, float(y) / scale, float(x) / scale + width, float(y) / scale + height)
+            if master.startswith("fake"):
+                macros.append(box)
+            else:
+                prefix = re.match(r"[a-z_]*", name).group(0)
+                units.setdefault(prefix if prefix in UNITS else "other", []).append(box)
+        elif section == "SPECIALNETS":
+            match = stripe.search(line)
+            if not match:
+                continue
+            layer, width, x0, y0, x1, y1 = match.groups()
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            half = float(width) / scale / 2
+            x0, y0, x1, y1 = (float(value) / scale for value in (x0, y0, x1, y1))
+            if x0 == x1:
+                straps[layer].append(pya.DBox(x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
+            else:
+                straps[layer].append(pya.DBox(min(x0, x1), y0 - half, max(x0, x1), y0 + half))
+if die is None or not macros or not all(straps.values()):
+    raise RuntimeError(f"{design_def}: die area, macros or M8 and M9 straps missing")
+
+# LAYOUT
+layout = pya.Layout()
+layout.dbu = 1.0 / scale
+top = layout.create_cell("picture")
+groups = [("die", 0xffffff, "outline", [die])]
+groups += [(unit, colour, "solid", units.get(unit, [])) for unit, colour in UNITS.items()]
+groups += [("macro", MACRO_COLOUR, "solid", macros)]
+groups += [(layer, colour, "outline", straps[layer]) for layer, colour in STRAP_COLOURS.items()]
 
 view = pya.LayoutView()
-view.load_layout(gds, True)
-view.load_layer_props(layers)
-view.max_hier()
-iterator = view.begin_layers()
-while not iterator.at_end():
-    properties = iterator.current()
-    key = (properties.source_layer, properties.source_datatype)
-    properties.visible = key in colours
-    if key in colours:
-        properties.fill_color = 0xff000000 | colours[key]
-        properties.frame_color = 0xff000000 | colours[key]
-        # The outline is drawn hollow, the metals solid
-        properties.dither_pattern = 1 if key == (235, 0) else 0
-        properties.width = 0
-    view.set_layer_properties(iterator, properties)
-    iterator.next()
-
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.zoom_fit()
-view.save_image(picture, 1200, 760)
+view.show_layout(layout, False)
+view.clear_layers()
+for number, (group, colour, style, boxes) in enumerate(groups):
+    layer = layout.layer(number + 1, 0, group)
+    for box in boxes:
+        top.shapes(layer).insert(box)
+    node = pya.LayerPropertiesNode()
+    node.source = f"{number + 1}/0@1"
+    node.fill_color = 0xff000000 | colour
+    node.frame_color = 0xff000000 | (0x000000 if group in ("die", "macro") else colour)
+    # Pattern 1 is hollow, 0 is solid
+    node.dither_pattern = 1 if style == "outline" else 0
+    node.width = 1
+    view.insert_layer(view.end_layers(), node)
+view.max_hier()
+view.zoom_box(die)
+
+height = int(WIDTH * die.height() / die.width())
+view.save_image(picture, WIDTH, height)
+print(f"Wrote {picture} ({WIDTH} x {height}): {sum(len(boxes) for boxes in units.values())} cells, "
+      f"{len(macros)} macros, {len(straps['M8'])} M8 and {len(straps['M9'])} M9 straps")

@@ -24,7 +24,52 @@ read_db build/backend/$source_stage.odb
 
 # LAYOUT AND NETLIST VIEWS
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set die_width [expr {double([$die xMax]) / $dbu}]
+    set die_height [expr {double([$die yMax]) / $dbu}]
+
+    # The abstract's own obstructions cover every occupied layer, M9 and the implant layers too. They are
+    # replaced by the whole die on M1 to M7 and the straps alone on M8, so that the top can reach the M9 pins
+    # and route its own M8 between the straps.
+    set bloated_lef $views_dir/${top}_bloated.lef
+    write_abstract_lef -bloat_occupied_layers $bloated_lef
+    set lef_file [open $bloated_lef]
+    set lef_text [read $lef_file]
+    close $lef_file
+    file delete $bloated_lef
+
+    set obstructions "  OBS\n"
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        append obstructions "    LAYER $layer ;\n"
+        append obstructions [format "      RECT 0 0 %.3f %.3f ;\n" $die_width $die_height]
+    }
+    append obstructions "    LAYER M8 ;\n"
+    set m8_straps 0
+    foreach net_name {VDD VSS} {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+                    append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
+                        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+                    incr m8_straps
+                }
+            }
+        }
+    }
+    append obstructions "  END\n"
+    if {$m8_straps == 0} {
+        error "no M8 straps in $source_stage"
+    }
+    if {![regsub {\n  OBS\n.*?\n  END\n} $lef_text "\n$obstructions" lef_text]} {
+        error "write_abstract_lef wrote no obstructions"
+    }
+    set lef_file [open $views_dir/$top.lef w]
+    puts -nonewline $lef_file $lef_text
+    close $lef_file
+    puts "LEF obstructions: M1 to M7 over the die, $m8_straps M8 straps"
 
     set physical_only {}
     foreach vt $vt_tags {
@@ -34,10 +79,10 @@ if {$corner eq "SS"} {
     }
     write_verilog -remove_cells $physical_only $views_dir/$top.v
 
-    file copy -force constraints/func.sdc $views_dir/$top.sdc
+    file copy -force constraints/func.sdc $views_dir/${top}_func.sdc
     file copy -force constraints/shift.sdc $views_dir/${top}_shift.sdc
 
-    # Only the finishing stage streams a GDS (final, or eco_final after an ECO)
+    # Only the finishing stage streams a GDS (final, or eco_final after an ECO), through the platform's layer map
     if {[string match *final $source_stage]} {
         file copy -force build/backend/$source_stage.gds $views_dir/$top.gds
     } else {
