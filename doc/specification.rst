@@ -446,7 +446,10 @@ The ``clk_core`` tree enters at the southwest corner, so a trunk runs from the
 corner to the centre of the sinks before the tree fans out. Insertion delay
 must stay at or below 350 ps at SS and skew at or below 80 ps. The far field
 banks in the east are the longest branches, about 200 um of trunk from the
-corner. The tree uses LVT buffers on M5 and above, and the SRAM clock pins
+corner. The tree uses LVT buffers, and its trunk and branches (every clock net
+that drives a buffer or a clock gate) are routed on M5 to M7. Only the leaf
+nets, from the last buffer to the registers' clock pins, use the signal layers
+from M2 up, since a leaf connects to pins on M1. The SRAM clock pins
 join the register tree rather than a separate macro tree. The RTL's clock gates
 are ``ICGx1`` cells, and the flow sizes them to ``ICGx4`` before the tree is
 built, because behind the small gate the gated branches start late and the
@@ -460,8 +463,10 @@ macros, whose supply pins are M4 stripes. M8 and M9 carry the top straps, and
 the block's supply pins are the M9 straps. Signals use M1 to M7. The grid is
 sized for a static drop of at most 3% per rail at the workload's power, with
 2.0 mW for each field bank and 1.5 mW for each context bank (19 mW of macro
-power in all). The chip's grid above the block takes its own share of the
-drop, so the block's 3% is the block's alone.
+power in all). The drop in the block adds to the drop in the chip's grid above
+it, so the 3% per rail is shared between the two levels. The block's own drop
+is measured from its M9 straps, and the top may spend the rest
+(``integration.rst``).
 
 .. list-table:: Straps (width and pitch per net, in um)
    :header-rows: 1

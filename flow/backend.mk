@@ -94,6 +94,12 @@ $(BACKEND)/eco_final.odb: $(BACKEND)/eco_final.stamp
 	@FINISH_FROM=eco FINISH_NAME=eco_final $(OPENROAD) flow/finish.tcl > $(BACKEND)/eco_finish.log 2>&1 \
 		|| (tail -30 $(BACKEND)/eco_finish.log; exit 1)
 
+# LOAD ESTIMATES
+# Estimated load at global route against sign-off's extraction of the final database, net by net
+.PHONY: load-estimates
+load-estimates: $(BACKEND)/global_route.odb $(PRE_ECO_OUT)/parasitics/SS.spef
+	python3 flow/load_estimates.py --backend $(BACKEND) --spef $(PRE_ECO_OUT)/parasitics --out $(BACKEND)/load_estimates
+
 # CHECKS
 check-clock-tree: $(BACKEND)/clock_tree.odb
 	python3 scripts/check_clock_tree.py $(BACKEND)/clock_tree.odb

@@ -28,7 +28,16 @@ proc corner_libs {corner} {
     foreach vt $vt_tags {
         set vtname [string map {SL SLVT L LVT R RVT} $vt]
         foreach group {AO INVBUF OA SIMPLE SEQ} {
-            lappend libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vtname}_${corner}_nldm_2*.lib*]] 0]
+            # The kit's SIMPLE RVT FF file of 211120 is a link to the one of 250407, and sign-off reads the first
+            # name. Two different files under one pattern would leave the choice to the sort order.
+            set candidates [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vtname}_${corner}_nldm_2*.lib*]]
+            set files [lsort -unique [lmap path $candidates {
+                file normalize [expr {[file type $path] eq "link" ? [file join $lib_dir [file readlink $path]] : $path}]
+            }]]
+            if {[llength $files] != 1} {
+                error "different Liberty files for $group $vtname $corner: $files"
+            }
+            lappend libs [lindex $candidates 0]
         }
     }
     return [concat $libs $macro_libs]
@@ -86,7 +95,7 @@ set corner_pins_x {1.0 10.0}
 
 set min_signal_layer M2
 set max_signal_layer M7
-set min_clock_layer M4
+set min_clock_layer M5
 
 # POWER GRID
 set rail_width 0.018

@@ -32,7 +32,10 @@ foreach {scene corner} {slow SS fast FF} {
 }
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+# With two scenes the violator list leaves capacitance out, so each scene's worst pins are listed
+foreach scene {slow fast} {
+    report_check_types -max_slew -max_capacitance -max_count 20 -scene $scene
+}
 
 # SLEW REPAIR BY VT SWAP
 # A routed block's slew misses are mended here without new wires. Each late net's driver moves to the next
@@ -97,6 +100,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-report_check_types -max_slew -max_capacitance -violators
+# With two scenes the violator list leaves capacitance out, so each scene's worst pins are listed
+foreach scene {slow fast} {
+    report_check_types -max_slew -max_capacitance -max_count 20 -scene $scene
+}
 
 write_db $build_dir/eco.odb

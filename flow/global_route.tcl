@@ -43,13 +43,13 @@ report_worst_slack -min
 # Each round reroutes the nets that repair changed, and rerouting can lengthen a net by a detour: in run 006 a
 # hold round after one full round took setup from -17 to -102 ps through two nets of 35 and 55 fF whose
 # drivers were never resized. Every round therefore repairs slew and capacitance, setup and hold, and a
-# round follows while any is still missed, up to four. Against sign-off's extracted parasitics, these estimates
-# read slews up to 20% low and hold 10.8 ps high in run 006 (599 slew pins and 5 hold endpoints missed at
-# sign-off), hence the slew and hold margins.
+# round follows while any is still missed, up to four. Against the parasitics that sign-off extracted in
+# run 007, the estimates here read a driver's load up to 25% low on nets nearing their capacitance limit and
+# slews up to 30% low (flow/load_estimates.py), and hold 10.8 ps high in run 006, hence the margins.
 proc repair_round {round} {
     global build_dir
     global_route -start_incremental
-    repair_design -slew_margin 15 -cap_margin 5
+    repair_design -slew_margin 30 -cap_margin 20
     repair_timing -setup -repair_tns 100 -max_passes 5
     repair_timing -hold -hold_margin 15 -max_buffer_percent 10
     detailed_placement
@@ -67,7 +67,10 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         break
     }
 }
-report_check_types -max_slew -max_capacitance -violators
+# With two scenes the violator list leaves capacitance out, so each scene's worst pins are listed
+foreach scene {slow fast} {
+    report_check_types -max_slew -max_capacitance -max_count 20 -scene $scene
+}
 write_db $build_dir/global_route.odb
 
 # ROUTING GATE

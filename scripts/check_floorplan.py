@@ -7,6 +7,7 @@ import subprocess
 import sys
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+CLOCK_LAYER = "M5"
 SUPPLY_LAYERS = {"M1", "M2", "M4", "M5", "M6", "M7", "M8", "M9"}
 ORIENTATIONS = {"R0", "MY"}
 TARGET_UTILIZATION = 0.54
@@ -65,7 +66,9 @@ def check_settings(report, settings):
     clock = settings.get("min_clock_layer")
     ok = low in SIGNAL_LAYERS and high in SIGNAL_LAYERS and clock in SIGNAL_LAYERS
     ok = ok and SIGNAL_LAYERS.index(low) <= SIGNAL_LAYERS.index(high)
-    report.item("settings/routing_layers", ok, f"signals {low}..{high}, clocks {clock}..{high} (allowed M1..M7)")
+    ok = ok and SIGNAL_LAYERS.index(clock) >= SIGNAL_LAYERS.index(CLOCK_LAYER)
+    report.item("settings/routing_layers", ok,
+                f"signals {low}..{high}, clock trunk and branches {clock}..{high} (allowed M1..M7, clocks from {CLOCK_LAYER})")
     for key in ("pin_layer_horizontal", "pin_layer_vertical"):
         report.item(f"settings/{key}", settings.get(key) in SIGNAL_LAYERS, f"{settings.get(key)}")
 
