@@ -44,12 +44,12 @@ report_worst_slack -min
 # hold round after one full round took setup from -17 to -102 ps through two nets of 35 and 55 fF whose
 # drivers were never resized. Every round therefore repairs slew and capacitance, setup and hold, and a
 # round follows while any is still missed, up to four. Against the parasitics that sign-off extracted in
-# run 007, the estimates here read a driver's load up to 25% low on nets nearing their capacitance limit and
-# slews up to 30% low (flow/load_estimates.py), and hold 10.8 ps high in run 006, hence the margins.
+# run 007 (flow/load_estimates.py), the estimates here read the load of one net in a hundred with a pin box of
+# 25 to 100 um 28% low or more, and slews up to 30% low, and hold read 10.8 ps high in run 006, hence the margins.
 proc repair_round {round} {
     global build_dir
     global_route -start_incremental
-    repair_design -slew_margin 30 -cap_margin 20
+    repair_design -slew_margin 30 -cap_margin 30
     repair_timing -setup -repair_tns 100 -max_passes 5
     repair_timing -hold -hold_margin 15 -max_buffer_percent 10
     detailed_placement
