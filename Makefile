@@ -125,7 +125,8 @@ include flow/views.mk
 
 # SIGN-OFF
 # Every stage to the ECO's final views, then the whole sign-off run and the project's own checks. A miss of an
-# own check is reported and the others still run; the target fails if any of them failed.
+# own check is reported and the others still run; the target fails if any of them failed. The clock tree is
+# timed on sign-off's parasitics: OpenROAD's own extraction of run 007 read the insertion delay 108 ps lower.
 .PHONY: signoff
 signoff: eco
 	@status=0; \
@@ -133,7 +134,9 @@ signoff: eco
 	python3 scripts/check_floorplan.py $(BACKEND)/eco_final.odb || status=1; \
 	python3 scripts/check_bitslice.py $(BACKEND)/eco_final.odb $(FLOW)/bitslice_sites.tsv || status=1; \
 	python3 scripts/check_vt.py $(BACKEND)/eco_final.odb || status=1; \
-	python3 scripts/check_clock_tree.py $(BACKEND)/eco_final.odb || status=1; \
+	python3 scripts/check_clock_tree.py $(BACKEND)/eco_final.odb --spef-slow build/signoff/tfe/parasitics/SS.spef \
+		--spef-fast build/signoff/tfe/parasitics/FF.spef || status=1; \
+	python3 scripts/check_clock_layers.py $(BACKEND)/eco_final.def || status=1; \
 	python3 tests/scan/run_scan_shift.py $(BACKEND)/eco_final.v --chains $(BACKEND)/scan_chains.tsv || status=1; \
 	python3 scripts/check_reset_x.py || status=1; \
 	$(MAKE) check-views || status=1; \

@@ -154,8 +154,12 @@ Own scripts
      - a netlist mapped with SLVT allowed (50.7%)
    * - ``scripts/check_clock_tree.py``
      - ``clk_core`` insertion delay to every sink, macros included, and skew,
-       at SS and FF
+       at SS and FF, on sign-off's extracted parasitics
      - a missing database; the clock tree of run 003 (394.8 ps at SS)
+   * - ``scripts/check_clock_layers.py``
+     - the clock tree's trunk and branch nets routed on M5 and above, apart
+       from pin stubs of 2 um or less, in the final DEF
+     - run 007's final database, whose trunk ran on M4 (454 segments)
    * - ``scripts/check_views.py``
      - the hand-off views: every view present and not empty, pins of the
        LEF, both timing models and the netlist agree, pin sides and layers
