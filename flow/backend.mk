@@ -75,7 +75,8 @@ $(PRE_ECO_OUT)/parasitics/SS.spef: $(BACKEND)/final.odb
 	@test -s $(PRE_ECO_OUT)/parasitics/SS.spef -a -s $(PRE_ECO_OUT)/parasitics/FF.spef
 
 # ECO
-# Mends slew misses on the routed database by Vt swaps, and finishes under its own name
+# Mends slew and capacitance misses on the routed database, by Vt swaps and then buffers with incremental
+# routing, and finishes under its own name
 eco: $(BACKEND)/eco_final.odb
 
 $(BACKEND)/eco.stamp: $(BACKEND)/final.odb $(PRE_ECO_OUT)/parasitics/SS.spef constraints/func.sdc $(SETUP) \

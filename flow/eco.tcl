@@ -38,9 +38,8 @@ foreach scene {slow fast} {
 }
 
 # SLEW REPAIR BY VT SWAP
-# A routed block's slew misses are mended here without new wires. Each late net's driver moves to the next
-# faster Vt, whose footprint and pins are the same, so the routing stays as it is. A buffer or a larger cell
-# would need detailed routing again, which takes the whole die (runs/007).
+# Slew misses are mended first without new wires. Each late net's driver moves to the next faster Vt, whose
+# footprint and pins are the same, so the routing stays as it is.
 set faster {R L L SL}
 proc slew_violators {} {
     sta::redirect_string_begin
@@ -104,5 +103,336 @@ report_tns -min
 foreach scene {slow fast} {
     report_check_types -max_slew -max_capacitance -max_count 20 -scene $scene
 }
+
+# DRIVERS LEFT OVER A LIMIT
+# A faster Vt has the same capacitance limit and the same wire, so a driver still over its slew or capacitance
+# limit gets a buffer. With two scenes loaded, the violator list leaves out capacitance misses, so the worst
+# pins of each scene are listed and their verdicts read.
+proc limit_violators {} {
+    set pins {}
+    foreach scene {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -max_count 1000 -scene $scene
+        set report [sta::redirect_string_end]
+        foreach line [split $report "\n"] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set buffered_nets {}
+foreach name [limit_violators] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set db_net [sta::sta_to_db_net $net]
+    if {[llength $driver] != 1 || [$db_net getSigType] ne "SIGNAL"} {
+        puts "Not buffered: $name on [get_full_name $net]"
+        continue
+    }
+    dict set buffered_nets [get_full_name $net] [get_full_name $driver]
+}
+puts "Drivers to buffer: [dict size $buffered_nets]"
+
+if {[dict size $buffered_nets] == 0} {
+    write_db $build_dir/eco.odb
+    exit
+}
+
+# BUFFER INSERTION
+# Fillers leave the rows so that the new buffers find room beside their drivers. Every cell that exists now
+# is locked around legalization, so that only the buffers move.
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.10}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set eco_buffer BUFx4_ASAP7_75t_$primary_vt
+set index 0
+dict for {net_name driver_name} $buffered_nets {
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver_name]]]
+    set box [$driver_inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $eco_buffer -net $net_name -location $location \
+        -buffer_name eco_buffer_$index -net_name eco_net_$index
+    puts "Buffer eco_buffer_$index on $net_name after $driver_name at $location"
+    incr index
+}
+
+foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} {
+        $inst setPlacementStatus [lindex [dict get $placed [$inst getName]] 2]
+    }
+}
+
+# INCREMENTAL ROUTE
+# Nets whose pins changed or moved lose their wires
+set rerouted {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+        lassign [dict get $placed $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            continue
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
+dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Nets rerouted: [dict size $rerouted] ([join [dict keys $rerouted] {, }])"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+# The database keeps the global-route guides of every net, and the router assigns tracks to and routes every net
+# that has guides, wire or not. Guides stay only on the rerouted nets, so that every other net keeps its wire.
+# The others are kept aside for nets that the router later finds in the way.
+set kept_guides {}
+foreach net [$block getNets] {
+    if {![dict exists $rerouted [$net getName]]} {
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+        }
+        dict set kept_guides [$net getName] $guides
+        $net clearGuides
+    }
+}
+
+# ACCESS POINTS
+# The router skips its pin access step and reads the access points that the routed database holds, which the
+# existing wires end on. A fresh pin access took 7 minutes and gave some untouched pins no point, which stops
+# the router (DRT-1231). A new cell takes the points of a placed cell of the same master and orientation on the
+# same M1 track offset, the class for which pin access computes them.
+set m1_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M1]]
+lassign [$m1_grid getGridPatternX 0] m1_origin m1_count m1_pitch
+set classes {}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]] && [$inst getPinAccessIdx] >= 0} {
+        set offset [expr {([lindex [$inst getLocation] 0] - $m1_origin) % $m1_pitch}]
+        set class "[[$inst getMaster] getName] [$inst getOrient] $offset"
+        if {![dict exists $classes $class]} {
+            dict set classes $class $inst
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} {
+        continue
+    }
+    set offset [expr {([lindex [$inst getLocation] 0] - $m1_origin) % $m1_pitch}]
+    set class "[[$inst getMaster] getName] [$inst getOrient] $offset"
+    if {![dict exists $classes $class]} {
+        error "no placed cell shares the access points of [$inst getName] ($class)"
+    }
+    set twin [dict get $classes $class]
+    $inst setPinAccessIdx [$twin getPinAccessIdx]
+    foreach iterm [$inst getITerms] {
+        foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+            $iterm setAccessPoint [$point getMPin] $point
+        }
+    }
+    puts "Access points of [$inst getName] from [$twin getName]"
+}
+
+# ROUTING WINDOW
+# Every worker of the router's first pass checks its tile, wires or not. Over the whole die that pass was at
+# 10% after 4 minutes and 18 GB, and was stopped at 21 GB. The die and the gcell grid shrink to the rerouted
+# nets' guides and pins with a margin of 10 gcells, and come back afterwards. Wires outside the window stay as
+# they are.
+set gcell_grid [$block getGCellGrid]
+set grid_patterns {}
+foreach axis {X Y} {
+    for {set index 0} {$index < [$gcell_grid getNumGridPatterns$axis]} {incr index} {
+        lappend grid_patterns $axis [$gcell_grid getGridPattern$axis $index]
+    }
+}
+lassign [dict get $grid_patterns X] gcell_origin_x gcell_count_x gcell_step
+lassign [dict get $grid_patterns Y] gcell_origin_y gcell_count_y
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set window_margin [expr {10 * $gcell_step}]
+
+proc routing_window {} {
+    global block rerouted die_box window_margin gcell_step gcell_origin_x gcell_origin_y
+    lassign {1e12 1e12 -1e12 -1e12} x_min y_min x_max y_max
+    dict for {name net} $rerouted {
+        set boxes {}
+        foreach guide [$net getGuides] {
+            lappend boxes [$guide getBox]
+        }
+        foreach iterm [$net getITerms] {
+            lappend boxes [[$iterm getInst] getBBox]
+        }
+        foreach box $boxes {
+            set x_min [expr {min($x_min, [$box xMin])}]
+            set y_min [expr {min($y_min, [$box yMin])}]
+            set x_max [expr {max($x_max, [$box xMax])}]
+            set y_max [expr {max($y_max, [$box yMax])}]
+        }
+    }
+    lassign $die_box die_x_min die_y_min die_x_max die_y_max
+    set x_min [expr {max($die_x_min, $gcell_origin_x + (int($x_min - $window_margin - $gcell_origin_x) / $gcell_step) * $gcell_step)}]
+    set y_min [expr {max($die_y_min, $gcell_origin_y + (int($y_min - $window_margin - $gcell_origin_y) / $gcell_step) * $gcell_step)}]
+    set x_max [expr {min($die_x_max, $x_min + int(ceil(($x_max + $window_margin - $x_min) / double($gcell_step))) * $gcell_step)}]
+    set y_max [expr {min($die_y_max, $y_min + int(ceil(($y_max + $window_margin - $y_min) / double($gcell_step))) * $gcell_step)}]
+    return [list $x_min $y_min $x_max $y_max]
+}
+
+proc set_routing_area {box} {
+    global block gcell_grid gcell_step
+    lassign $box x_min y_min x_max y_max
+    $block setDieArea [odb::new_Rect $x_min $y_min $x_max $y_max]
+    $gcell_grid resetGrid
+    $gcell_grid addGridPatternX $x_min [expr {($x_max - $x_min) / $gcell_step}] $gcell_step
+    $gcell_grid addGridPatternY $y_min [expr {($y_max - $y_min) / $gcell_step}] $gcell_step
+}
+
+proc restore_routing_area {} {
+    global block gcell_grid die_box grid_patterns
+    $block setDieArea [odb::new_Rect {*}$die_box]
+    $gcell_grid resetGrid
+    foreach {axis pattern} $grid_patterns {
+        $gcell_grid addGridPattern$axis {*}$pattern
+    }
+}
+
+# UNTOUCHED WIRES
+# The router writes back the wires of nets with a non-default rule, and drops the TAPER marks near their pins
+# (57 clock nets, shapes unchanged). Every untouched wire is kept in its net's global-wire slot and put back
+# after routing.
+set held_wires {}
+foreach net [$block getNets] {
+    if {![dict exists $rerouted [$net getName]] && [$net getWire] ne "NULL" && [$net getGlobalWire] eq "NULL"} {
+        [odb::dbWire_create $net 1] append [$net getWire]
+        dict set held_wires [$net getName] $net
+    }
+}
+
+# DETAILED ROUTE
+# A net in the way of a new wire has no guides, so the router cannot move it and the marker never clears. Each
+# round ends after the first passes, which rip up every net in a tile. The untouched signal nets of a marker
+# that names a rerouted net lose their wires, get their guides back, and the next round routes them too.
+# Markers between untouched nets only are left alone: the router finds them in this window of the final
+# database as well (three, each at a clock wire), so they are not the ECO's.
+set_thread_count 8
+set drc_report $build_dir/eco_drc.rpt
+set end_iteration 2
+for {set round 1} {1} {incr round} {
+    set window [routing_window]
+    puts "Routing round $round: [dict size $rerouted] nets, window [join $window { }]"
+    set_routing_area $window
+    set failed [catch {
+        detailed_route \
+            -no_pin_access \
+            -output_drc $drc_report \
+            -droute_end_iter $end_iteration \
+            -verbose 1
+    } message]
+    restore_routing_area
+    if {$failed} {
+        error "detailed routing failed: $message"
+    }
+
+    set report [open $drc_report]
+    set markers [read $report]
+    close $report
+    set violations 0
+    set own_violations 0
+    set blocking {}
+    foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $markers] {
+        incr violations
+        set names {}
+        foreach source [regexp -all -inline {\S+} $sources] {
+            regsub {^net:} [string trimright $source ,] {} name
+            lappend names $name
+        }
+        set touched 0
+        foreach name $names {
+            if {[dict exists $rerouted $name]} {
+                set touched 1
+            }
+        }
+        if {!$touched} {
+            continue
+        }
+        incr own_violations
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![dict exists $rerouted $name] && [$net getSigType] eq "SIGNAL"} {
+                dict set blocking $name $net
+            }
+        }
+    }
+    puts "Routing round $round: $violations violations, $own_violations on rerouted nets"
+    if {$own_violations == 0} {
+        break
+    }
+    if {$round == 4 || ([dict size $blocking] == 0 && $end_iteration == 64)} {
+        error "detailed routing left $own_violations violations on rerouted nets, see $drc_report"
+    }
+    if {[dict size $blocking] == 0} {
+        set end_iteration 64
+    }
+    dict for {name net} $blocking {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach guide [dict get $kept_guides $name] {
+            lassign $guide layer via_layer box congested
+            odb::dbGuide_create $net $layer $via_layer $box $congested
+        }
+        dict set rerouted $name $net
+        puts "Rerouted for a marker: $name"
+    }
+}
+set restored 0
+dict for {name net} $held_wires {
+    set held [$net getGlobalWire]
+    if {![dict exists $rerouted $name]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        [odb::dbWire_create $net] append $held
+        incr restored
+    }
+    odb::dbWire_destroy $held
+}
+puts "Untouched wires put back: $restored"
+puts "Detailed routing rounds: $round, nets rerouted: [dict size $rerouted] ([join [dict keys $rerouted] {, }])"
+set_thread_count $threads
+
+# FILLER
+set fillers {}
+foreach vt $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement
 
 write_db $build_dir/eco.odb
