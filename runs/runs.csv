@@ -14,3 +14,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 006c,533d26d,sign-off DRC and LVS on the final database,,,,,95,77589,16353,LVS passes; DRC M6.W.2 and V7.M7.EN.1 at the M5-to-M8 stacks (62 of 308 windows); 3 of 7 M8 straps per net had no stack (8.71% drop)
 007,aeccb2a,detailed route and finish (clean checkout),11.2,0,3.2,0,0,79308,16361,make signoff from an empty build/: every check but electrical passes; IR 1.49%; 40 slew pins and 1 capacitance pin over
 007b,1e80903,ECO (Vt swap) and whole sign-off (clean checkout),11.2,0,3.2,0,0,79308,16361,SIGNOFF OPEN: 26 checks pass; 12 Vt swaps clear 40 slew pins; one capacitance pin (23.48 fF vs 23.04) pending
+008a,(this record),global route (run 007's clock tree; clock trunk on M5 to M7),0.14,0,15.0,0,,79622,,trial: 13 extra iterations in 9 min 36 s; repair margins slew 30% and capacitance 20%; estimated parasitics
+008b,29c9cfd,ECO with one buffer on run 007's final database,11.2,0,3.17,,,,,sign-off timing only: capacitance and slew met; 2 nets rerouted in a window; 8 min 32 s; 3 router markers at clock wires also on the unmodified database
