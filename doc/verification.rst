@@ -81,6 +81,17 @@ two within one cycle of each other, and taking the stale request again would
 need two cycles of skew between the synchronizers. This broken copy stays a
 listed miss.
 
+A scratch variant of the model (not kept) that also delays each change by a
+random wire delay of up to 300 to 1,000 ps before the first flop can put the
+two levels two edges apart. It makes the ``armed_q`` copy fail, but it makes
+the unchanged RTL fail the same double-core-reset test as well (an access
+executed after the second reset, in 9 of 12 runs at 300 to 850 ps against 7
+of 12 for the copy), so it does not separate them and is not used. Two edges
+of skew need the two arrivals to differ by more than a ``clk_core`` cycle,
+since a flop resolves late only when its input changes within its aperture;
+the crossing relies on that bound, which no check of the project measures
+(listed in the README).
+
 The two mutants that survive sign-off's mutant check change no port of the
 top level, so only unit benches catch them:
 

@@ -16,3 +16,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 007b,1e80903,ECO (Vt swap) and whole sign-off (clean checkout),11.2,0,3.2,0,0,79308,16361,SIGNOFF OPEN: 26 checks pass; 12 Vt swaps clear 40 slew pins; one capacitance pin (23.48 fF vs 23.04) pending
 008a,(this record),global route (run 007's clock tree; clock trunk on M5 to M7),0.14,0,15.0,0,,79622,,trial: 13 extra iterations in 9 min 36 s; repair margins slew 30% and capacitance 20%; estimated parasitics
 008b,29c9cfd,ECO with one buffer on run 007's final database,11.2,0,3.17,,,,,sign-off timing only: capacitance and slew met; 2 nets rerouted in a window; 8 min 32 s; 3 router markers at clock wires also on the unmodified database
+008c,17cda8b,detailed route (fresh clone; stopped),-0.16,,13.46,0,,,,first closing attempt: global route 27 extra iterations and 4 repair rounds (estimates); detailed routing cut off by a machine stop; every stage was rebuilt in run 008
