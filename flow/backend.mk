@@ -69,6 +69,7 @@ PRE_ECO_OUT := build/signoff/pre_eco
 
 $(PRE_ECO_OUT)/parasitics/SS.spef: $(BACKEND)/final.odb
 	@echo "== sign-off timing before the ECO"
+	@mkdir -p build/signoff
 	@signoff run signoff/tfe.toml -j $(SIGNOFF_JOBS) --only timing -D stage=final --out $(PRE_ECO_OUT) \
 		> build/signoff/pre_eco.out 2>&1 || true
 	@tail -3 build/signoff/pre_eco.out
