@@ -55,6 +55,7 @@ proc slew_violators {} {
 }
 
 set swapped {}
+set setup_kept {}
 for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
     foreach name [slew_violators] {
@@ -103,6 +104,211 @@ report_tns -min
 foreach scene {slow fast} {
     report_check_types -max_slew -max_capacitance -max_count 20 -scene $scene
 }
+
+# VT SWAPS FOR TIMING
+# A faster Vt keeps the footprint, the pins and every wire, so these swaps need no routing. A swap is kept only
+# while the worst hold slack of both scenes stays at or above the floor, or does not fall.
+set hold_floor 3.0
+proc faster_master {inst} {
+    global faster
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || ![dict exists $faster $vt]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster $stem[dict get $faster $vt]]
+}
+
+proc worst_hold {} {
+    return [sta::worst_slack_cmd min]
+}
+
+# Swaps a cell to the next faster Vt and keeps it if hold allows; returns 1 if it was kept
+proc try_faster {inst reason} {
+    global hold_floor swapped
+    set new_master [faster_master $inst]
+    if {$new_master eq "NULL"} {
+        return 0
+    }
+    set old_master [$inst getMaster]
+    set hold_before [worst_hold]
+    $inst swapMaster $new_master
+    set hold_after [worst_hold]
+    if {$hold_after < $hold_floor && $hold_after < $hold_before} {
+        $inst swapMaster $old_master
+        puts "Kept [$inst getName] at [$old_master getName] ($reason): hold would fall to [format %.2f $hold_after] ps"
+        return 0
+    }
+    lappend swapped "[$inst getName] [$old_master getName] [$new_master getName] ($reason)"
+    return 1
+}
+
+# PORT REGISTER CLOCK ARRIVAL
+# The port budgets count from the mean clock arrival of a clock's registers, and sign-off holds every register
+# that a port reaches, or that reaches a port, to within 5% of the period of that mean at each corner (port
+# skew). Run 008 before the ECO had two such registers in lane 0 at 59.9 to 60.7 ps against 58.8 ps: lane 0's
+# clock gate hangs on a 275 um trunk wire. A late port register gets a faster clock path, one cell at a time
+# from the register towards the root: its leaf buffer first, then the buffers above it, up to and including
+# the first clock gate, at most four cells. The latencies are sign-off's own (clock_arrival, which the SDC
+# sources), midway between early and late arrival, in each scene.
+set port_skew_share 0.05
+set port_skew_margin 8.0
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[regexp {^(clk_|rst_|scan_en$)} [get_full_name $port]]} {
+            continue
+        }
+        lappend inputs $port
+    }
+    set registers {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint] {
+        set pin [get_property $path endpoint]
+        if {![$pin is_top_level_port]} {
+            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+            -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+        set pin [get_property $path startpoint]
+        if {![$pin is_top_level_port]} {
+            dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    return [dict keys $registers]
+}
+
+# {register {clock ps}} for every port register later than the target, the largest excess over the scenes
+proc late_port_registers {registers} {
+    global port_skew_share port_skew_margin
+    set late {}
+    dict for {clock sinks} [::clock_arrival::latencies] {
+        set period [expr {[get_property [get_clocks $clock] period]}]
+        set target [expr {$port_skew_share * $period - $port_skew_margin}]
+        set sums {}
+        set counts {}
+        dict for {pin scenes} $sinks {
+            dict for {scene seconds} $scenes {
+                dict incr counts $scene
+                if {![dict exists $sums $scene]} {
+                    dict set sums $scene 0.0
+                }
+                dict set sums $scene [expr {[dict get $sums $scene] + $seconds}]
+            }
+        }
+        dict for {pin scenes} $sinks {
+            set register [get_full_name [get_cells -of_objects $pin]]
+            if {$register ni $registers} {
+                continue
+            }
+            set worst -1e9
+            dict for {scene seconds} $scenes {
+                set mean [expr {[dict get $sums $scene] / [dict get $counts $scene]}]
+                set worst [expr {max($worst, ($seconds - $mean) * 1e12)}]
+            }
+            if {$worst > $target} {
+                dict set late $register [list $clock $worst $pin]
+            }
+        }
+    }
+    return $late
+}
+
+# The clock cells between a register's clock pin and its branch: buffers upwards, ending with the first clock gate
+proc clock_path_cells {pin} {
+    set cells {}
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend cells $inst
+            set pin [get_pins -of_objects $cell -filter "direction==input"]
+        } elseif {[string match ICG* $master]} {
+            lappend cells $inst
+            break
+        } else {
+            break
+        }
+    }
+    return $cells
+}
+
+set registers [port_registers]
+puts "Port registers: [llength $registers]"
+for {set round 1} {$round <= 4} {incr round} {
+    set late [late_port_registers $registers]
+    dict for {register figures} $late {
+        lassign $figures clock excess
+        puts [format "Round %d: port register %s on %s %.1f ps from the mean" $round $register $clock $excess]
+    }
+    if {[dict size $late] == 0} {
+        break
+    }
+    set changed 0
+    dict for {register figures} $late {
+        foreach inst [clock_path_cells [lindex $figures 2]] {
+            if {[faster_master $inst] ne "NULL"} {
+                incr changed [try_faster $inst "port skew of $register"]
+                break
+            }
+        }
+    }
+    if {$changed == 0} {
+        puts "No clock cell left to swap for the late port registers"
+        break
+    }
+}
+
+# SETUP
+# Each endpoint under the setup target has its worst path's slowest cell without the fastest Vt swapped, one
+# at a time. Sign-off's timing of the final database is what the stage reads, so the margin is small.
+set setup_target 3.0
+for {set round 1} {$round <= 40} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $setup_target]
+    if {[llength $paths] == 0} {
+        break
+    }
+    set changed 0
+    foreach path $paths {
+        set best {}
+        set best_delay -1
+        set previous {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne {} && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                set delay [expr {$arrival - $previous}]
+                if {$delay > $best_delay && [faster_master $inst] ne "NULL" && ![dict exists $::setup_kept [$inst getName]]} {
+                    set best $inst
+                    set best_delay $delay
+                }
+            }
+            set previous $arrival
+        }
+        if {$best ne {}} {
+            set slack [get_property $path slack]
+            if {[try_faster $best [format "setup %.2f ps at %s" $slack [get_full_name [get_property $path endpoint]]]]} {
+                incr changed
+            } else {
+                dict set ::setup_kept [$best getName] 1
+            }
+        }
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+puts "Cells swapped:\n[join $swapped "\n"]"
+report_worst_slack -max
+report_worst_slack -min
+set late [late_port_registers $registers]
+puts "Port registers later than the target after the swaps: [dict size $late]"
 
 # DRIVERS LEFT OVER A LIMIT
 # A faster Vt has the same capacitance limit and the same wire, so a driver still over its slew or capacitance
