@@ -190,8 +190,11 @@ Own scripts
      - one Liberty file for each group, Vt and corner
      - a library folder holding two different SIMPLE RVT FF files
    * - ``tests/scan/run_scan_shift.py``
-     - a pattern shifted through every chain of the netlist (Verilator)
-     - a netlist with chain 3 cut at position 400
+     - a pattern shifted through every chain of the netlist (Verilator),
+       with a model written for each clock gate that ``tb/models`` lacks
+     - a netlist with chain 3 cut at position 400; run 008's netlist before
+       the generated models (no model for the ECO's ICGx4 in SLVT); a
+       generated clock gate whose output is held low
    * - ``flow/power_grid.tcl`` (supply checks)
      - every supply pin connected, ``check_power_grid`` on both nets, every
        M8 strap joined to M7 by vias

@@ -39,8 +39,34 @@ def cell_models(workdir):
     return path
 
 
+CLOCK_GATE = """module {name} (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latched;
+  always @(CLK or ENA or SE) if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+"""
+
+
+def clock_gate_models(netlist, models, workdir):
+    """Models of the clock gates in the netlist that tb/models lacks, such as a gate that the ECO moved to another
+    Vt: the same latch and AND as the project's own models, written for each name."""
+    known = set()
+    for model in models:
+        with open(model) as handle:
+            known.update(re.findall(r"^module\s+(\w+)", handle.read(), flags=re.M))
+    with open(netlist) as handle:
+        used = set(re.findall(r"^\s*(ICG\w+)\s", handle.read(), flags=re.M))
+    path = os.path.join(workdir, "clock_gates.v")
+    with open(path, "w") as handle:
+        handle.write("// Written by tests/scan/run_scan_shift.py\n")
+        for name in sorted(used - known):
+            handle.write(CLOCK_GATE.format(name=name))
+    return path
+
+
 def simulate(netlist, workdir):
     models = sorted(glob.glob("tb/models/*.sv"))
+    models.append(clock_gate_models(netlist, models, workdir))
     build = os.path.join(workdir, "obj")
     log = os.path.join(workdir, "scan_shift.log")
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
