@@ -8,10 +8,11 @@ pattern-recognition output slice. The pin edges assume that every copy is
 placed in R0. Each copy needs two clocks, two resets, the scan ports, the two
 supply nets on M9 and its three interfaces.
 
-Figures are from run 007 (the ``make signoff`` of a clean checkout, ECO
-included) unless a row says otherwise. Power, static drop and every path
+Figures are from run 008 (the ``make signoff`` of a fresh clone, ECO
+included; ``runs/008_closure.rst``) unless a row says otherwise. Power, static drop and every path
 through the SRAMs are estimates, because the SRAM views are typical only.
-The block is not signed off (``README.md``).
+The ``signoff`` command passes the block, but its clock tree misses the
+specification's insertion delay and skew (``README.md``).
 
 Hand-off views
 ==============
@@ -54,7 +55,9 @@ Pins
 
 Signal pins are 0.024 um wide and 0.084 um deep, on M4 at the west and east
 edges and on M5 at the south edge. The pin tracks below come from the LEF of
-run 007's final database. Positions are pin centres in um from the die's
+run 007's final database; run 008's LEF has the same positions for the pins
+that were compared (the ready and valid pins, ``clk_cfg`` and the first and
+last scan pins). Positions are pin centres in um from the die's
 southwest corner.
 
 .. list-table::
@@ -130,7 +133,7 @@ east are its longest branches. The top balances the registers of the
 neighbouring engines and of the pattern-recognition and merge logic to the
 block's insertion delay.
 
-.. list-table:: ``clk_core`` insertion delay from the port (run 007, extracted)
+.. list-table:: ``clk_core`` insertion delay from the port (run 008, extracted)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -138,35 +141,40 @@ block's insertion delay.
      - earliest sink
      - latest sink
      - skew
-   * - SS, block constraints, mean 290.9 ps
-     - 259.9 ps
-     - 324.2 ps
-     - 64.3 ps
-   * - FF, block constraints, mean 180.2 ps
-     - 159.7 ps
-     - 200.0 ps
-     - 40.3 ps
-   * - SS timing model (``min`` and ``max_clock_tree_path``)
-     - 236.1 ps
-     - 313.7 ps
-     - 77.6 ps
+   * - SS, block constraints, mean 299.2 ps
+     - 258.0 ps
+     - 353.7 ps
+     - 95.7 ps
+   * - FF, block constraints, mean 186.1 ps
+     - 157.1 ps
+     - 250.9 ps
+     - 93.8 ps
+   * - SS timing model (``min`` and ``max_clock_tree_path``, rise)
+     - 233.0 ps
+     - 343.4 ps
+     - 110.4 ps
    * - FF timing model
-     - 148.6 ps
-     - 196.5 ps
-     - 47.9 ps
+     - 145.9 ps
+     - 248.0 ps
+     - 102.1 ps
 
-The first two rows are ``scripts/check_clock_tree.py`` on run 007's
-``eco_final.odb`` with the SPEF of ``make views``. They read
+The first two rows are ``scripts/check_clock_tree.py`` on run 008's
+``eco_final.odb`` with sign-off's SPEF, as ``make signoff`` runs it. They read
 ``constraints/func.sdc`` with its input driver and derates, and take each
-sink midway between its early and late arrival. The latest sink at SS is the
-read clock of the north context bank, and at FF a field bank's clock. The
+sink midway between its early and late arrival. The earliest sink is a
+flop of the interpolator's products, and the latest are lane 0's 451 flops
+behind its clock gate, whose trunk wire detours to 275 um (runs/008); the
+other sinks end at 334.6 ps at SS. The
 model rows are lower because the models carry no driving cell and no derate,
 so the top's own clock driver and on-chip variation are added by the top's
-timing. The port budgets below count from the mean arrival, 290.9 ps at SS.
-The specification's limits are 350 ps of insertion delay and 80 ps of skew.
+timing. The port budgets below count from the mean arrival, which sign-off
+reads at 299.1 ps at SS and 186.0 ps at FF. The specification's limits are
+350 ps of insertion delay and 80 ps of skew, so the block misses both at SS
+and the skew at FF; a top that balances its neighbours to the mean arrival
+sees lane 0 up to 55 ps later.
 
-``clk_cfg`` reaches its sinks in 73.5 to 92.6 ps at SS and 47.9 to 61.0 ps at
-FF (timing models). Its sinks are the AXI slave, its half of the crossing and
+``clk_cfg`` reaches its sinks in 72.5 to 89.1 ps at SS and 46.5 to 57.7 ps at
+FF (timing models, rise). Its sinks are the AXI slave, its half of the crossing and
 scan chain 0, all in the southwest.
 
 Power
@@ -210,7 +218,7 @@ The static drop limit of 3% per rail covers the path from the bumps to every
 cell, and the drops of the chip grid and of the block add. At the TT supply
 of 0.7 V, 3% is 21.0 mV.
 
-.. list-table:: Static drop (run 007, ``signoff run``, estimates)
+.. list-table:: Static drop (run 008, ``signoff run``, estimates)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -227,7 +235,7 @@ of 0.7 V, 3% is 21.0 mV.
      - 1.70% (11.9 mV)
      - context bank 0
 
-The drop rests on the workload run's power at TT, 65.96 mW per copy, of which
+The drop rests on the workload run's power at TT, 66.13 mW per copy, of which
 19 mW is the macros' assumed power (2.0 mW for each field bank and 1.5 mW for
 each context bank). Both are estimates. The 32 copies draw about 2.1 W.
 
@@ -329,9 +337,9 @@ estimates at SS and FF.
 the scan ports of ``shift`` on the netlist and SPEF of the block, or with its
 own budget of 5,000 ps on each port.
 
-Block timing at sign-off (run 007): setup +11.2 ps at SS in ``func`` and
-hold +3.2 ps at FF, with extracted parasitics. One driver in the register
-file exceeds its capacitance limit by 0.33 to 0.44 fF, which is pending.
+Block timing at sign-off (run 008): setup +7.8 ps at SS in ``func`` and
+hold +8.6 ps at FF, with extracted parasitics; no pin is over its slew or
+capacitance limit.
 
 Resets
 ======
@@ -400,7 +408,8 @@ The chains hold 6,337 flops (``build/backend/scan_chains.tsv``). SDFH has
 only an inverted output, so a chain inverts its data once for every flop,
 and only the chain of odd length returns it inverted. ``scan_en`` is held at
 0 in ``func``. ``tests/scan/run_scan_shift.py`` shifts a pattern through
-every chain of the final netlist (run 007).
+every chain of the final netlist (run 008's netlist, with the clock gate
+models of commit 5217cd7).
 
 Slice placement script
 ======================
@@ -437,8 +446,9 @@ and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``::
 ``make signoff`` runs every stage from synthesis to the final database, the
 ECO and its finish, the sign-off run, the project's own checks and
 ``make check-views``. ``make views`` alone rebuilds the views from an existing
-``build/backend/eco_final.odb``. In run 007 detailed routing took 1 h 28 min
-at 14 threads and 30 GB, and the sign-off run about 23 min at 12 jobs.
+``build/backend/eco_final.odb``. In run 008 global routing with its repair
+took 43 min at 4 threads, detailed routing 55 min at 14 threads and 30 GB,
+and the sign-off run about 20 min at 12 jobs.
 
 Not covered here
 ================
