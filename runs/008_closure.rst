@@ -236,8 +236,8 @@ Not run on the ECO's database: whole-die DRC, LVS and the routing check of
 sign-off. A second routing round has not been needed; in one trial a second
 ``detailed_route`` in the same session stopped with DRT-0406 outside the
 window, and its cause was not found, so the stage stops with an error if a
-round fails. The closing run below was started before this stage was
-committed and ran the Vt-swap stage.
+round fails. In the closing run below no driver was over a slew or
+capacitance limit, so the stage added no buffer there.
 
 Tests
 =====
@@ -276,4 +276,224 @@ gain sums per plane update in the sweep. ``signoff run --only bench`` passes
 Closing run
 ===========
 
-«CLOSING»
+Four ``make signoff`` runs were started for the closing; each is listed
+here, the failed ones too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - run
+     - commit
+     - what happened
+   * - 008c
+     - 17cda8b
+     - fresh clone, empty ``build/``; global routing and repair as below,
+       then cut off in detailed routing when the machine stopped
+   * - 008d
+     - 6caf25e
+     - fresh clone, empty ``build/``; every stage to ``finish``, then
+       stopped: the pre-ECO timing run wrote its summary to
+       ``build/signoff/``, which an empty build does not have (fixed in
+       f75cb0a)
+   * - 008e
+     - f75cb0a, then 07fc219
+     - continued in 008d's clone (no stage's inputs had changed, so none
+       reran): sign-off timing before the ECO, ECO, sign-off; at 07fc219 the
+       ECO, its finish and the sign-off run again
+   * - 008
+     - 07fc219
+     - fresh clone, empty ``build/``, one uninterrupted ``make signoff
+       SIGNOFF_FLAGS=--record``: started at 16:06; its result is added here when it ends
+
+Runs 008c and 008d gave the same figures stage by stage as far as each
+went (clock tree -0.73 ps setup and +6.17 ps hold; global route as below),
+and the stages up to ``finish`` take no input that changed between 6caf25e
+and 07fc219, so run 008e's database before the ECO is the one that run 008
+builds. Figures below are from run 008e unless marked.
+
+Global routing
+--------------
+
+Global routing needed 27 extra iterations (11 min 38 s of routing, 43 min
+for the stage at 4 threads) and ended with no overflow. Repair on the
+global routes, with the 30% margins::
+
+    before repair     worst slack max -218.69   worst slack min -73.52
+    Repair round 1:   worst slack max  -13.13   worst slack min -33.74   (RSZ-0064, 132 hold buffers)
+    Repair round 2:   worst slack max   -6.06   worst slack min   9.12
+    Repair round 3:   worst slack max   -0.16   worst slack min  15.02
+    Repair round 4:   worst slack max   -0.16   worst slack min  13.46
+
+The largest estimated loads were 14.83 fF at FF (``u_track_input._54500_/Y``)
+and 14.02 fF (``u_register_file._52352_/Y``), against 23.04 fF; the worst
+estimated slew was 222.7 ps against 320. Detailed routing took 54 min 52 s at
+14 threads (peak 29.9 GB) and ended with 0 violations, 633,883 um of wire
+and 978,791 vias.
+
+Before the ECO
+--------------
+
+Sign-off timing of the final database (run 008e, f75cb0a)::
+
+    FAIL  electrical   13 of 14 items passed
+    FAIL  slack        35 of 36 items passed
+    FAIL  clocks       13 of 16 items passed
+    setup/func/SS: -0.007871 ns (at least 0), u_context_store.bus_m3[23]_reg/QN to u_divide_sqrt.a_zeros_q[0]_reg/D; 1 of 13561 endpoints miss
+    port_skew/func/SS/clk_core: 0.059881 ns (at most 0.0588), gen_lane[0].u_lane.product_sum_q[12]_reg/CLK at 0.3604, mean 0.3005; 2 of 121 port registers over
+    port_skew/func/FF/clk_core: 0.060657 ns (at most 0.0588), gen_lane[0].u_lane.product_sum_q[12]_reg/CLK at 0.2471, mean 0.1865; 2 of 121 port registers over
+    pending/capacitance/*: nothing fails under the pending row tfe:electrical:capacitance/*: remove the row
+
+No pin was over its capacitance or slew limit (worst 16.56 fF against
+23.04), so the capacitance row left ``signoff/pending``, which is now empty
+and removed. Hold was +8.575 ps at FF. The Vt-swap ECO of that commit
+changed nothing, and the whole sign-off run gave SIGNOFF FAIL with slack,
+clocks and electrical open and the other 25 checks passing.
+
+The two port registers over are ``product_sum_q[12]`` and
+``product_carry_q[12]`` of lane 0, the last flops of scan chain 6 and of its
+neighbour, which drive ``scan_out`` ports. Every one of lane 0's 451 clock
+sinks arrives late. ``scripts/check_clock_tree.py`` on sign-off's SS
+parasitics, by clock gate::
+
+    group (sinks)                              mean     min     max   ps at SS
+    u_field_interpolator.u_gate_corner (621)   264.9   258.0   280.6
+    gen_lane[2] clock gate (451)               277.0   272.0   281.8
+    root, no gate (2510)                       300.6   275.8   334.6
+    gen_lane[1] clock gate (451)               305.0   293.7   316.6
+    configuration planes 0 to 7 (124 each)     313.5 to 316.4, max 319.0
+    gen_lane[0] clock gate (451)               362.4   352.0   371.3
+
+    FAIL  SS insertion delay 371.3 ps (limit 350)
+    FAIL  SS skew 113.3 ps (limit 80)
+    PASS  FF insertion delay 256.5 ps (limit 350)
+    FAIL  FF skew 99.4 ps (limit 80)
+
+Lane 0's clock gate hangs on ``clknet_1_0__leaf_clk_core``, a trunk net from
+``clkbuf_1_0__f_clk_core`` at (78.0, 43.5) um to the gate at (39.9, 83.4) um
+and ``delaybuf_5_clk_core``. Its pin box is 78.0 um; its global-route guides
+run north to the die's top edge at y 130 um and back, 276.4 um, and the
+routed wire is 275 um (M6 112, M5 107, M7 53 um). The wire adds about 88 ps
+at FF from the buffer to the gate (OpenSTA on sign-off's FF parasitics),
+against 20 ps for the same step of lane 1. The tree builder had balanced the
+net at its pin-box length. Without lane 0 the tree would read 334.6 ps of
+insertion and 76.6 ps of skew at SS. M5 to M7 carried 27, 24 and 10% of
+their capacity after global routing, so the detour comes from local
+congestion during the 27 extra iterations, in which clock and signal nets
+compete alike; it was not seen before detailed routing because no check
+compares a clock net's guides with its pin box.
+
+The same clock-layer check shows that detailed routing put 9.3% of the
+trunk wire on M4 although global routing gave the trunk only M5 to M7::
+
+    trunk: 265 nets, 5857 um: M2 92 um (1.6%), M3 149 um (2.5%), M4 545 um (9.3%), M5 2455 um (41.9%), M6 2489 um (42.5%), M7 127 um (2.2%)
+    leaf: 768 nets, 12177 um: M2 2928 um (24.0%), M3 5163 um (42.4%), M4 2581 um (21.2%), M5 659 um (5.4%), M6 723 um (5.9%), M7 122 um (1.0%)
+    FAIL 70 trunk or branch segments below M5 longer than 2.0 um
+
+The longest are 19.5 um on M4 of ``clknet_0_clk_core_regs`` and 14.9 um of
+``clknet_0_gen_lane[1].u_lane.gated_clock``. Run 007 had 454 such segments
+and 47% of the trunk on M4.
+
+The ECO's timing swaps
+----------------------
+
+The ECO stage (07fc219) now swaps cells to a faster Vt for timing after the
+slew swaps; a faster Vt keeps the footprint and every wire. A swap is kept
+only while the worst hold slack stays at or above 3 ps or does not fall.
+
+- Port registers: the registers that a port reaches or that reach a port
+  (121 on ``clk_core``, the count sign-off gives) whose clock arrives more
+  than 5% of the period less 8 ps after the mean arrival, by sign-off's own
+  ``clock_arrival`` latencies, get a faster clock path, one cell at a time
+  from the leaf buffer up to the clock gate.
+- Setup: the slowest cell without the fastest Vt on the worst path of each
+  endpoint under +3 ps.
+
+On run 008e's final database::
+
+    Round 1: port register gen_lane[0].u_lane.product_carry_q[12]_reg on clk_core 60.6 ps from the mean
+    Round 2: port register gen_lane[0].u_lane.product_carry_q[12]_reg on clk_core 56.7 ps from the mean
+    Round 3: port register gen_lane[0].u_lane.product_carry_q[12]_reg on clk_core 51.5 ps from the mean
+    clkbuf_6_32__f_gen_lane\[0\].u_lane.gated_clock BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
+    clkbuf_3_4_0_gen_lane\[0\].u_lane.gated_clock BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
+    clkbuf_0_gen_lane\[0\].u_lane.gated_clock BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
+    gen_lane\[0\].u_lane.u_clock_gate.u_icg ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL
+    u_divide_sqrt._27248_ OA211x2_ASAP7_75t_R OA211x2_ASAP7_75t_L (setup -7.87 ps at u_divide_sqrt.a_zeros_q[0]_reg/D)
+    u_operand_network._33946_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL (setup -0.89 ps at u_divide_sqrt.a_zeros_q[0]_reg/D)
+    worst slack max 7.79
+    worst slack min 8.57
+
+``repair_timing -setup -sequence vt_swap`` on the same database stopped with
+a segmentation fault after its first iteration, so the stage does its own
+swaps. Sign-off of the ECO's database::
+
+    SIGNOFF PASS tfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four clock cells took lane 0 about 18 ps earlier at SS (mean 343.7 ps,
+max 353.7 ps). The clock-tree check still fails::
+
+    FAIL  SS insertion delay 353.7 ps (limit 350)
+    FAIL  SS skew 95.7 ps (limit 80)
+    PASS  FF insertion delay 250.9 ps (limit 350)
+    FAIL  FF skew 93.8 ps (limit 80)
+
+One more attempt on the detour: on run 008e's global-route database, the
+net was marked for rerouting (a pin disconnected and connected again inside
+``global_route -start_incremental`` and ``-end_incremental``). Its guides
+came back unchanged at 276.4 um. Not tried for lack of time: routing the
+clock nets before the signal nets, a check at global route that stops on a
+clock net far longer than its pin box, and a buffer at the middle of the
+wire by ECO.
+
+Worst paths
+-----------
+
+The ten worst endpoints of run 008e's final database, timed as sign-off
+times them (its libraries, parasitics and SDC of each mode and corner,
+propagated clocks). Setup in ``func`` at SS:
+
+.. code-block:: text
+
+     1      7.79 ps  u_context_store.bus_m3[23]_reg/QN -> u_divide_sqrt.a_zeros_q[0]_reg/D  (clk_core)
+     2     11.79 ps  u_field_interpolator.select_q[0]_reg/QN -> u_field_interpolator.product_rows_q[93]_reg/D  (clk_core)
+     3     13.13 ps  u_field_interpolator.select_q[0]_reg/QN -> u_field_interpolator.product_rows_q[13]_reg/D  (clk_core)
+     4     13.91 ps  u_field_interpolator.select_q[1]_reg/QN -> u_field_interpolator.product_rows_q[58]_reg/D  (clk_core)
+     5     14.00 ps  u_field_interpolator.select_q[0]_reg/QN -> u_field_interpolator.product_rows_q[83]_reg/D  (clk_core)
+     6     14.54 ps  u_field_interpolator.select_q[1]_reg/QN -> u_field_interpolator.product_rows_q[23]_reg/D  (clk_core)
+     7     15.78 ps  u_field_interpolator.select_q[1]_reg/QN -> u_field_interpolator.product_rows_q[18]_reg/D  (clk_core)
+     8     18.72 ps  u_field_interpolator.select_q[0]_reg/QN -> u_field_interpolator.product_rows_q[5]_reg/D  (clk_core)
+     9     21.68 ps  u_field_interpolator.u_weights.fraction_z_q[10]_reg/QN -> u_field_interpolator.u_products.gen_bank[6].gen_digit[5].bits[2]_reg/D  (clk_core)
+    10     21.75 ps  u_field_interpolator.select_q[0]_reg/QN -> u_field_interpolator.product_rows_q[50]_reg/D  (clk_core)
+
+The worst path starts at the context store's read bus register, whose clock
+arrives at 335.1 ps, and ends in the divider, whose clock arrives at
+252.0 ps (261.2 ps with the common part's pessimism removed), so 74 ps of
+the cycle go to skew. The data take 1,036 ps through 21 cells: 437 ps from
+the register through a chain of five buffers and the operand network's
+multiplexer (AO32, AO221) to the divider, then 529 ps in the divider's
+leading-zero count of the operand. The next eight start at the
+interpolator's ``select_q`` registers and end at its ``product_rows_q``
+registers, a select that fans out to every product row. ``shift`` at SS has 443 ps of setup slack
+(the raw reset inputs' 500 ps bound); its next paths are over 950 ps.
+
+Hold at FF, the same in ``func`` and ``shift``:
+
+.. code-block:: text
+
+     1      8.57 ps  u_field_interpolator.gen_bank[6].u_bank.write_enable_reg/QN -> u_field_interpolator.gen_bank[6].u_bank.u_ram/we_in  (clk_core)
+     2      8.69 ps  u_field_interpolator.gen_bank[5].u_bank.enable_reg/QN -> u_field_interpolator.gen_bank[5].u_bank.u_ram/ce_in  (clk_core)
+     3      9.87 ps  u_config_registers.access_rdata[31]_reg/QN -> u_config_registers.z_reference[18]_reg/SI  (clk_core)
+     4     10.02 ps  u_divide_sqrt.dividend_q[23]_reg/QN -> gen_lane[1].u_lane.operand_b_q[0]_reg/SI  (clk_core)
+     5     10.84 ps  u_field_interpolator.gen_bank[4].u_bank.write_enable_reg/QN -> u_field_interpolator.gen_bank[4].u_bank.u_ram/we_in  (clk_core)
+     6     11.15 ps  u_sequencer.bundle[56]_reg/QN -> u_context_store.u_bank_1.u_ram/raddr_in[2]  (clk_core)
+     7     11.34 ps  u_sequencer.bundle[49]_reg/QN -> u_context_store.u_bank_1.u_ram/raddr_in[1]  (clk_core)
+     8     11.35 ps  u_sequencer.lane_shift[16]_reg/QN -> gen_lane[2].u_lane.operand_shift_q[4]_reg/D  (clk_core)
+     9     11.61 ps  u_field_interpolator.corner_fields[288]_reg/QN -> gen_lane[2].u_lane.group_carry_q[68]_reg/SI  (clk_core)
+    10     11.74 ps  u_operand_network.constant_1_q[16]_reg/QN -> gen_lane[2].u_lane.accumulator_q[4]_reg/SI  (clk_core)
+
+The worst hold paths end at the field banks' write enable and chip enable
+and the context banks' read address. These SRAM inputs need their hold at
+every corner, and their timing views are typical only, so these figures
+are estimates. The rest are scan shift paths between neighbouring flops
+(``SI``) and short paths between lanes.
+

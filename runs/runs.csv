@@ -17,3 +17,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 008a,(this record),global route (run 007's clock tree; clock trunk on M5 to M7),0.14,0,15.0,0,,79622,,trial: 13 extra iterations in 9 min 36 s; repair margins slew 30% and capacitance 20%; estimated parasitics
 008b,29c9cfd,ECO with one buffer on run 007's final database,11.2,0,3.17,,,,,sign-off timing only: capacitance and slew met; 2 nets rerouted in a window; 8 min 32 s; 3 router markers at clock wires also on the unmodified database
 008c,17cda8b,detailed route (fresh clone; stopped),-0.16,,13.46,0,,,,first closing attempt: global route 27 extra iterations and 4 repair rounds (estimates); detailed routing cut off by a machine stop; every stage was rebuilt in run 008
+008d,6caf25e,finish (fresh clone; stopped before the ECO),,,,0,0,,16571,every stage to the final database; make then stopped because build/signoff does not exist in an empty build (fixed in f75cb0a)
+008e,07fc219,ECO and whole sign-off (008d's clone continued at f75cb0a and 07fc219),7.79,0,8.57,0,0,79995,16571,SIGNOFF PASS (28 checks); before the ECO setup -7.87 ps and lane-0 port skew 60.7 ps; own checks: clock tree (353.7/95.7 ps at SS) and clock layers fail; scan shift lacked a model of the SLVT clock gate
