@@ -104,7 +104,7 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | our Tcl flow on Yosys and OpenROAD, one script per stage; `bitslice.tcl` is also the slice placement script handed to the top level (`doc/integration.rst`); `load_estimates.py` compares global-route and extracted loads; `layout_picture.py` draws the picture above |
 | `scripts/` | the project's own checks (floorplan and scan targets, bit-slice placement, SLVT share, reset X, clock insertion delay and skew, clock layers, hand-off views) |
-| `signoff/` | sign-off configuration (`tfe.toml`), the locked limits and the pending list |
+| `signoff/` | sign-off configuration (`tfe.toml`) and the locked limits; `signoff/pending` would list what sign-off has not met yet (nothing at present, so it is absent) |
 | `doc/` | specification (`specification.rst`, `interface.rst`, `algorithm.rst`, `schedule.rst`), the design review, `verification.rst`, which lists every check and the input it was seen to fail on, and `integration.rst`, the notes for the top level that places 32 copies |
 | `runs/` | the runs table and a record of each run that decided something |
 
