@@ -304,13 +304,55 @@ here, the failed ones too.
    * - 008
      - 07fc219
      - fresh clone, empty ``build/``, one uninterrupted ``make signoff
-       SIGNOFF_FLAGS=--record``: started at 16:06; its result is added here when it ends
+       SIGNOFF_FLAGS=--record`` in 2 h 48 min: SIGNOFF PASS, own checks as
+       below
 
 Runs 008c and 008d gave the same figures stage by stage as far as each
 went (clock tree -0.73 ps setup and +6.17 ps hold; global route as below),
 and the stages up to ``finish`` take no input that changed between 6caf25e
 and 07fc219, so run 008e's database before the ECO is the one that run 008
-builds. Figures below are from run 008e unless marked.
+builds. Run 008 reproduced run 008e: its final DEF is byte-identical to
+run 008e's, the ECO made the same six swaps, and of the 351 figures and items
+in sign-off's two reports 345 are equal and the other six differ only in
+folder names and one simulation time. Figures below were read from run 008e
+and hold for run 008.
+
+Run 008 ended::
+
+    SIGNOFF PASS tfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    check_floorplan: PASS
+    check_bitslice: PASS: every flop within 2.0 um of its site, bit order equal in every lane
+    check_vt: PASS: SLVT is 3.80% of 79995 cells
+    check_clock_tree: FAIL: 3 items failed
+    FAIL 70 trunk or branch segments below M5 longer than 2.0 um
+    scan_shift: FAIL: the simulation did not finish, see build/backend/scan_sim/scan_shift.log
+    check_reset_x: PASS: control outputs known after every reset, RTL from rtl
+    check_views: PASS
+    make exit 2
+
+The scan shift simulation stopped on the netlist, before any cycle::
+
+    %Error-MODMISSING: build/backend/eco_final.v:98069:2: Cannot find file containing module: 'ICGx4_ASAP7_75t_SL'
+
+The ECO had moved lane 0's clock gate to SLVT, and ``tb/models`` held models
+of ICGx1 in RVT and ICGx4 in LVT only. The simulation now writes a model for
+every clock gate of the netlist that ``tb/models`` lacks (5217cd7). On run
+008's netlist it then shifts every chain::
+
+    PASS  chain 0: 262 flops (stitched 262)
+    PASS  chain 1: 867 flops (stitched 867)
+    PASS  chain 2: 868 flops (stitched 868)
+    PASS  chain 3: 868 flops (stitched 868)
+    PASS  chain 4: 868 flops (stitched 868)
+    PASS  chain 5: 868 flops (stitched 868)
+    PASS  chain 6: 868 flops (stitched 868)
+    PASS  chain 7: 868 flops (stitched 868)
+    PASS  coverage: 6337 of 6337 scan flops shifted
+    PASS  balance: clk_core chains 867..868, spread 0.1%
+    scan_shift: PASS
+
+and with the generated gate's output held low it fails chains 3 to 7
+(1,997 of 6,337 flops shifted).
 
 Global routing
 --------------
@@ -497,3 +539,17 @@ every corner, and their timing views are typical only, so these figures
 are estimates. The rest are scan shift paths between neighbouring flops
 (``SI``) and short paths between lanes.
 
+
+Release 1.0
+===========
+
+On run 008's build, at 07fc219, ``signoff run signoff/tfe.toml -j 12
+--release --out build/signoff/release`` took about 16 minutes::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check gave the same verdict as run 008's own sign-off run.
+Release 1.0 is 07fc219 with the open items that the README lists: the clock
+tree over its insertion-delay and skew limits, the trunk partly on M4, and
+the scan shift simulation that needs the clock gate models of 5217cd7.

@@ -19,3 +19,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 008c,17cda8b,detailed route (fresh clone; stopped),-0.16,,13.46,0,,,,first closing attempt: global route 27 extra iterations and 4 repair rounds (estimates); detailed routing cut off by a machine stop; every stage was rebuilt in run 008
 008d,6caf25e,finish (fresh clone; stopped before the ECO),,,,0,0,,16571,every stage to the final database; make then stopped because build/signoff does not exist in an empty build (fixed in f75cb0a)
 008e,07fc219,ECO and whole sign-off (008d's clone continued at f75cb0a and 07fc219),7.79,0,8.57,0,0,79995,16571,SIGNOFF PASS (28 checks); before the ECO setup -7.87 ps and lane-0 port skew 60.7 ps; own checks: clock tree (353.7/95.7 ps at SS) and clock layers fail; scan shift lacked a model of the SLVT clock gate
+008,07fc219,ECO and whole sign-off (fresh clone; one make signoff),7.79,0,8.57,0,0,79995,16571,SIGNOFF PASS (28 checks); 2 h 48 min; final DEF identical to 008e; own checks: clock tree (353.7/95.7 ps at SS; 93.8 ps skew at FF) and clock layers (70 trunk segments below M5) fail; scan shift stopped (no SLVT clock gate model; passes with 5217cd7)
+008r,07fc219,release run on run 008 build (signoff --release),7.79,0,8.57,0,0,79995,16571,SIGNOFF PASS (29 checks: record 20 of 20); release 1.0
