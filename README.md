@@ -95,6 +95,11 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
   that it has let survive (a leading-zero count bit of the divider, a bit of
   the sequencer's load counter) are killed by the unit benches.
 - The DRC deck ran on 62 of the die's 308 windows, as the command draws them.
+- Not evaluated: what sign-off's own copies of the SEQ Liberty files change,
+  which drop the `when` condition of the clock gates' clock arc
+  (`runs/008_closure.rst`). The ECO's buffer insertion was shown once on run
+  007's database, where whole-die DRC and LVS were not run; run 008 needed
+  no buffer.
 - The SRAM views are typical only: power, IR drop and the paths through the
   macros, among them the worst hold paths, are estimates.
 - The `lock` check runs only where the locked copy is beside the checkout;
