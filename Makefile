@@ -135,8 +135,12 @@ signoff: eco
 	python3 scripts/check_bitslice.py $(BACKEND)/eco_final.odb $(FLOW)/bitslice_sites.tsv || status=1; \
 	python3 scripts/check_vt.py $(BACKEND)/eco_final.odb || status=1; \
 	python3 scripts/check_clock_tree.py $(BACKEND)/eco_final.odb --spef-slow build/signoff/tfe/parasitics/SS.spef \
-		--spef-fast build/signoff/tfe/parasitics/FF.spef || status=1; \
+		--spef-fast build/signoff/tfe/parasitics/FF.spef | tee $(BACKEND)/clock_tree_signoff.txt || status=1; \
+	python3 scripts/compare_clock_tree.py $(BACKEND)/clock_tree_estimate.txt $(BACKEND)/clock_tree_signoff.txt \
+		|| status=1; \
 	python3 scripts/check_clock_layers.py $(BACKEND)/eco_final.def || status=1; \
+	python3 scripts/report_crossing.py --signoff build/signoff/tfe --design $(BACKEND)/eco_final.odb \
+		--workdir $(BACKEND)/report_crossing || status=1; \
 	python3 tests/scan/run_scan_shift.py $(BACKEND)/eco_final.v --chains $(BACKEND)/scan_chains.tsv || status=1; \
 	python3 scripts/check_reset_x.py || status=1; \
 	$(MAKE) check-views || status=1; \

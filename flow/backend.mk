@@ -33,19 +33,34 @@ $(BACKEND)/clock_tree.stamp: $(BACKEND)/stitched.odb constraints/func.sdc $(SETU
 $(BACKEND)/clock_tree.odb: $(BACKEND)/clock_tree.stamp
 	$(call backend_stage,clock_tree)
 
+# Insertion delay, skew and group means on the tree builder's own estimate, set beside sign-off's figures later
+$(BACKEND)/clock_tree_estimate.txt: $(BACKEND)/clock_tree.odb scripts/check_clock_tree.py
+	python3 scripts/check_clock_tree.py $(BACKEND)/clock_tree.odb --report-only \
+		--workdir $(BACKEND)/check_clock_tree_estimate > $@.new || (cat $@.new; exit 1)
+	@mv $@.new $@
+	@tail -1 $@
+
 # GLOBAL ROUTING AND REPAIR
 global_route: $(BACKEND)/global_route.odb
 
-$(BACKEND)/global_route.stamp: $(BACKEND)/clock_tree.odb constraints/func.sdc $(SETUP) flow/global_route.tcl FORCE
+$(BACKEND)/global_route.stamp: $(BACKEND)/clock_tree.odb $(BACKEND)/clock_tree_estimate.txt constraints/func.sdc $(SETUP) flow/global_route.tcl FORCE
 	$(digest)
 
 $(BACKEND)/global_route.odb: $(BACKEND)/global_route.stamp
 	$(call backend_stage,global_route)
 
+# CLOCK GUIDES
+# Detailed routing starts only with every clock net routed near its pin box and the trunk on its own layers
+$(BACKEND)/clock_guides.txt: $(BACKEND)/global_route.odb scripts/check_clock_guides.py
+	python3 scripts/check_clock_guides.py $(BACKEND)/global_route.odb > $@.new || (cat $@.new; exit 1)
+	@mv $@.new $@
+	@tail -1 $@
+
 # DETAILED ROUTING
 route: $(BACKEND)/route.odb
 
-$(BACKEND)/route.stamp: $(BACKEND)/global_route.odb constraints/func.sdc $(SETUP) flow/route.tcl FORCE
+$(BACKEND)/route.stamp: $(BACKEND)/global_route.odb $(BACKEND)/clock_guides.txt constraints/func.sdc $(SETUP) \
+		flow/route.tcl FORCE
 	$(digest)
 
 $(BACKEND)/route.odb: $(BACKEND)/route.stamp

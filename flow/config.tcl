@@ -97,6 +97,15 @@ set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M5
 
+# GLOBAL ROUTING
+# M2 and M3 carry most pin access and lose more of their capacity. With 0.50 on M2 (run 004) global routing
+# needed nine extra iterations to clear M2 overflow while M7 carried 8% of its capacity, and the first detailed
+# iteration of run 003 left 11,124 end-of-line keep-out violations on M2. M5 to M7 get no adjustment, because
+# their straps are already blockages to the router. With 0.15, 0.15 and 0.10 there, the clock nets confined to
+# M5 to M7 were ripped up in 27 extra iterations and rerouted round the datapath (lane 0's branch: 276 um of
+# guides for a 78 um pin box in run 008, 88 ps late at FF); without them 4 iterations remain (run 009a).
+set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0 M6 0 M7 0}
+
 # POWER GRID
 set rail_width 0.018
 set rail_pitch 0.54

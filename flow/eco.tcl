@@ -341,6 +341,23 @@ foreach name [limit_violators] {
     }
     dict set buffered_nets [get_full_name $net] [get_full_name $driver]
 }
+
+# ECO_EXTRA_BUFFERS names driver output pins whose nets get a buffer as well. It exists to exercise buffer
+# insertion and the incremental route on a database that needs no buffer; unset, it adds nothing.
+if {[info exists ::env(ECO_EXTRA_BUFFERS)]} {
+    foreach name $::env(ECO_EXTRA_BUFFERS) {
+        set driver [get_pins -quiet $name]
+        if {[llength $driver] != 1 || [get_property $driver direction] ne "output"} {
+            error "ECO_EXTRA_BUFFERS: $name is not one driver output pin"
+        }
+        set net [get_nets -of_objects $driver]
+        if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+            error "ECO_EXTRA_BUFFERS: $name drives [get_full_name $net], not a signal net"
+        }
+        dict set buffered_nets [get_full_name $net] [get_full_name $driver]
+        puts "Extra buffer requested on [get_full_name $net] after $name"
+    }
+}
 puts "Drivers to buffer: [dict size $buffered_nets]"
 
 if {[dict size $buffered_nets] == 0} {
@@ -357,7 +374,6 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.10}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

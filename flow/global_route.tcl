@@ -14,6 +14,7 @@ define_scene slow -liberty [corner_libs SS]
 define_scene fast -liberty $fast_libs
 
 read_stage clock_tree
+set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -24,11 +25,6 @@ unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 
 # LAYER ADJUSTMENTS
-# M2 and M3 carry most pin access and lose more of their capacity. M5 to M7 hold the power straps, which
-# global routing already sees as blockages. With 0.50 on M2 (run 004) global routing needed nine extra
-# iterations to clear M2 overflow while M7 carried 8% of its capacity, and the first detailed iteration of
-# run 003 left 11,124 end-of-line keep-out violations on M2; the upper layers take more of the wiring here.
-set layer_adjustments {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.10}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -71,6 +67,79 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 foreach scene {slow fast} {
     report_check_types -max_slew -max_capacitance -max_count 20 -scene $scene
 }
+
+# TRUNK ROUTE
+# Trunk and branch nets drive only clock buffers and clock gates. They are routed alone on M5 to M7, with every
+# other net set aside, which drops the global router's own routes of the design, so this comes after repair.
+proc trunk_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                set trunk 0
+                break
+            }
+        }
+        if {$trunk} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set trunk [trunk_nets]
+set trunk_names [dict create]
+foreach net $trunk {
+    dict set trunk_names [$net getName] 1
+}
+set set_aside {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $trunk_names [$net getName]]} continue
+    $net setSpecial
+    lappend set_aside $net
+}
+global_route -congestion_iterations 100 -verbose
+foreach net $set_aside {
+    $net clearSpecial
+}
+puts "Trunk and branch nets routed alone: [llength $trunk]"
+
+# TRUNK LAYERS
+# The router still runs some horizontal trunk wires into their pins on M4. Each such run moves to the first
+# layer of its direction from M5 up, with via guides at both ends down to its old layer.
+set lowest [[[ord::get_db_tech] findLayer $min_clock_layer] getRoutingLevel]
+set lifted 0
+foreach net $trunk {
+    foreach guide [$net getGuides] {
+        set layer [$guide getLayer]
+        set level [$layer getRoutingLevel]
+        set box [$guide getBox]
+        if {$level >= $lowest || [$guide getViaLayer] ne $layer} continue
+        if {[$box dx] == [$box dy]} continue
+        set target $lowest
+        while {[[[ord::get_db_tech] findRoutingLayer $target] getDirection] ne [$layer getDirection]} {
+            incr target
+        }
+        set gcell [expr {min([$box dx], [$box dy])}]
+        set ends [list \
+            [odb::new_Rect [$box xMin] [$box yMin] [expr {[$box xMin] + $gcell}] [expr {[$box yMin] + $gcell}]] \
+            [odb::new_Rect [expr {[$box xMax] - $gcell}] [expr {[$box yMax] - $gcell}] [$box xMax] [$box yMax]]]
+        odb::dbGuide_destroy $guide
+        set upper [[ord::get_db_tech] findRoutingLayer $target]
+        odb::dbGuide_create $net $upper $upper $box 0
+        foreach end $ends {
+            for {set step $level} {$step < $target} {incr step} {
+                odb::dbGuide_create $net [[ord::get_db_tech] findRoutingLayer $step] \
+                    [[ord::get_db_tech] findRoutingLayer [expr {$step + 1}]] $end 0
+            }
+        }
+        incr lifted
+    }
+}
+puts "Trunk guides moved up to $min_clock_layer and above: $lifted"
+
 write_db $build_dir/global_route.odb
 
 # ROUTING GATE

@@ -4,8 +4,8 @@ import collections
 import re
 import sys
 
-# A leaf net reaches an input that is not a clock buffer's: a register, a clock gate or a macro. Outputs are Y and GCLK.
-BUFFER = re.compile(r"^BUF")
+# A leaf net reaches an input that is not a clock buffer's or a clock gate's: a register or a macro. Outputs are Y and GCLK.
+BUFFER = re.compile(r"^(BUF|ICG)")
 SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(M\d)(?:\s+\S+)?\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)")
 POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)")
 

@@ -141,6 +141,8 @@ def main():
     parser.add_argument("--spef-slow", help="extracted parasitics for SS")
     parser.add_argument("--spef-fast", help="extracted parasitics for FF")
     parser.add_argument("--workdir", default="build/backend/check_clock_tree")
+    parser.add_argument("--report-only", action="store_true",
+                        help="exit 0 on a missed limit, for estimates that are not judged; a session that fails still fails")
     args = parser.parse_args()
 
     inputs = [args.design, "flow/config.tcl", "constraints/func.sdc"]
@@ -152,18 +154,19 @@ def main():
     os.makedirs(args.workdir, exist_ok=True)
 
     failures = 0
+    broken = 0
     spefs = {"SS": args.spef_slow, "FF": args.spef_fast}
     for corner in CORNERS:
         code, done, sinks, unclocked, parasitics, log = measure(args.design, corner, args.clock, spefs[corner],
                                                                 args.workdir)
         if code != 0 or not done:
             print(f"FAIL  {corner}: the timing session did not finish (exit {code}), see {log}")
-            failures += 1
+            broken += 1
             continue
         if not sinks or unclocked:
             print(f"FAIL  {corner}: {len(sinks)} sinks with a clock arrival, {len(unclocked)} without"
                   + (f", first {unclocked[0]}" if unclocked else ""))
-            failures += 1
+            broken += 1
             continue
         sinks.sort()
         latest = sinks[-1]
@@ -189,6 +192,12 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'}  {corner} skew {skew:.1f} ps (limit {args.max_skew:g})")
         failures += not ok
 
+    if broken:
+        print(f"check_clock_tree: FAIL: {broken} corners could not be measured")
+        return 1
+    if failures and args.report_only:
+        print(f"check_clock_tree: REPORT: {failures} items over the limits on these parasitics")
+        return 0
     if failures:
         print(f"check_clock_tree: FAIL: {failures} items failed")
         return 1
