@@ -80,5 +80,27 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # Cfg to core: request, held request data and carried reset enter two-flop synchronizers, so one core period bounds them
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-# Cfg to core: asynchronous clocks have no hold relation
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# Cfg to core: the held request data and the carried reset have no hold relation across asynchronous clocks.
+# The request and the echo are left out of this false path, because it would also cancel their minimum bound below.
+set_false_path -hold -from [get_cells {u_config_crossing.request_write_q_reg u_config_crossing.request_address_q* u_config_crossing.request_data_q* u_config_crossing.cfg_mark_q_reg}] -to [get_clocks clk_core]
+
+# REQUEST AND ECHO
+# After a core reset the cfg half drops the request and raises the echo on one clk_cfg edge. The core half clears
+# its reset mark one cycle after it sees the echo, so it must see the request low by then: the two changes must
+# reach the first flops of their synchronizers less than one clk_core period (1176 ps) apart.
+# Both wires are held between 0 and 588 ps from the launching clock pin, so the arrivals differ by at most 588 ps.
+# Up to 100 ps of clk_cfg skew between the two launching flops and 100 ps of clk_core skew between the two first
+# flops bring that to 788 ps, and the remaining 388 ps cover the first flops' setup and hold window.
+# Latency is ignored because the clocks are asynchronous, so only the two skews above enter the difference.
+set request_launch [get_cells u_config_crossing.request_q_reg]
+set request_sample [get_pins u_config_crossing.u_request_sync.sample_q_reg/D]
+set echo_launch [get_cells u_config_crossing.core_echo_q_reg]
+set echo_sample [get_pins u_config_crossing.u_core_echo_sync.sample_q_reg/D]
+# Request: the late bound of the difference, tighter than the general cfg to core bound above
+set_max_delay 588 -ignore_clock_latency -from $request_launch -to $request_sample
+# Request: the early bound of the difference, timed here because the hold false path above no longer covers it
+set_min_delay 0 -ignore_clock_latency -from $request_launch -to $request_sample
+# Echo: the late bound of the difference, tighter than the general cfg to core bound above
+set_max_delay 588 -ignore_clock_latency -from $echo_launch -to $echo_sample
+# Echo: the early bound of the difference, timed as for the request
+set_min_delay 0 -ignore_clock_latency -from $echo_launch -to $echo_sample

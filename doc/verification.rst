@@ -75,11 +75,11 @@ with ``clk_core`` slower than ``clk_cfg``, and with one-cycle resets of each
 domain in mid-transfer (a core reset twice, the second swept in 125 ps steps).
 The cfg reset mark cleared without waiting for its echo now fails it
 (unexpected field-map writes and wrong read data). The ``armed_q`` term taken
-out of the clearing of the core reset mark still passes. The cfg half drops
-the request and raises the echo on one ``clk_cfg`` edge, so the core sees the
-two within one cycle of each other, and taking the stale request again would
-need two cycles of skew between the synchronizers. This broken copy stays a
-listed miss.
+out of the clearing of the core reset mark still passes all four runs, and it
+remains an open miss of the bench. The cfg half drops the request and raises
+the echo on one ``clk_cfg`` edge, so the core sees the two within one cycle of
+each other, and taking the stale request again would need two cycles of skew
+between the synchronizers.
 
 A scratch variant of the model (not kept) that also delays each change by a
 random wire delay of up to 300 to 1,000 ps before the first flop can put the
@@ -88,9 +88,118 @@ the unchanged RTL fail the same double-core-reset test as well (an access
 executed after the second reset, in 9 of 12 runs at 300 to 850 ps against 7
 of 12 for the copy), so it does not separate them and is not used. Two edges
 of skew need the two arrivals to differ by more than a ``clk_core`` cycle,
-since a flop resolves late only when its input changes within its aperture;
-the crossing relies on that bound, which no check of the project measures
-(listed in the README).
+since a flop resolves late only when its input changes within its aperture.
+The crossing relies on that bound, which is now constrained and measured as
+described below.
+
+Request and echo timing
+-----------------------
+
+The request leaves ``u_config_crossing.request_q_reg`` for
+``u_request_sync.sample_q_reg``, and the echo leaves ``core_echo_q_reg`` for
+``u_core_echo_sync.sample_q_reg``. Both launching flops are clocked by
+``clk_cfg`` and both first flops by ``clk_core``. The held request data
+(``request_write_q``, ``request_address_q``, ``request_data_q``) are taken two
+``clk_core`` cycles after the request is seen, so the general one-period bound
+covers them and they take no part in the difference.
+
+``constraints/func.sdc`` bounds each of the two wires between 0 and 588 ps
+from its launching clock pin, with clock latency ignored because the clocks
+are asynchronous. The arrivals can then differ by at most 588 ps. With up to
+100 ps of ``clk_cfg`` skew between the launching flops and 100 ps of
+``clk_core`` skew between the first flops this gives 788 ps, and 388 ps of the
+1,176 ps period remain for the first flops' setup and hold window.
+
+In OpenSTA a pin-level ``set_max_delay`` overrides the clock-level one, but a
+false path always wins over a path delay, whatever the specificity. The
+clock-level ``set_false_path -hold`` from ``clk_cfg`` to ``clk_core`` left the
+minimum bound unconstrained, so it now starts only at the held request data
+and the cfg reset mark, the 48 other flops that reach ``clk_core``. The
+``shift.sdc`` is unchanged. OpenSTA still times the two ``D`` inputs in
+``shift`` against the general 1,176 ps bound (1,052 ps of slack at SS), but
+with ``scan_en`` high the first flops take their scan inputs, so the crossing
+does not depend on the difference there.
+
+We timed run 008's routed database (``eco_final.odb``, before these
+constraints were in the flow) with sign-off's libraries and SS and FF
+parasitics and the new ``func.sdc``. Arrivals are measured from the launching
+clock pin, as the constraints time them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 18 18 17 17
+
+   * - wire
+     - corner
+     - late arrival
+     - early arrival
+     - slack, 588 ps bound
+     - slack, 0 ps bound
+   * - request
+     - SS
+     - 96.6 ps
+     - 81.3 ps
+     - 464.3 ps
+     - 78.6 ps
+   * - echo
+     - SS
+     - 80.1 ps
+     - 67.6 ps
+     - 481.6 ps
+     - 64.6 ps
+   * - request
+     - FF
+     - 49.0 ps
+     - 42.1 ps
+     - 525.3 ps
+     - 37.9 ps
+   * - echo
+     - FF
+     - 40.1 ps
+     - 35.5 ps
+     - 534.0 ps
+     - 31.7 ps
+
+The worst slacks of the design stay as they were (setup +7.79 ps at SS, hold
++8.57 ps at FF). ``signoff run --only sdc,constrained,exceptions,slack`` on
+run 008's build with the new ``func.sdc`` passed all four checks (22
+exceptions against 18 before).
+
+``scripts/report_crossing.py`` reads the libraries and parasitics from the
+sign-off folder of a run (``build/signoff/tfe`` by default), the routed
+database (``build/backend/eco_final.odb``) and ``constraints/func.sdc``. At SS
+and FF it prints the arrival of each change at its first flop and the clock
+arrivals at both ends, all from the ``clk_cfg`` and ``clk_core`` sources. Each
+change is placed against its own first flop's edge, late data against an early
+clock and early data against a late one, and the worst difference between the
+two is held below the ``clk_core`` period. It fails when the difference
+reaches the bound, and when a timing script, a SPEF file, a pin or a line of
+the session cannot be read. On run 008:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - corner
+     - request at ``D``
+     - echo at ``D``
+     - capture clock
+     - worst difference
+   * - SS
+     - 189.9 to 225.5 ps
+     - 176.2 to 209.1 ps
+     - 284.2 to 329.5 ps
+     - 93.0 ps
+   * - FF
+     - 102.3 to 119.7 ps
+     - 95.0 to 111.6 ps
+     - 177.6 to 203.8 ps
+     - 50.6 ps
+
+Both launching flops hang on the same ``clk_cfg`` leaf, and the differences
+are mostly the 5% spread that the derates put on the whole ``clk_core`` tree.
+The script failed on a sign-off folder whose timing scripts name SPEF files
+that do not exist, and at SS with the bound set to 90 ps.
 
 The two mutants that survive sign-off's mutant check change no port of the
 top level, so only unit benches catch them:
