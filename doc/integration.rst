@@ -54,71 +54,24 @@ Pins
 ====
 
 Signal pins are 0.024 um wide and 0.084 um deep, on M4 at the west and east
-edges and on M5 at the south edge. The pin tracks below come from the LEF of
-run 007's final database; run 008's LEF has the same positions for the pins
-that were compared (the ready and valid pins, ``clk_cfg`` and the first and
-last scan pins). Positions are pin centres in um from the die's
-southwest corner.
+edges and on M5 at the south edge. The table is generated from the abstract
+LEF by ``scripts/pin_table.py``, and ``make pin-table RUN=<run>`` rewrites it
+from ``build/views/tfe.lef`` after ``make views``. Positions are pin centres
+in um from the die's southwest corner, x along the south edge and y along the
+west and east edges. Each bus takes one row with the centres of its first and
+last pins along the edge and the smallest spacing between neighbouring pins,
+with the largest gap where the spacing varies. A bus whose bits follow their index along the edge is marked ascending or
+descending. The bits of the wide buses do not, and their rows give the
+position of bit 0.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 10 8 8 48
+.. include:: generated/pins.rst
 
-   * - ports
-     - count
-     - edge
-     - layer
-     - position
-   * - ``trk_valid``, ``trk_ready``, ``trk_data[63:0]``
-     - 66
-     - west
-     - M4
-     - y 75.084 to 86.988 (``trk_ready`` 79.980, ``trk_valid`` 80.076)
-   * - ``res_valid``, ``res_ready``, ``res_data[63:0]``
-     - 66
-     - east
-     - M4
-     - y 70.284 to 76.524 (``res_ready`` 71.052, ``res_valid`` 73.356)
-   * - ``axi_*``
-     - 114
-     - south
-     - M5
-     - x 13.164 to 45.996
-   * - ``scan_in[7:0]``
-     - 8
-     - south
-     - M5
-     - x 2.124 (``[0]``) to 2.796 (``[7]``), pitch 0.096
-   * - ``scan_out[7:0]``
-     - 8
-     - south
-     - M5
-     - x 10.668 (``[0]``) to 9.996 (``[7]``), pitch 0.096
-   * - ``clk_cfg``
-     - 1
-     - south
-     - M5
-     - x 9.900
-   * - ``scan_en``
-     - 1
-     - south
-     - M5
-     - x 10.764
-   * - ``rst_core_n``
-     - 1
-     - south
-     - M5
-     - x 10.860
-   * - ``rst_cfg_n``
-     - 1
-     - south
-     - M5
-     - x 10.956
-   * - ``clk_core``
-     - 1
-     - south
-     - M5
-     - x 11.052
+The script writes no table when the LEF is missing, when it meets a line
+that it does not parse, or when a pin has no PORT shape or a signal pin does
+not touch exactly one die edge. It was seen to fail on a missing file and on
+three edited copies of run 008's LEF: ``trk_valid`` without its PORT, a
+``PROPERTY`` line in ``trk_ready``, and ``res_valid`` moved 1 um in from the
+east edge.
 
 The clocks, resets and scan ports sit at the southwest corner, where the
 chip's clock spine ends. The AXI pins take the west half of the south edge.
