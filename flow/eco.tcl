@@ -56,6 +56,7 @@ proc slew_violators {} {
 
 set swapped {}
 set setup_kept {}
+set hold_kept {}
 for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
     foreach name [slew_violators] {
@@ -304,6 +305,72 @@ for {set round 1} {$round <= 40} {incr round} {
         break
     }
 }
+
+# HOLD
+# An endpoint under the hold floor gets the cells of its worst path's data side, launching flop first, moved one
+# Vt slower, each kept only if the endpoint gains and setup stays at its target or does not fall. Run 009's
+# closing run left one scan input of lane 1 at -1.1 ps at FF, driven straight by a field bank's flop.
+set slower {SL L L R}
+proc slower_master {inst} {
+    global slower
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || ![dict exists $slower $vt]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster $stem[dict get $slower $vt]]
+}
+
+proc endpoint_hold {pin} {
+    return [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+}
+
+# Path objects go stale once a cell is swapped, so each endpoint's worst path is found again before it is read
+for {set round 1} {$round <= 20} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max $hold_floor] {
+        lappend endpoints [get_property $path endpoint]
+    }
+    if {[llength $endpoints] == 0} {
+        break
+    }
+    set changed 0
+    foreach endpoint $endpoints {
+        set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+        if {$path eq "" || [get_property $path slack] >= $hold_floor} continue
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+                lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            }
+        }
+        foreach inst $cells {
+            set new_master [slower_master $inst]
+            if {$new_master eq "NULL" || [dict exists $::hold_kept [$inst getName]]} continue
+            set old_master [$inst getMaster]
+            set hold_before [endpoint_hold $endpoint]
+            set setup_before [sta::worst_slack_cmd max]
+            $inst swapMaster $new_master
+            set hold_after [endpoint_hold $endpoint]
+            set setup_after [sta::worst_slack_cmd max]
+            if {$hold_after <= $hold_before || ($setup_after < $setup_target && $setup_after < $setup_before)} {
+                $inst swapMaster $old_master
+                dict set ::hold_kept [$inst getName] 1
+                puts [format "Kept %s at %s: hold %.2f to %.2f ps, setup %.2f ps" [$inst getName] [$old_master getName] \
+                    $hold_before $hold_after $setup_after]
+                continue
+            }
+            lappend swapped [format "%s %s %s (hold %.2f ps at %s)" [$inst getName] [$old_master getName] \
+                [$new_master getName] $hold_before [get_full_name $endpoint]]
+            incr changed
+            break
+        }
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+
 puts "Cells swapped:\n[join $swapped "\n"]"
 report_worst_slack -max
 report_worst_slack -min
