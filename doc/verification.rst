@@ -274,12 +274,37 @@ Own scripts
      - a netlist mapped with SLVT allowed (50.7%)
    * - ``scripts/check_clock_tree.py``
      - ``clk_core`` insertion delay to every sink, macros included, and skew,
-       at SS and FF, on sign-off's extracted parasitics
+       at SS and FF, on sign-off's extracted parasitics; with
+       ``--report-only`` the same figures on the clock-tree stage's estimate,
+       where only a session that cannot finish fails
      - a missing database; the clock tree of run 003 (394.8 ps at SS)
+   * - ``scripts/compare_clock_tree.py``
+     - the clock-tree stage's figures and group means beside sign-off's
+     - a report without its SS section
+   * - ``scripts/check_clock_guides.py``
+     - after global routing, every clock net's guides within 1.6 times its
+       pin box's half perimeter or 40 um beyond it, no trunk or branch guide
+       below M5 longer than 2 um, no clock net without guides
+     - run 008's global-route database (2 detours, 24 trunk runs below M5);
+       a missing database
    * - ``scripts/check_clock_layers.py``
-     - the clock tree's trunk and branch nets routed on M5 and above, apart
-       from pin stubs of 2 um or less, in the final DEF
+     - the clock tree's trunk and branch nets (those that drive only clock
+       buffers and clock gates) routed on M5 and above, apart from pin stubs
+       of 2 um or less, in the final DEF
      - run 007's final database, whose trunk ran on M4 (454 segments)
+   * - ``scripts/clock_wire_rc.py``
+     - clock wire resistance and capacitance per um by layer and per via,
+       fitted to sign-off's extraction (a measurement, not a pass or fail)
+     - a SPEF without the clock nets
+   * - ``scripts/report_crossing.py``
+     - the request and echo arrivals at their first synchronizer flops at SS
+       and FF, and their difference against one ``clk_core`` period
+     - a bound of 90 ps on run 008; a sign-off folder without parasitics
+   * - ``scripts/pin_table.py``
+     - the pin table of the integration notes from the abstract LEF, every
+       signal pin on one die edge with a port shape
+     - a missing LEF; a pin without a port; an unparsed line; a pin moved
+       1 um inside the east edge
    * - ``scripts/check_views.py``
      - the hand-off views: every view present and not empty, pins of the
        LEF, both timing models and the netlist agree, pin sides and layers

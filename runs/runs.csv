@@ -21,3 +21,10 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 008e,07fc219,ECO and whole sign-off (008d's clone continued at f75cb0a and 07fc219),7.79,0,8.57,0,0,79995,16571,SIGNOFF PASS (28 checks); before the ECO setup -7.87 ps and lane-0 port skew 60.7 ps; own checks: clock tree (353.7/95.7 ps at SS) and clock layers fail; scan shift lacked a model of the SLVT clock gate
 008,07fc219,ECO and whole sign-off (fresh clone; one make signoff),7.79,0,8.57,0,0,79995,16571,SIGNOFF PASS (28 checks); 2 h 48 min; final DEF identical to 008e; own checks: clock tree (353.7/95.7 ps at SS; 93.8 ps skew at FF) and clock layers (70 trunk segments below M5) fail; scan shift stopped (no SLVT clock gate model; passes with 5217cd7)
 008r,07fc219,release run on run 008 build (signoff --release),7.79,0,8.57,0,0,79995,16571,SIGNOFF PASS (29 checks: record 20 of 20); release 1.0
+009a,scratch on 46034a1,global route trials on run 008's clock-tree database,-107.6,,-5.0,0,,,,first global route only; no adjustment on M5 to M7: 4 extra iterations (run 008 settings: 27; setup -218.7 ps; lane 0 clock net 276 um of guides); other trials in runs/009_clock_tree.rst
+009b,scratch on 46034a1 (global route of 7189f7f),clock tree and global route on run 008's stitched database,0.27,0,15.01,0,,,,macro leaf buffers hung higher for arrival (not kept: 67.2 ps skew on the estimate against 57.7); global route stage 12 min 8 s; check_clock_guides passes
+009c,scratch on 46034a1,clock tree on run 008's stitched database,,,,,,,,clock wires estimated at 33.5 ohm/um and 0.164 fF/um from sign-off's extraction (not kept: 351.5 ps and 69.9 ps at SS on its estimate)
+009d,scratch on 46034a1 (eco.tcl of 7189f7f),ECO with one forced buffer on run 008 final database and sign-off drc and lvs,,,,,0,,,DRC pass (same 62 windows and stock markers as run 008) and LVS 7 of 7; first forced driver stopped by DRT-1231 on the Vt-swapped lane 0 clock gate
+009e,4664c05,ECO and whole sign-off (fresh clone; one make signoff),5.50,0,-1.11,0,0,79153,16344,SIGNOFF FAIL: hold -1.1 ps at FF on one scan input of lane 1 after the trunk reroute (the ECO then had no hold step); clock tree 313.8/59.4 ps at SS and 195.7/40.8 ps at FF; clock layers 26 segments below M5; 1 h 27 min
+009,f18ad4b,ECO and whole sign-off (fresh clone; one make signoff),7.40,0,2.94,0,0,79155,16344,SIGNOFF PASS (28 checks); clock tree 314.1/59.3 ps at SS and 195.4/40.2 ps at FF; own checks pass but clock layers (25 segments below M5; longest 8.5 um); ECO swapped 1 buffer to SLVT and 2 flops to RVT; 1 h 23 min
+009r,f18ad4b,release run on run 009 build (signoff --release),7.40,0,2.94,0,0,79155,16344,SIGNOFF PASS (29 checks: record 20 of 20); release 1.1; clock layers listed in signoff/pending
