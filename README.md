@@ -87,11 +87,15 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
   stored access points, so a buffer whose routing window reaches such a cell
   stops the ECO's router (DRT-1231, seen in run 009d with lane 0's SLVT clock
   gate). Run 009 needed no buffer.
-- The detailed router's result depends on the host: a rebuild of release 1.0
-  on another machine of the same kind matched through global routing and
+- A rebuild does not always repeat the release exactly. A rebuild of release
+  1.0 on another machine of the same kind matched through global routing and
   then differed by a few tenths of a ps of slack and about 1 ps of clock
-  figures, with the same verdicts (`runs/009_clock_tree.rst`). The cause was
-  not found.
+  figures, with the same verdicts. On this machine, runs 009e and 009 had the
+  same stitched database and differed from the clock-tree stage's
+  `optimize_mirroring` on (25,808 against 25,810 cells mirrored), so one step
+  varies even on one host (`runs/009_clock_tree.rst`). Neither was mended; a
+  rebuild should reproduce the verdicts, and with hold at +2.9 ps a figure
+  can cross its limit.
 - Sign-off's mutant check runs only the top-level bench. The two mutants
   that it has let survive (a leading-zero count bit of the divider, a bit of
   the sequencer's load counter) are killed by the unit benches.
