@@ -144,7 +144,17 @@ signoff: eco
 	python3 tests/scan/run_scan_shift.py $(BACKEND)/eco_final.v --chains $(BACKEND)/scan_chains.tsv || status=1; \
 	python3 scripts/check_reset_x.py || status=1; \
 	$(MAKE) check-views || status=1; \
+	python3 scripts/compare_eco_timing.py --eco $(BACKEND)/eco_paths.tsv --signoff build/signoff/tfe \
+		| tee $(BACKEND)/eco_timing.txt || status=1; \
+	python3 scripts/stage_digests.py --out $(BACKEND)/stage_digests.txt || status=1; \
 	exit $$status
+
+# STAGE DIGESTS
+# Names the first stage whose output differs from another build's table, such as a release run's
+.PHONY: compare-digests
+compare-digests:
+	@test -n "$(OTHER)" || (echo "compare-digests: name the other build's table, OTHER=path"; exit 1)
+	python3 scripts/stage_digests.py --compare $(OTHER)
 
 # TESTS
 .PHONY: ci test model

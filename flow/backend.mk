@@ -27,11 +27,14 @@ $(BACKEND)/stitched.odb: $(BACKEND)/stitch.stamp
 # CLOCK TREE AND REPAIR
 clock_tree: $(BACKEND)/clock_tree.odb
 
-$(BACKEND)/clock_tree.stamp: $(BACKEND)/stitched.odb constraints/func.sdc $(SETUP) flow/clock_tree.tcl FORCE
+$(BACKEND)/clock_tree.stamp: $(BACKEND)/stitched.odb constraints/func.sdc $(SETUP) flow/clock_tree.tcl \
+		flow/mirroring.tcl FORCE
 	$(digest)
 
+# Mirroring reads the repaired database in a session of its own, where it repeats
 $(BACKEND)/clock_tree.odb: $(BACKEND)/clock_tree.stamp
 	$(call backend_stage,clock_tree)
+	$(call backend_stage,mirroring)
 
 # Insertion delay, skew and group means on the tree builder's own estimate, set beside sign-off's figures later
 $(BACKEND)/clock_tree_estimate.txt: $(BACKEND)/clock_tree.odb scripts/check_clock_tree.py
@@ -69,7 +72,7 @@ $(BACKEND)/route.odb: $(BACKEND)/route.stamp
 # FINAL VIEWS
 finish: $(BACKEND)/final.odb
 
-$(BACKEND)/finish.stamp: $(BACKEND)/route.odb $(SETUP) flow/finish.tcl flow/layout_picture.py FORCE
+$(BACKEND)/finish.stamp: $(BACKEND)/route.odb $(SETUP) flow/finish.tcl flow/def_to_gds.py flow/layout_picture.py FORCE
 	$(digest)
 
 $(BACKEND)/final.odb: $(BACKEND)/finish.stamp
@@ -103,7 +106,7 @@ $(BACKEND)/eco.odb: $(BACKEND)/eco.stamp
 	@echo "== eco"
 	@SIGNOFF_OUT=$(PRE_ECO_OUT) $(OPENROAD) flow/eco.tcl > $(BACKEND)/eco.log 2>&1 || (tail -30 $(BACKEND)/eco.log; exit 1)
 
-$(BACKEND)/eco_final.stamp: $(BACKEND)/eco.odb $(SETUP) flow/finish.tcl flow/layout_picture.py FORCE
+$(BACKEND)/eco_final.stamp: $(BACKEND)/eco.odb $(SETUP) flow/finish.tcl flow/def_to_gds.py flow/layout_picture.py FORCE
 	$(digest)
 
 $(BACKEND)/eco_final.odb: $(BACKEND)/eco_final.stamp

@@ -16,12 +16,16 @@ define_scene fast -liberty $fast_libs
 read_stage final
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+# The stored access points belong to each cell's master at the start of the stage
+set original_masters {}
+foreach inst [$block getInsts] {
+    dict set original_masters [$inst getName] [$inst getMaster]
+}
 
 # SIGN-OFF PARASITICS
-# The ECO changes no wire, so the parasitics that sign-off extracted from the final database stay valid
+# The ECO changes no wire, so the parasitics that sign-off extracted from the final database stay valid. They are
+# read before the SDC, whose port budgets count from the register nearest the mean clock arrival: picked without
+# wires, that register put run 009's scan_in[7] hold path at least 0.75 ps above sign-off's figure.
 set signoff_dir [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff/pre_eco"}]
 foreach {scene corner} {slow SS fast FF} {
     set spef $signoff_dir/parasitics/$corner.spef
@@ -30,6 +34,62 @@ foreach {scene corner} {slow SS fast FF} {
     }
     read_spef -corner $scene $spef
 }
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# REFERENCE REGISTERS
+# Sign-off loads one corner a session and picks the reference register of each clock at that corner, nearest the
+# mean of its registers' arrivals midway between early and late. With both scenes loaded, one register serves
+# both. Every port path moves by the difference of its early or late arrival from each corner's own pick, a
+# fraction of a picosecond, so the hold floor and the setup target take it on.
+proc reference_offsets {} {
+    set offsets {slow 0.0 fast 0.0}
+    foreach clock [all_clocks] {
+        lassign [::clock_arrival::measure [get_name $clock]] name pins means
+        set chosen [array names ::clock_arrival::chosen $name,*]
+        if {![dict size $means] || [llength $chosen] != 1} {
+            error "no single reference register for $name"
+        }
+        set joint [get_full_name $::clock_arrival::chosen([lindex $chosen 0])]
+        set midway {}
+        set arrivals {}
+        dict for {pin corners} $pins {
+            set vertex [lindex [$pin vertices] 0]
+            set times [::clock_arrival::at_vertex $vertex rise 1]
+            if {![dict exists $times $name]} continue
+            dict set midway [get_full_name $pin] [dict get $times $name]
+            foreach side {min max} {
+                dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+                    lassign $key key_clock scene edge
+                    if {$key_clock eq $name && $edge eq "rise"} {
+                        dict set arrivals [get_full_name $pin] $scene $side $time
+                    }
+                }
+            }
+        }
+        dict for {scene mean} $means {
+            if {![dict exists $offsets $scene]} {
+                error "reference register of $name: unknown scene $scene"
+            }
+            set ranked {}
+            dict for {pin times} $midway {
+                lappend ranked [list [expr {abs([dict get $times $scene] - $mean)}] $pin]
+            }
+            set own [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+            set offset 0.0
+            foreach side {min max} {
+                set difference [expr {[dict get $arrivals $joint $scene $side] - [dict get $arrivals $own $scene $side]}]
+                set offset [expr {max($offset, abs($difference) * 1e12)}]
+            }
+            puts [format "Reference register of %s in %s: %s, own pick %s, %.2f ps apart" $name $scene $joint $own $offset]
+            dict set offsets $scene [expr {max([dict get $offsets $scene], $offset)}]
+        }
+    }
+    return $offsets
+}
+set reference_offsets [reference_offsets]
 report_worst_slack -max
 report_worst_slack -min
 # With two scenes the violator list leaves capacitance out, so each scene's worst pins are listed
@@ -37,10 +97,28 @@ foreach scene {slow fast} {
     report_check_types -max_slew -max_capacitance -max_count 20 -scene $scene
 }
 
+# VT FLAVORS
+set faster {R L L SL}
+set slower {SL L L R}
+proc next_master {inst order} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || ![dict exists $order $vt]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster $stem[dict get $order $vt]]
+}
+
+proc faster_master {inst} {
+    return [next_master $inst $::faster]
+}
+
+proc slower_master {inst} {
+    return [next_master $inst $::slower]
+}
+
 # SLEW REPAIR BY VT SWAP
 # Slew misses are mended first without new wires. Each late net's driver moves to the next faster Vt, whose
 # footprint and pins are the same, so the routing stays as it is.
-set faster {R L L SL}
 proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -77,11 +155,7 @@ for {set round 1} {$round <= 3} {incr round} {
     dict for {cell_name load} $drivers {
         set inst [sta::sta_to_db_inst [get_cells $cell_name]]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || ![dict exists $faster $vt]} {
-            puts "No faster Vt for $cell_name ($master), late pin $load"
-            continue
-        }
-        set new_master [[ord::get_db] findMaster $stem[dict get $faster $vt]]
+        set new_master [faster_master $inst]
         if {$new_master eq "NULL"} {
             puts "No faster Vt for $cell_name ($master), late pin $load"
             continue
@@ -109,15 +183,7 @@ foreach scene {slow fast} {
 # VT SWAPS FOR TIMING
 # A faster Vt keeps the footprint, the pins and every wire, so these swaps need no routing. A swap is kept only
 # while the worst hold slack of both scenes stays at or above the floor, or does not fall.
-set hold_floor 3.0
-proc faster_master {inst} {
-    global faster
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || ![dict exists $faster $vt]} {
-        return NULL
-    }
-    return [[ord::get_db] findMaster $stem[dict get $faster $vt]]
-}
+set hold_floor [expr {3.0 + [dict get $reference_offsets fast]}]
 
 proc worst_hold {} {
     return [sta::worst_slack_cmd min]
@@ -268,7 +334,7 @@ for {set round 1} {$round <= 4} {incr round} {
 # SETUP
 # Each endpoint under the setup target has its worst path's slowest cell without the fastest Vt swapped, one
 # at a time. Sign-off's timing of the final database is what the stage reads, so the margin is small.
-set setup_target 3.0
+set setup_target [expr {3.0 + [dict get $reference_offsets slow]}]
 for {set round 1} {$round <= 40} {incr round} {
     set paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $setup_target]
     if {[llength $paths] == 0} {
@@ -310,16 +376,6 @@ for {set round 1} {$round <= 40} {incr round} {
 # An endpoint under the hold floor gets the cells of its worst path's data side, launching flop first, moved one
 # Vt slower, each kept only if the endpoint gains and setup stays at its target or does not fall. Run 009's
 # closing run left one scan input of lane 1 at -1.1 ps at FF, driven straight by a field bank's flop.
-set slower {SL L L R}
-proc slower_master {inst} {
-    global slower
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || ![dict exists $slower $vt]} {
-        return NULL
-    }
-    return [[ord::get_db] findMaster $stem[dict get $slower $vt]]
-}
-
 proc endpoint_hold {pin} {
     return [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
 }
@@ -376,6 +432,20 @@ report_worst_slack -max
 report_worst_slack -min
 set late [late_port_registers $registers]
 puts "Port registers later than the target after the swaps: [dict size $late]"
+
+# WORST PATHS
+# The worst endpoints of each scene after the swaps, which scripts/compare_eco_timing.py sets beside sign-off's
+set paths_file [open $build_dir/eco_paths.tsv w]
+foreach {scene corner} {slow SS fast FF} {
+    foreach {delay check} {max setup min hold} {
+        foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 200 -endpoint_path_count 1 \
+                -sort_by_slack] {
+            puts $paths_file [join [list $corner $check [format %.2f [get_property $path slack]] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+        }
+    }
+}
+close $paths_file
 
 # DRIVERS LEFT OVER A LIMIT
 # A faster Vt has the same capacitance limit and the same wire, so a driver still over its slew or capacitance
@@ -511,6 +581,49 @@ foreach net [$block getNets] {
         $net clearGuides
     }
 }
+
+# SWAPPED CELLS
+# A Vt-swapped cell keeps the access points of its original master, and a new master that no other cell uses
+# has none, which stops the router (DRT-1231) once a routing window reaches the cell. The flavors share their
+# footprint, pins and obstructions, so each swapped cell is routed as its original master and takes its new
+# master again after the route. The geometry on routing and cut layers is compared first (the flavors differ in
+# their implant layers only), and a difference stops the stage.
+proc master_geometry {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] in {ROUTING CUT}} {
+            lappend shapes [list obstruction [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+set swapped_masters {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $original_masters $name]} {
+        continue
+    }
+    set original [dict get $original_masters $name]
+    set master [$inst getMaster]
+    if {$master eq $original} {
+        continue
+    }
+    if {[master_geometry $master] ne [master_geometry $original]} {
+        error "[$inst getName]: [$master getName] differs in geometry from [$original getName]"
+    }
+    dict set swapped_masters $name $master
+    $inst swapMaster $original
+}
+puts "Swapped cells routed as their original masters: [dict size $swapped_masters]"
 
 # ACCESS POINTS
 # The router skips its pin access step and reads the access points that the routed database holds, which the
@@ -712,6 +825,9 @@ dict for {name net} $held_wires {
     odb::dbWire_destroy $held
 }
 puts "Untouched wires put back: $restored"
+dict for {name master} $swapped_masters {
+    [$block findInst $name] swapMaster $master
+}
 puts "Detailed routing rounds: $round, nets rerouted: [dict size $rerouted] ([join [dict keys $rerouted] {, }])"
 set_thread_count $threads
 

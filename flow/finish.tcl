@@ -33,7 +33,8 @@ write_verilog -include_pwr_gnd -remove_cells $physical_only $build_dir/${final_n
 
 # GDS
 # KLayout reads the DEF with the platform's technology file, whose LEF paths count from the DEF's folder, and
-# merges the cells' layouts. The fake SRAMs have no layout and stay empty cells.
+# merges the cells' layouts. The fake SRAMs have no layout and stay empty cells. The stream is written without
+# its time stamps.
 set klayout_tech $build_dir/klayout.lyt
 set lef_files [concat [list $tech_lef] $cell_lefs $macro_lefs]
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -50,11 +51,9 @@ exec klayout -zz \
     -rd design_name=$top \
     -rd in_def=$build_dir/$final_name.def \
     -rd in_files=[join $cell_gds " "] \
-    -rd seal_file= \
     -rd out_file=$build_dir/$final_name.gds \
     -rd tech_file=$klayout_tech \
-    -rd layer_map= \
-    -r $::env(FLOW_HOME)/util/def2stream.py >& $build_dir/${final_name}_gds.log
+    -r flow/def_to_gds.py >& $build_dir/${final_name}_gds.log
 
 # LAYOUT PICTURE
 exec klayout -zz \

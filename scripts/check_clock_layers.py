@@ -1,21 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import re
 import sys
 
-# A leaf net reaches an input that is not a clock buffer's or a clock gate's: a register or a macro. Outputs are Y and GCLK.
-BUFFER = re.compile(r"^(BUF|ICG)")
-SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(M\d)(?:\s+\S+)?\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)")
-POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)")
-
-
-def section(text, name):
-    start = text.find(f"\n{name} ")
-    end = text.find(f"END {name}")
-    if start < 0 or end < 0:
-        sys.exit(f"no {name} section")
-    return text[start:end]
+from clock_def import read_clock_nets
 
 
 def main():
@@ -25,38 +13,17 @@ def main():
     parser.add_argument("--stub-um", type=float, default=2.0, help="longest trunk segment allowed below it")
     args = parser.parse_args()
 
-    text = open(args.def_file).read()
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    if not units:
-        sys.exit("no UNITS DISTANCE MICRONS")
-    dbu = int(units.group(1))
-    masters = dict(re.findall(r"-\s+(\S+)\s+(\S+)", section(text, "COMPONENTS")))
-
     length = {"trunk": collections.Counter(), "leaf": collections.Counter()}
     nets = collections.Counter()
     long_low = []
     lowest = int(args.trunk_from[1:])
-    for block in section(text, "NETS").split(";\n"):
-        if "+ USE CLOCK" not in block:
-            continue
-        name = block.split()[1]
-        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block.split("+")[0])
-        leaf = any(instance != "PIN" and pin not in ("Y", "GCLK") and not BUFFER.match(masters.get(instance, ""))
-                   for instance, pin in pins)
-        kind = "leaf" if leaf else "trunk"
+    for net in read_clock_nets(args.def_file):
+        kind = "leaf" if net.leaf else "trunk"
         nets[kind] += 1
-        for segment in SEGMENT.finditer(block):
-            layer = segment.group(1)
-            previous = None
-            for x, y in POINT.findall(segment.group(2)):
-                x = previous[0] if x == "*" else int(x)
-                y = previous[1] if y == "*" else int(y)
-                if previous is not None:
-                    step = (abs(x - previous[0]) + abs(y - previous[1])) / dbu
-                    length[kind][layer] += step
-                    if kind == "trunk" and int(layer[1:]) < lowest and step > args.stub_um:
-                        long_low.append((name, layer, step))
-                previous = (x, y)
+        for layer, step in net.steps:
+            length[kind][layer] += step
+            if kind == "trunk" and int(layer[1:]) < lowest and step > args.stub_um:
+                long_low.append((net.name, layer, step))
 
     if not nets["trunk"]:
         sys.exit("no clock nets found")

@@ -1,54 +1,25 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import re
 import sys
 
 import numpy
 
-SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(M\d)(?:\s+TAPER)?\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)(VIA\d+\S*)?")
-POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)")
+from clock_def import read_clock_nets
+
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 
 
-def section(text, name):
-    start = text.find(f"\n{name} ")
-    end = text.find(f"END {name}")
-    if start < 0 or end < 0:
-        sys.exit(f"clock_wire_rc: FAIL: no {name} section")
-    return text[start:end]
-
-
 # ROUTED CLOCK WIRE
-# Length by layer and via count of every clock net, and whether it reaches a sink (a leaf) or only buffers
+# Length by layer and via count of every clock net, and whether it reaches a sink (a leaf) or only buffers and gates
 def routed_clock_nets(def_file):
-    text = open(def_file).read()
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    if not units:
-        sys.exit("clock_wire_rc: FAIL: no UNITS DISTANCE MICRONS")
-    dbu = int(units.group(1))
-    masters = dict(re.findall(r"-\s+(\S+)\s+(\S+)", section(text, "COMPONENTS")))
     nets = {}
-    for block in section(text, "NETS").split(";\n"):
-        if "+ USE CLOCK" not in block:
-            continue
-        name = block.split()[1]
-        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block.split("+")[0])
-        leaf = any(instance != "PIN" and pin not in ("Y", "GCLK") and not masters.get(instance, "").startswith("BUF")
-                   for instance, pin in pins)
+    for net in read_clock_nets(def_file):
         length = collections.Counter()
-        vias = 0
-        for segment in SEGMENT.finditer(block):
-            previous = None
-            for x, y in POINT.findall(segment.group(2)):
-                x = previous[0] if x == "*" else int(x)
-                y = previous[1] if y == "*" else int(y)
-                if previous is not None:
-                    length[segment.group(1)] += (abs(x - previous[0]) + abs(y - previous[1])) / dbu
-                previous = (x, y)
-            vias += segment.group(3) is not None
+        for layer, step in net.steps:
+            length[layer] += step
         if sum(length.values()) > 0:
-            nets[name.replace("\\", "")] = (leaf, length, vias)
+            nets[net.name.replace("\\", "")] = (net.leaf, length, net.vias)
     return nets
 
 
