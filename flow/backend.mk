@@ -27,14 +27,11 @@ $(BACKEND)/stitched.odb: $(BACKEND)/stitch.stamp
 # CLOCK TREE AND REPAIR
 clock_tree: $(BACKEND)/clock_tree.odb
 
-$(BACKEND)/clock_tree.stamp: $(BACKEND)/stitched.odb constraints/func.sdc $(SETUP) flow/clock_tree.tcl \
-		flow/mirroring.tcl FORCE
+$(BACKEND)/clock_tree.stamp: $(BACKEND)/stitched.odb constraints/func.sdc $(SETUP) flow/clock_tree.tcl FORCE
 	$(digest)
 
-# Mirroring reads the repaired database in a session of its own, where it repeats
 $(BACKEND)/clock_tree.odb: $(BACKEND)/clock_tree.stamp
 	$(call backend_stage,clock_tree)
-	$(call backend_stage,mirroring)
 
 # Insertion delay, skew and group means on the tree builder's own estimate, set beside sign-off's figures later
 $(BACKEND)/clock_tree_estimate.txt: $(BACKEND)/clock_tree.odb scripts/check_clock_tree.py

@@ -175,7 +175,6 @@ if {$standalone} {
     puts "Bit-slice flops moved to their sites: $moved, other placed cells: $placed_cells"
     if {$moved > 0 && $placed_cells > 0} {
         detailed_placement
-        optimize_mirroring
     }
     dict for {name slot} $flops {
         [$block findInst $name] setPlacementStatus PLACED

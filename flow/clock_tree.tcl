@@ -159,14 +159,13 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
 # LEGALIZATION
-# Mirroring runs on the written database in a session of its own (flow/mirroring.tcl). Run in this session after
-# the tree and repair, it mirrored 25,808 cells in one run and 25,810 in two others from byte-identical input,
-# while a fresh session gave the same result in 20 of 20 runs.
+# optimize_mirroring is left out. Its choices follow the order of objects in memory: on one input it mirrored
+# 25,808, 25,809 or 25,810 cells as the size of the process environment changed, so a rebuild did not repeat.
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-write_db $build_dir/clock_tree_repaired.odb
+write_db $build_dir/clock_tree.odb
 
 # REPORTS
 report_worst_slack -max

@@ -35,7 +35,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -12,7 +12,7 @@ STAGES = [
     ("scan", ["flow/scan.odb"]),
     ("placement", ["flow/placed.odb", "flow/bitslice_sites.tsv"]),
     ("stitch", ["backend/stitched.odb", "backend/scan_chains.tsv"]),
-    ("clock_tree", ["backend/clock_tree_repaired.odb", "backend/clock_tree.odb"]),
+    ("clock_tree", ["backend/clock_tree.odb"]),
     ("global_route", ["backend/global_route.odb"]),
     ("route", ["backend/route.odb"]),
     ("finish", ["backend/final.odb", "backend/final.def", "backend/final.v", "backend/final.gds"]),
