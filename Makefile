@@ -173,3 +173,8 @@ test:
 # The generator rewrites rtl/kernel_rom.sv, rtl/kernel_table_pkg.sv and model/rom.json for tfe_pkg::LANES
 model:
 	python3 -m model.generate_rom --lanes 3 4 5 --emit
+
+# Proofs of the crossing on the RTL and its patched copies, about 6 minutes on four threads, outside CI
+.PHONY: prove-crossing
+prove-crossing:
+	python3 tests/formal/prove_crossing.py --out build/formal

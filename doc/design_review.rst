@@ -11,6 +11,11 @@ reading of the plan and the requirements.
 Whether each covering test passes on the design as it stands is in the
 README's table of open items.
 
+Where the fix is RTL that a bench run covers, the last column also names one
+or more faults. Each is a patch in ``tests/faults/`` that takes the fix out
+again, and sign-off's ``faults`` check plants it in a copy of the design and
+expects the named run to fail (``signoff/tfe.toml``).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 7 28 25
@@ -45,7 +50,7 @@ README's table of open items.
      - high
      - Hits and ID move to the 16-bit side fields of the store words.
      - ``tests/model/test_store_map.py``; bench ``tracks`` with 8 planes and
-       8 contexts
+       8 contexts; fault ``side_fields_overwritten``
    * - DR-4
      - Field components, divider results and a seed arriving at a time set
        by ``trk_valid`` meet kernel stores on one write port with nothing to
@@ -54,7 +59,8 @@ README's table of open items.
      - Every writer of the register file and the store is placed by the
        schedule. The ports move data only in the load and unload phases.
      - generator port checks (``tests/model/test_schedule.py``); bench
-       ``random`` and ``backpressure``
+       ``random`` and ``backpressure``; fault
+       ``track_load_outside_load_phase``
    * - DR-5
      - Loads and stored results need 3,400 to 4,400 register-file writes per
        track on 4 ports, and 5 lanes need 10 operands from 8 read ports.
@@ -85,7 +91,16 @@ README's table of open items.
      - Four-phase level handshake with idle reset states, each reset carried
        into the other domain, the core half takes a request only after seeing
        it low since its reset, a pending access ends SLVERR.
-     - bench ``reset_core`` and ``reset_cfg``
+     - bench ``reset_core`` and ``reset_cfg``; ``make prove-crossing``
+       (``tests/formal/prove_crossing.py``, ``abc pdr``), which proves the
+       RTL against the crossing's reset outcomes and refutes the copy without
+       ``armed_q`` once the clock sources may drift (``verification.rst``,
+       formal proof of the crossing); faults
+       ``crossing_request_kept_in_reset``,
+       ``crossing_core_reset_not_carried``,
+       ``crossing_cfg_reset_not_carried``, ``crossing_abort_answers_okay``
+       (benches) and ``crossing_without_armed`` (bounded search of the
+       formal model with drift)
    * - DR-9
      - With tx = ty = -2^23, 1 + tx2 + ty2 wraps the 48-bit accumulator and
        the root gets a negative radicand.
@@ -93,7 +108,9 @@ README's table of open items.
      - Accumulate overflow detected in the loop and saturated in the true
        direction. Defined, flagged divider results.
      - bench ``saturation``; ``tests/model/test_fit.py``; lane and divider
-       unit tests (``tests/unit/``)
+       unit tests (``tests/unit/``); faults ``lane_overflow_not_detected``
+       (bench), ``sqrt_negative_not_flagged`` and
+       ``divide_by_zero_not_flagged`` (divider unit test)
    * - DR-10
      - A clock gate keeps the synchronous reset from the flops behind it, so
        a core reset with the engine running leaves old state.
@@ -101,14 +118,15 @@ README's table of open items.
      - The synchronized reset is ORed into every clock-gate enable.
      - bench ``reset_core`` in mid-traffic; four-state reset simulation
        ``scripts/check_reset_x.py``, which fails when the reset is taken out
-       of one gate's enable
+       of one gate's enable; fault ``control_gate_without_reset``
    * - DR-11
      - After a core reset in mid-packet the parser takes beat 3 as a head and
        stays two beats off.
      - medium
      - A beat index in every beat of both streams. The parser drops beats
        until index 0.
-     - bench ``reset_core`` with a packet half accepted
+     - bench ``reset_core`` with a packet half accepted; fault
+       ``parser_ignores_beat_index``
    * - DR-12
      - A field word split by a core reset is written with a zero low half,
        and a grid write with tracks in flight lands at an unknown cycle.
@@ -116,7 +134,10 @@ README's table of open items.
      - Staging with index and valid bit, cleared by reset, SLVERR for an
        unmatched high half. Registers that the datapath reads are writable
        only while stopped and empty.
-     - bench ``axi``
+     - bench ``axi``; faults ``staging_kept_over_core_reset``,
+       ``unmatched_high_half_accepted``,
+       ``datapath_registers_always_writable`` and
+       ``datapath_registers_writable_while_draining``
    * - R2-1
      - A port wait inside a modulo-scheduled kernel moves one operation but
        not another, so two results meet on one write port or a quotient
@@ -125,7 +146,8 @@ README's table of open items.
      - Ports move data only in the load and unload phases, where no
        arithmetic is in flight. Kernels contain no wait point.
      - by construction of the sequencer; bench ``backpressure`` (gaps on
-       ``trk_valid`` and ``res_ready``)
+       ``trk_valid`` and ``res_ready``); fault
+       ``track_load_outside_load_phase`` (bench ``random``)
    * - R2-2
      - A bundle can read one half of a store word while writing the other
        half. A 1R1W array does not define the read data then, and every
@@ -141,7 +163,8 @@ README's table of open items.
      - medium
      - The first overflow fixes the saturation direction and flag until the
        next load, and the order of the terms is part of the result.
-     - ``tests/model/test_fit.py``; lane unit test (``tests/unit/``)
+     - ``tests/model/test_fit.py``; lane unit test (``tests/unit/``); fault
+       ``lane_overflow_not_sticky`` (bench ``random``)
    * - R2-4
      - The plan registers every port next to its pin. A registered
        ``res_ready`` (or ``axi_bready``, ``axi_rready``) reaches the output
@@ -156,4 +179,7 @@ README's table of open items.
        the frozen design stays as it is.
      - sign-off timing in ``func`` (port budgets and port skew); bench
        ``backpressure`` (``res_ready`` low at random and in stalls) and
-       ``axi`` (``axi_bready`` and ``axi_rready`` held low at random)
+       ``axi`` (``axi_bready`` and ``axi_rready`` held low at random);
+       faults ``result_ready_registered``,
+       ``write_response_ready_registered`` and
+       ``read_response_ready_registered``

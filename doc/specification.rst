@@ -303,6 +303,24 @@ slave and its half of the crossing. Each domain's reset is carried into the
 other half of the crossing, so an access in flight ends with SLVERR and is
 never replayed (``interface.rst``).
 
+The core half clears its reset mark when it sees the cfg half's echo, and only
+after it has seen the request low since its own reset (``armed_q``). The cfg
+half drops a pending request and raises the echo on one ``clk_cfg`` edge, and
+both wires are held between 0 and 588 ps from their launching clock
+(``constraints/func.sdc``), so the core half sees the two changes at most one
+``clk_core`` edge apart and never takes that request again. The term guards a
+second core reset that begins in the cycle in which the mark of the first one
+falls. The cfg half can then see the mark low for one cycle and accept a
+request that it later answers SLVERR, while the echo of the first reset is
+still high when the second reset ends. Without the term, the core half clears
+the new mark on that old echo and runs the request, and the next access gets
+its answer. The old echo falls in time only if the second reset spans eight
+``clk_core`` edges. Four ``clk_cfg`` cycles span eight when ``clk_cfg`` is
+exactly half of ``clk_core``, but only seven when the two sources drift, so
+the term is needed. The formal proof (``verification.rst``) refutes the copy
+without it under drift and with resets of seven ``clk_core`` edges, and
+proves the RTL in both cases, with two bounds of its properties loosened.
+
 Clock gates (``clock_gate``, around the kit's ``ICGx1_ASAP7_75t_R``) stop the
 idle lanes, the divider, the interpolator's corner registers and the
 configuration register groups. The synchronized reset of the domain is ORed

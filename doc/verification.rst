@@ -7,8 +7,10 @@ model's own tests, a bench per unit, and the self-checking top-level bench
 that the ``signoff`` command runs on the RTL, on the netlists, for coverage
 and for mutants. The project's own scripts cover what ``signoff`` does not
 measure. Each check below was seen to fail once on a deliberately broken
-input, and that input is named. None of the broken copies is kept in the
-repository.
+input, and that input is named. The broken copies that sign-off's ``faults``
+check plants are kept as patches in ``tests/faults/`` (Faults, below), and
+those of the crossing proof in ``tests/formal/``. The other broken copies are
+not kept.
 
 Model
 =====
@@ -75,11 +77,15 @@ with ``clk_core`` slower than ``clk_cfg``, and with one-cycle resets of each
 domain in mid-transfer (a core reset twice, the second swept in 125 ps steps).
 The cfg reset mark cleared without waiting for its echo now fails it
 (unexpected field-map writes and wrong read data). The ``armed_q`` term taken
-out of the clearing of the core reset mark still passes all four runs, and it
-remains an open miss of the bench. The cfg half drops the request and raises
-the echo on one ``clk_cfg`` edge, so the core sees the two within one cycle of
-each other, and taking the stale request again would need two cycles of skew
-between the synchronizers.
+out of the clearing of the core reset mark passes all four runs as well. The
+cfg half drops the request and raises the echo on one ``clk_cfg`` edge, so the
+core sees the two at most one edge apart and never takes that request again.
+The term matters for a second core reset of fewer than eight ``clk_core``
+edges that begins as the mark of the first one falls (``specification.rst``),
+an alignment that the bench's sweeps have not hit. The proof below refutes the
+copy within the timed bound and the specified reset length once the two clock
+sources may drift, because four ``clk_cfg`` cycles can then span seven
+``clk_core`` edges.
 
 A scratch variant of the model (not kept) that also delays each change by a
 random wire delay of up to 300 to 1,000 ps before the first flop can put the
@@ -91,6 +97,135 @@ of skew need the two arrivals to differ by more than a ``clk_core`` cycle,
 since a flop resolves late only when its input changes within its aperture.
 The crossing relies on that bound, which is now constrained and measured as
 described below.
+
+Formal proof of the crossing
+----------------------------
+
+``make prove-crossing`` runs ``tests/formal/prove_crossing.py``, which proves
+the outcomes of ``interface.rst`` for the crossing with SymbiYosys and ABC's
+property-directed reachability (``abc pdr``). The engine ends with a proof of
+every property or with a counterexample, so the result is not bounded by a
+depth. The runner checks ``rtl/config_crossing.sv`` and copies that it
+patches in its run folder (``build/formal`` by default) with
+``tests/formal/without_armed.patch`` and ``tests/formal/without_echo.patch``.
+It fails when a result differs from the table below, and on a time-out (one
+hour for each proof), an unknown result or a patch that does not apply.
+
+The harness ``tests/formal/crossing_harness.sv`` drives the crossing alone and
+abstracts it as follows:
+
+* One global step may carry an edge of each clock, each enabled by a free
+  toggle. Every ``clk_cfg`` period holds exactly two ``clk_core`` edges, and
+  one of them may fall on the same step as the ``clk_cfg`` edge, so the phase
+  is free. On a shared step each flop takes the other domain's level from
+  before the step. For drift between the two sources, ``SLIP_CFG_EDGES`` = 8
+  lets a ``clk_cfg`` period hold one or three ``clk_core`` edges once in eight
+  periods.
+* ``tests/formal/synchronizer_model.sv`` takes the place of ``synchronizer``.
+  Its first flop may keep the old level at the first edge after a change, and
+  it takes the new level at the second, so every synchronizer passes a change
+  on the second or third edge of its own clock. This is what a wire gives
+  whose arrival lands less than one period of the capturing clock after its
+  launch, as the 588 ps bound does for the request and the echo and the
+  1,176 ps bound for the other crossing wires. The held request and response
+  fields are read without delay, since they are taken two edges after their
+  level is seen.
+* The raw resets are free inputs, low together at power-up, and either can
+  fall at any step. Each is held low over at least four ``clk_cfg`` edges and
+  eight ``clk_core`` edges, or seven with drift (the specified 9.4 ns). They
+  pass through ``reset_synchronizer`` as in ``tfe.sv``.
+* A request may be offered in any ``clk_cfg`` cycle, and its address and data
+  carry a two-bit tag that the harness counts. The core side answers as the
+  access pipeline of ``config_registers`` does, two ``clk_core`` cycles after
+  ``access_valid``, with a free error bit, and a core reset clears it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - property
+     - holds when
+   * - ``no_replay``
+     - an access runs at most once, never after a core reset that began after
+       its request was accepted, and never after its request was answered
+       SLVERR
+   * - ``same_address``, ``same_data``, ``same_write``
+     - an access carries the fields of the last accepted request
+   * - ``response_expected``
+     - a response answers the outstanding request once, and no response
+       follows a cfg reset
+   * - ``okay_cause``, ``read_data``
+     - OKAY follows only an access that ran and completed without error, and
+       a read returns its own data
+   * - ``error_cause``
+     - SLVERR follows only an access that failed or a core reset that was in
+       progress when the request was accepted or began after it (with drift,
+       also one that ended up to two ``clk_cfg`` cycles before)
+   * - ``core_reset_quiet``, ``cfg_reset_quiet``, ``cfg_reset_silent``
+     - no access, request or response is taken in a cycle that follows a
+       reset cycle of its domain
+   * - ``core_reset_blocks``
+     - no request is accepted once ``reset_core`` has been high for four
+       ``clk_cfg`` edges, or five with drift (three is refuted)
+   * - ``response_bound``, ``link_bound``
+     - with both domains out of reset, a pending request is answered within
+       12 ``clk_cfg`` cycles, and ``link_ready`` returns within 12 cycles
+
+The ``cover`` task of ``tests/formal/crossing.sby`` reaches an OKAY read, an
+SLVERR after a core reset and an access that runs after a cfg reset, so the
+assumptions leave these outcomes possible.
+
+``make prove-crossing`` on this machine ran the four proofs in parallel, one
+thread each, in 5 min 36 s and at most 344 MB:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - design
+     - result
+     - time
+     - failed property
+   * - ``rtl/config_crossing.sv``
+     - proved
+     - 191 s
+     -
+   * - copy without ``armed_q``
+     - proved
+     - 162 s
+     -
+   * - copy without ``armed_q``, with drift
+     - refuted
+     - 336 s
+     - ``okay_cause``, ``read_data`` (``no_replay`` in an earlier run)
+   * - copy without the echo (the core reset mark cleared as soon as
+       ``armed_q`` is set)
+     - refuted
+     - 33 s
+     - ``no_replay``
+
+The copy without the echo is the input that the runner must see fail. With
+``--drift`` the runner also proves the RTL with drift, which took 26 min.
+We also ran the proof once with shorter core resets (harness parameter
+``RESET_CORE_EDGES``) and exact frequencies:
+
+* The copy without ``armed_q`` is refuted with resets of seven ``clk_core``
+  edges (``okay_cause`` and ``read_data``, 77 s). In this counterexample and
+  in the one with drift, a second core reset starts in the cycle in which
+  the mark of the first one falls. The cfg half sees the mark low for one
+  cycle and accepts a request, and the echo of the first reset is still high
+  when the second one ends (``specification.rst``).
+* The RTL with resets of six ``clk_core`` edges is refuted on
+  ``error_cause``, because a request accepted just after such a short reset
+  can still be answered SLVERR. With ``error_cause`` and
+  ``core_reset_blocks`` loosened as for drift, it is proved (170 s). With drift and resets of six ``clk_core`` edges,
+  ``abc bmc3`` refutes it on ``no_replay`` in 19 s, so with drift the RTL
+  holds at the specified reset length with no cycle to spare.
+
+The proof leaves out the AXI slave and the configuration registers beyond
+their access pipeline. ``link_abort`` and ``cfg_reset_seen`` are not checked,
+only the two tag bits of each held field are compared, and the bounds of 12
+cycles are those proved, not the smallest.
 
 Request and echo timing
 -----------------------
@@ -334,3 +469,117 @@ Own scripts
        M8 strap joined to M7 by vias
      - the grid of run 006 (M8 on a 20 um pitch), whose VDD strap at
        107.88 um had no vias down to M7
+
+Faults
+======
+
+Sign-off's ``faults`` check plants each patch of ``tests/faults/`` in a copy
+of the design, builds the bench again and expects the named run to fail
+where the unchanged copy passes (``signoff/tfe.toml``). Each patch takes one
+fix of the design review (``design_review.rst``) out of the RTL in the
+smallest way, and its first line says what it breaks. We applied every patch
+by hand to a copy as well and ran all ten runs of the top-level bench on it.
+No top-level run reaches a zero divisor or a negative radicand, so the
+divider bench is named for the two divider faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - fault
+     - review row
+     - fails
+     - first error
+   * - ``crossing_request_kept_in_reset``
+     - DR-8
+     - ``reset_cfg``
+     - no address taken after the cfg reset
+   * - ``crossing_core_reset_not_carried``
+     - DR-8
+     - ``reset_core``
+     - read in the crossing at a core reset answered OKAY with 0
+   * - ``crossing_cfg_reset_not_carried``
+     - DR-8
+     - ``reset_cfg``
+     - staged low half kept through a cfg reset (``STATUS`` 5)
+   * - ``crossing_abort_answers_okay``
+     - DR-8
+     - ``reset_core``
+     - read in the crossing at a core reset answered OKAY with stale data
+   * - ``crossing_without_armed``
+     - DR-8
+     - bounded search of the crossing's formal model with drift
+     - ``no_replay`` at step 55
+   * - ``control_gate_without_reset``
+     - DR-10
+     - ``reset_core``
+     - ``run`` still set after the core reset (``STATUS`` 0)
+   * - ``parser_ignores_beat_index``
+     - DR-11
+     - ``reset_core``
+     - the second half of the cut packet completes a track (ID 4008)
+   * - ``staging_kept_over_core_reset``
+     - DR-12
+     - ``axi``
+     - ``STATUS`` 5 after a core reset
+   * - ``unmatched_high_half_accepted``
+     - DR-12
+     - ``axi``
+     - unmatched high half answered OKAY
+   * - ``datapath_registers_always_writable``
+     - DR-12
+     - ``axi``
+     - ``PLANE_COUNT`` written while running
+   * - ``datapath_registers_writable_while_draining``
+     - DR-12
+     - ``axi``
+     - ``PLANE_COUNT`` written with run cleared and a result held
+   * - ``result_ready_registered``
+     - R2-4
+     - ``backpressure``
+     - result packet cut after one beat
+   * - ``write_response_ready_registered``
+     - R2-4
+     - ``axi``
+     - write response changed before it was taken
+   * - ``read_response_ready_registered``
+     - R2-4
+     - ``axi``
+     - read response changed before it was taken
+   * - ``lane_overflow_not_detected``
+     - DR-9
+     - ``saturation``
+     - chi-square and flags of the first track
+   * - ``lane_overflow_not_sticky``
+     - R2-3
+     - ``random`` (seed 1)
+     - chi-square 0x7FFFFF where the model gives 0x800000
+   * - ``sqrt_negative_not_flagged``
+     - DR-9
+     - ``tests/unit/run_units.py``
+     - 3,296 of 125,488 divider results wrong
+   * - ``divide_by_zero_not_flagged``
+     - DR-9
+     - ``tests/unit/run_units.py``
+     - 2,197 of 125,488 divider results wrong
+   * - ``side_fields_overwritten``
+     - DR-3
+     - ``tracks``
+     - track ID read as 0 and chi-square saturated
+   * - ``track_load_outside_load_phase``
+     - DR-4, R2-1
+     - ``random`` (seed 1)
+     - slopes of track 2
+
+``crossing_without_armed`` passes all ten top-level runs and the four runs of
+the crossing bench, for the reason given under unit benches, and the bench's
+fixed clocks cannot give the drift that its counterexample needs, so no bench
+case was written for it. Its entry runs ``tests/formal/prove_crossing.py
+--search 64`` instead: a bounded search of the formal model with drift, which
+finds no counterexample on the RTL within 64 steps (about a minute) and one on
+the patched copy at step 55 (10 s). A bounded search is a test and proves
+nothing; the proof is ``make prove-crossing``. The rows of the review whose fix is the schedule, the
+floorplan or an estimate (DR-1, DR-2, DR-5 to DR-7, R2-2) have no fault. With
+``-j 4`` the check took 207 s and at most 2.9 GB, nearly all of it in 19
+builds and runs of the top-level bench (the unchanged copy and 18 faults) and
+two runs of the divider bench.

@@ -92,3 +92,121 @@ from = ["u_config_crossing.access_rdata_q[*]_reg", "u_config_crossing.access_err
 to = ["u_config_crossing.response_data[*]_reg", "u_config_crossing.response_error_reg"]
 reason = """read data and error are loaded in clk_core before the acknowledge rises and held until the request \
 falls; clk_cfg takes them only on response_take, which follows from the synchronized acknowledge"""
+
+# FAULTS
+# Each patch takes one fix of the design review out of the RTL, and the named run must fail on it
+
+# crossing resets
+[[fault]]
+name = "crossing_request_kept_in_reset"
+patch = "tests/faults/crossing_request_kept_in_reset.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+name = "crossing_core_reset_not_carried"
+patch = "tests/faults/crossing_core_reset_not_carried.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+name = "crossing_cfg_reset_not_carried"
+patch = "tests/faults/crossing_cfg_reset_not_carried.patch"
+fails = "bench:run/test=reset_cfg"
+
+# No bench run reaches the case that armed_q guards: a second core reset while the first one's echo is still
+# high, with the clk_cfg period slipping by a clk_core edge. A bounded search of the crossing's formal model
+# with that drift finds it on the patched copy (55 steps) and none on the RTL within 64 steps.
+[[fault]]
+name = "crossing_without_armed"
+patch = "tests/faults/crossing_without_armed.patch"
+command = "python3 tests/formal/prove_crossing.py --search 64 --out build/formal_search"
+says = "crossing counterexample"
+
+[[fault]]
+name = "crossing_abort_answers_okay"
+patch = "tests/faults/crossing_abort_answers_okay.patch"
+fails = "bench:run/test=reset_core"
+
+# clock-gate reset
+[[fault]]
+name = "control_gate_without_reset"
+patch = "tests/faults/control_gate_without_reset.patch"
+fails = "bench:run/test=reset_core"
+
+# track framing
+[[fault]]
+name = "parser_ignores_beat_index"
+patch = "tests/faults/parser_ignores_beat_index.patch"
+fails = "bench:run/test=reset_core"
+
+# configuration writes
+[[fault]]
+name = "staging_kept_over_core_reset"
+patch = "tests/faults/staging_kept_over_core_reset.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "unmatched_high_half_accepted"
+patch = "tests/faults/unmatched_high_half_accepted.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "datapath_registers_always_writable"
+patch = "tests/faults/datapath_registers_always_writable.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "datapath_registers_writable_while_draining"
+patch = "tests/faults/datapath_registers_writable_while_draining.patch"
+fails = "bench:run/test=axi"
+
+# ready inputs
+[[fault]]
+name = "result_ready_registered"
+patch = "tests/faults/result_ready_registered.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+name = "write_response_ready_registered"
+patch = "tests/faults/write_response_ready_registered.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "read_response_ready_registered"
+patch = "tests/faults/read_response_ready_registered.patch"
+fails = "bench:run/test=axi"
+
+# arithmetic limits
+[[fault]]
+name = "lane_overflow_not_detected"
+patch = "tests/faults/lane_overflow_not_detected.patch"
+fails = "bench:run/test=saturation"
+
+[[fault]]
+name = "lane_overflow_not_sticky"
+patch = "tests/faults/lane_overflow_not_sticky.patch"
+fails = "bench:run/test=random,seed=1"
+
+# No run of the top-level bench shows these two, so the divider bench, which takes a zero divisor
+# and negative radicands, must catch them
+[[fault]]
+name = "sqrt_negative_not_flagged"
+patch = "tests/faults/sqrt_negative_not_flagged.patch"
+command = "python3 tests/unit/run_units.py --unit divide_sqrt"
+says = "square_root(-8388608, 1)"
+
+[[fault]]
+name = "divide_by_zero_not_flagged"
+patch = "tests/faults/divide_by_zero_not_flagged.patch"
+command = "python3 tests/unit/run_units.py --unit divide_sqrt"
+says = "divide(-8388608, 0, 0)"
+
+# context store
+[[fault]]
+name = "side_fields_overwritten"
+patch = "tests/faults/side_fields_overwritten.patch"
+fails = "bench:run/test=tracks"
+
+[[fault]]
+name = "track_load_outside_load_phase"
+patch = "tests/faults/track_load_outside_load_phase.patch"
+fails = "bench:run/test=random,seed=1"
