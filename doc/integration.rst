@@ -8,8 +8,8 @@ pattern-recognition output slice. The pin edges assume that every copy is
 placed in R0. Each copy needs two clocks, two resets, the scan ports, the two
 supply nets on M9 and its three interfaces.
 
-Figures are from run 009 (the ``make signoff`` of a fresh clone at release
-1.1, ECO included; ``runs/009_clock_tree.rst``) unless a row says otherwise.
+Figures are from run 010 (the ``make signoff`` of a fresh clone at release
+1.2, ECO included; ``runs/010_rebuild.rst``) unless a row says otherwise.
 Power, static drop and every path through the SRAMs are estimates, because
 the SRAM views are typical only. The ``signoff`` command passes the block,
 and its clock tree meets the specification's insertion delay and skew. Part
@@ -87,7 +87,7 @@ east are its longest branches. The top balances the registers of the
 neighbouring engines and of the pattern-recognition and merge logic to the
 block's insertion delay.
 
-.. list-table:: ``clk_core`` insertion delay from the port (run 009, extracted)
+.. list-table:: ``clk_core`` insertion delay from the port (run 010, extracted)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -95,36 +95,36 @@ block's insertion delay.
      - earliest sink
      - latest sink
      - skew
-   * - SS, block constraints, mean 286.0 ps
-     - 254.8 ps
-     - 314.1 ps
-     - 59.3 ps
-   * - FF, block constraints, mean 175.4 ps
-     - 155.2 ps
-     - 195.4 ps
-     - 40.2 ps
+   * - SS, block constraints, mean 286.7 ps
+     - 255.9 ps
+     - 315.4 ps
+     - 59.6 ps
+   * - FF, block constraints, mean 175.9 ps
+     - 156.0 ps
+     - 196.7 ps
+     - 40.6 ps
    * - SS timing model (``min`` and ``max_clock_tree_path``, rise)
-     - 229.9 ps
-     - 304.4 ps
-     - 74.5 ps
+     - 230.8 ps
+     - 305.1 ps
+     - 74.3 ps
    * - FF timing model
-     - 144.0 ps
-     - 191.4 ps
-     - 47.4 ps
+     - 144.8 ps
+     - 193.5 ps
+     - 48.7 ps
 
-The first two rows are ``scripts/check_clock_tree.py`` on run 009's
+The first two rows are ``scripts/check_clock_tree.py`` on run 010's
 ``eco_final.odb`` with sign-off's SPEF, as ``make signoff`` runs it. They read
 ``constraints/func.sdc`` with its input driver and derates, and take each
 sink midway between its early and late arrival. The earliest sink is a flop
-of the interpolator's products. The latest is a configuration-plane flop at
-SS and field bank 7's clock pin at FF, and the twelve macro pins arrive at
-292.3 to 313.3 ps at SS. The model rows take each sink's rise arrival without
+of the interpolator's products. The latest is context bank 1's clock pin at
+SS and a flop of lane 1 at FF, and the twelve macro pins arrive at 293.0 to
+315.4 ps at SS. The model rows take each sink's rise arrival without
 a driving cell or derate, so the top's own clock driver and on-chip
 variation are added by the top's timing. The port budgets below count from
-the mean arrival, which sign-off reads at 285.9 ps at SS and 175.4 ps at FF.
+the mean arrival, which sign-off reads at 286.6 ps at SS and 175.9 ps at FF.
 The specification's limits are 350 ps of insertion delay and 80 ps of skew.
 
-``clk_cfg`` reaches its sinks in 71.4 to 88.0 ps at SS and 45.5 to 56.4 ps at
+``clk_cfg`` reaches its sinks in 72.2 to 89.3 ps at SS and 46.5 to 57.2 ps at
 FF (timing models, rise). Its sinks are the AXI slave, its half of the crossing and
 scan chain 0, all in the southwest.
 
@@ -169,7 +169,7 @@ The static drop limit of 3% per rail covers the path from the bumps to every
 cell, and the drops of the chip grid and of the block add. At the TT supply
 of 0.7 V, 3% is 21.0 mV.
 
-.. list-table:: Static drop (run 009, ``signoff run``, estimates)
+.. list-table:: Static drop (run 010, ``signoff run``, estimates)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -186,7 +186,7 @@ of 0.7 V, 3% is 21.0 mV.
      - 1.70% (11.9 mV)
      - context bank 0
 
-The drop rests on the workload run's power at TT, 65.87 mW per copy, of which
+The drop rests on the workload run's power at TT, 65.86 mW per copy, of which
 19 mW is the macros' assumed power (2.0 mW for each field bank and 1.5 mW for
 each context bank). Both are estimates. The 32 copies draw about 2.1 W.
 
@@ -288,8 +288,8 @@ estimates at SS and FF.
 the scan ports of ``shift`` on the netlist and SPEF of the block, or with its
 own budget of 5,000 ps on each port.
 
-Block timing at sign-off (run 009): setup +7.4 ps at SS in ``func`` and
-hold +2.9 ps at FF, with extracted parasitics; no pin is over its slew or
+Block timing at sign-off (run 010): setup +12.8 ps at SS in ``func`` and
+hold +3.7 ps at FF, with extracted parasitics; no pin is over its slew or
 capacitance limit.
 
 Resets
@@ -359,7 +359,7 @@ The chains hold 6,337 flops (``build/backend/scan_chains.tsv``). SDFH has
 only an inverted output, so a chain inverts its data once for every flop,
 and only the chain of odd length returns it inverted. ``scan_en`` is held at
 0 in ``func``. ``tests/scan/run_scan_shift.py`` shifts a pattern through
-every chain of the final netlist (run 009).
+every chain of the final netlist (run 010).
 
 Slice placement script
 ======================
@@ -396,9 +396,13 @@ and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``::
 ``make signoff`` runs every stage from synthesis to the final database, the
 ECO and its finish, the sign-off run, the project's own checks and
 ``make check-views``. ``make views`` alone rebuilds the views from an existing
-``build/backend/eco_final.odb``. Run 009 took 1 h 23 min in all: global
-routing with its repair 6 min at 4 threads, detailed routing 34 min at 14
-threads and 30 GB, the sign-off run about 10 min at 12 jobs.
+``build/backend/eco_final.odb``. Run 010 took 1 h 29 min in all: global
+routing with its repair 9 min at 4 threads, detailed routing 34 min at 14
+threads and 30 GB, the sign-off run with its faults about 15 min at 12 jobs.
+Runs 010 and 011, builds of release 1.2 on two machines of the same kind,
+and a second build on the second machine (run 011i) gave byte-identical
+outputs at every stage (``build/backend/stage_digests.txt``;
+``make compare-digests OTHER=...`` names the first stage that differs).
 
 Not covered here
 ================

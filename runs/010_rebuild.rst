@@ -4,10 +4,12 @@ Run 010: a rebuild that repeats, the ECO beside its swaps
 
 Release 1.1 (run 009) met sign-off, but a rebuild of one commit did not give
 the same database, the ECO stage could not route beside a cell that it had
-swapped, and the ECO timed port paths differently from sign-off. We found the
-cause of each on run 009's own databases and on trial builds (010a to 010h),
-and then built the release commit twice (run 010 and 010i). The experiments ran with
-four threads unless stated.
+swapped, and the ECO timed port paths differently from sign-off. The cause of
+each was found on run 009's own databases and on trial builds (010a to 010h).
+The release commit was then built on the first machine (run 010) and, after the
+machine was replaced, on another machine of the same kind (run 011), and a
+second time there (run 011i). The experiments ran with four threads unless
+stated.
 
 The step that did not repeat
 ============================
@@ -83,8 +85,20 @@ takes ``optimize_mirroring`` out of the flow (placement, the bit-slice script
 and the clock-tree stage, commit 7fd0c9d). In the clock-tree stage it had
 shortened the estimated wire by 1.2% (484,987 to 479,188 um).
 
-010h built that commit twice to global route from fresh clones, one with an
-environment 5,000 characters larger than the other.
+010h built that commit twice to global route from fresh clones side by side,
+one with an environment 5,000 characters larger than the other. Every output
+from the synthesized netlist to ``global_route.odb`` was byte-identical
+between the two. The ECO's routing window was tried the same way on run
+008's final database with the forced buffer of 010d below: three runs, two of
+them with environments 5,000 characters apart, gave one ``eco.odb``. So no
+other step that ran here was seen to depend on the layout of memory.
+
+Whether this also explains the rebuild of release 1.0 on another machine,
+which matched run 008 through global routing and differed from detailed
+routing on, was not shown. Run 008's flow mirrored cells in placement and in
+the clock-tree stage, both before global routing, and those databases
+matched there, so the mirroring does not explain that difference. The README
+keeps the bound that the rebuild showed.
 
 KLayout writes the time of writing into the GDS header and into every
 structure, so two streams of one DEF never matched. ``flow/def_to_gds.py``
@@ -193,3 +207,236 @@ beside the paths of sign-off's reports (five a path group) in ``make
 signoff``. On 010e against run 009's sign-off, every endpoint that both list
 and that the two databases share agreed within 0.15 ps, sign-off's reports
 giving 0.1 ps.
+
+The crossing's reset rule
+=========================
+
+``make prove-crossing`` (``tests/formal/``) proves the crossing's reset
+outcomes of ``interface.rst`` with ``abc pdr`` on the RTL and on two patched
+copies, with both clocks' edges free, every synchronizer taking a change on
+its second or third edge, either reset at any cycle and the request and echo
+within their timed bound (``verification.rst``). Four proofs in parallel took
+5 min 36 s and at most 344 MB:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - design
+     - result
+     - time
+   * - ``rtl/config_crossing.sv``
+     - proved
+     - 191 s
+   * - copy without ``armed_q``, clocks at exactly 2:1
+     - proved
+     - 162 s
+   * - copy without ``armed_q``, clock sources drifting
+     - refuted (``okay_cause``, ``read_data``)
+     - 336 s
+   * - copy without the echo (must fail)
+     - refuted (``no_replay``)
+     - 33 s
+
+The RTL with drift was proved once with ``--drift`` in 26 min, with two
+property bounds loosened. The counterexample is not the replay that the
+verification notes had reasoned about: a second core reset begins in the
+cycle in which the first one's mark falls, the cfg half accepts a request in
+that cycle, and the first reset's echo is still high when the second reset
+ends, because four ``clk_cfg`` cycles span only seven ``clk_core`` edges
+under drift. ``armed_q`` is therefore needed, as the specification now says.
+
+The top-level bench runs fixed clocks at exactly 2:1 and plain synchronizers,
+so the case cannot be written as a bench case in ``tests/cases/`` without a
+new bench. The fault that takes ``armed_q`` out is caught instead by
+``tests/formal/prove_crossing.py --search 64``, a bounded search of the same
+model with drift: the RTL gives no counterexample within 64 steps (about a
+minute), and the patched copy gives ``no_replay`` at step 55 in 10 s.
+
+Faults
+======
+
+``signoff/tfe.toml`` names 20 faults, one patch each in ``tests/faults/``, for
+the RTL fixes of DR-3, DR-4, DR-8 (five parts), DR-9, DR-10, DR-11, DR-12,
+R2-1, R2-3 and R2-4, each with the run that must fail
+(``verification.rst``, faults). ``signoff run signoff/tfe.toml --only faults
+-j 4`` with its own output folder::
+
+    PASS  faults       20 of 20 items passed, 205 s
+
+Before the ``armed_q`` fault named the bounded search, the same check gave 19
+of 20 with that fault uncaught by ``reset_core``.
+
+Repeated code
+=============
+
+``scripts/clock_def.py`` reads the clock nets of a routed DEF once for
+``scripts/check_clock_layers.py`` and ``scripts/clock_wire_rc.py``. Both now
+count a net that drives only clock buffers and clock gates as trunk, as the
+layer check did. On run 009's final DEF the layer check's output is unchanged,
+and the wire fit reads M5 at 17.4 ohm/um, vias at 17.0 ohm and the trunk at
+32.8 ohm/um (run 009's record: 17.5, 16.8 and 33.5 with clock gates counted
+as leaves). The ECO's faster and slower Vt lookups share one procedure.
+
+Closing run and release 1.2
+===========================
+
+Run 010 is one ``make signoff SIGNOFF_FLAGS=--record`` of a fresh clone with
+an empty ``build/`` at commit 94be157, on the first machine, in 1 h 29 min (clock
+tree 6 min and global routing 9 min at 4 threads, detailed routing 34 min at
+14 threads and 30 GB, sign-off 15 min at 12 jobs). The sign-off run::
+
+    PASS  slack        36 of 36 items passed, 611 s
+    PASS  electrical   13 of 13 items passed, 609 s
+    PASS  clocks       16 of 16 items passed, 754 s
+    PASS  drc          3 of 3 items passed, 729 s
+    PASS  lvs          7 of 7 items passed, 299 s
+    PASS  faults       20 of 20 items passed, 136 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup is +12.8 ps at SS (the context-store bus to the divider's leading-zero
+count) and hold +3.7 ps at FF (``scan_in[7]`` to lane 0's scan input). The
+clock tree reads 315.4 ps and 59.6 ps at SS and 196.7 ps and 40.6 ps at FF on
+sign-off's parasitics. Every own check passes but the clock layers: 25 trunk
+and branch segments below M5 over 2 um, the longest 5.5 um on M4, with 4.0%
+of the trunk wire on M4 and 91.7% on M5 to M7.
+
+The ECO's reference registers were 0.11 and 0.16 ps from each corner's own
+pick at SS and 0.32 and 0.18 ps at FF, so its hold floor was 3.32 ps and its
+setup target 3.16 ps. It moved two cells on the operand path to the divider
+to LVT for setup (-20.7 ps before) and six flops to RVT for hold (four below
+zero, two under the floor), and inserted no buffer. Its worst paths beside
+sign-off's (``build/backend/eco_timing.txt``, the first five rows of two of
+the four tables)::
+
+    setup at SS (ps): ECO's worst 10 | sign-off's worst 10 of its report
+         ECO sign-off  endpoint
+       12.77     12.8  u_divide_sqrt.a_zeros_q[0]_reg/D
+       13.23     13.2  u_field_interpolator.product_rows_q[13]_reg/D
+       13.38     13.4  u_field_interpolator.product_rows_q[18]_reg/D
+       14.48     14.5  u_field_interpolator.product_rows_q[58]_reg/D
+       14.53     14.5  u_field_interpolator.product_rows_q[23]_reg/D
+
+    hold at FF (ps): ECO's worst 10 | sign-off's worst 10 of its report
+         ECO sign-off  endpoint
+        3.92      3.7  gen_lane[0].u_lane.product_carry_q[12]_reg/SI
+        5.05      5.1  gen_lane[0].u_lane.accumulator_q[4]_reg/SI
+        5.35      5.3  gen_lane[0].u_lane.booth_shift_q[1]_reg/SI
+        5.58      5.6  gen_lane[0].u_lane.operand_shift_q[0]_reg/SI
+        5.73      5.7  gen_lane[1].u_lane.operand_shift_q[2]_reg/SI
+
+    Largest difference on an endpoint that both list: 0.35 ps
+
+The largest difference is on the result register paths at FF, 0.3 ps, and
+the port path at the top of the hold table differs by 0.22 ps, within the
+offsets that the floor and target carry. Sign-off's hold on that path stayed
+above the 3 ps floor.
+
+Stage digests of run 010
+------------------------
+
+``build/backend/stage_digests.txt`` of run 010 (``scripts/stage_digests.py``),
+the table that a rebuild of release 1.2 is compared with::
+
+    synthesis            flow/synth.v                             9794075656c86a1b11aa4b3badb640f22ed3ae1f8b742a6bd7122013e59fda44
+    floorplan            flow/floorplan.odb                       17ee6f8a603ceb386232b61b309d6b7e1a6930efb5ddae4ccf772339f3e1e197
+    power_grid           flow/power_grid.odb                      29f5d52a128d412d4d7729b358a25e617cd6e0dc5f908e4f5fed0279240280a4
+    scan                 flow/scan.odb                            7106385f1e7d6be56401b3b69c33fdd8982a4d1ee2b3f0832214413757759f75
+    placement            flow/placed.odb                          a2e7334b75716574b43c8f8709785507a5c13109df4cb0a42126f3a2adc137e5
+    placement            flow/bitslice_sites.tsv                  2a18e3fc2fc5d67db743177be15747334df7caaec171dd1558b45d0b739b7708
+    stitch               backend/stitched.odb                     98b998cbb451d1a50692d17bd4b8c9d70dda129fb28c58b2e8aae4f87a0ecf5a
+    stitch               backend/scan_chains.tsv                  d55be4894baa493f99940dda9a672bd88c19fb8c656227a711aaa38e7656265c
+    clock_tree           backend/clock_tree.odb                   46b0264bc09037235afca67ef08ef897715d97b7eb857d2c36c0531040ff78a5
+    global_route         backend/global_route.odb                 251e10e60ad83dd8746ac9e4246b83335ca066994ed0edf91105e73b8dd0435e
+    route                backend/route.odb                        757753421f309b998d0dd9bf3eb8cd8b72fbe7b3508ff2b2f0c4395ef33b454d
+    finish               backend/final.odb                        757753421f309b998d0dd9bf3eb8cd8b72fbe7b3508ff2b2f0c4395ef33b454d
+    finish               backend/final.def                        968f514fce984da7b3994735181ae5323be73062038d029909dac37ee6e4bba5
+    finish               backend/final.v                          ab8520b6e91c0c9d00990f31de19e0669caa353dcfb9f11c54713723a62cc0a7
+    finish               backend/final.gds                        91e0244cd9cc1e9fe056894cad257d6d3f4b01f58dd72880dda81ef10928054d
+    pre_eco_extraction   signoff/pre_eco/parasitics/SS.spef       7e5e28b665bcc216f9424be4025df7274c3e4c1c3eb780235c3742163cb91084
+    pre_eco_extraction   signoff/pre_eco/parasitics/FF.spef       7e5e28b665bcc216f9424be4025df7274c3e4c1c3eb780235c3742163cb91084
+    eco                  backend/eco.odb                          8906aba43cab09332f8ca2c7b5f9cc1d51c96c24fb16022718dd8ed7b471f91e
+    eco_finish           backend/eco_final.odb                    8906aba43cab09332f8ca2c7b5f9cc1d51c96c24fb16022718dd8ed7b471f91e
+    eco_finish           backend/eco_final.def                    a4db107893da6ba9a128b0391cefd220b9ebe9a6240f11f96858a60db00c3ecb
+    eco_finish           backend/eco_final.v                      dd816cc849ed73b71c06e21c64cc5a9c2bc596994663ed3f9ad3640a1ca40916
+    eco_finish           backend/eco_final.gds                    9d3cd9ae50693675d2d7b753b7fe2a87c218b6b5618b20068df577353f45632a
+
+The route and finish databases are equal because the finish stage only
+checks the supplies and writes the views, and the SS and FF files of
+sign-off's extraction are the same apart from their date line. Runs 011 and
+011i, on another machine of the same kind at the same thread counts, matched
+the table at every stage (below). ``scripts/stage_digests.py`` was seen to fail on a copy
+of the table with one digit of the route stage's digest changed::
+
+    FAIL: first difference at stage route: backend/route.odb
+
+Run 011 on a second machine and the second build (011i)
+--------------------------------------------------------
+
+Run 010's machine was replaced before its release run, and its build went
+with it. The new machine is of the same kind (15 cores, 47 GB). Run 011 is
+the same ``make signoff SIGNOFF_FLAGS=--record`` of a fresh clone with an
+empty ``build/`` at 94be157 there: 1 h 39 min 42 s in all, at most 30.8 GB
+(detailed routing). Run 011i is a second fresh clone of the same commit with
+its own empty ``build/``: ``make global_route`` side by side with run 011's
+first stages (27 min 13 s), then, once run 011 and its release run had ended,
+``make eco`` (50 min 30 s, at most 31.0 GB) and ``scripts/stage_digests.py``.
+Detailed routing ran alone each time, as the two routers together need more
+than the machine's memory. Thread counts were those of run 010: 4 for the
+stages, 14 for detailed routing and 8 for the ECO's router.
+
+Run 011i's table against run 011's, and run 011's against run 010's table
+above::
+
+    $ python3 scripts/stage_digests.py --build <run 011i> --compare <run 011>/backend/stage_digests.txt
+    PASS: all 22 stage outputs equal <run 011>/backend/stage_digests.txt
+    $ python3 scripts/stage_digests.py --build <run 011> --compare <run 010's table>
+    PASS: all 22 stage outputs equal <run 010's table>
+
+The three builds are byte-identical at every stage, from the synthesized
+netlist through the ECO's final DEF and GDS, on two machines. Run 011's
+sign-off gave the same lines as run 010's (SIGNOFF PASS, 29 checks; faults 20
+of 20), ``--record`` wrote a ``runs/signoff.csv`` equal to run 010's, its
+layout picture is byte-identical to ``runs/layout_010.png``, and its own
+checks read the same figures: clock tree 315.4/59.6 ps at SS and 196.7/40.6
+ps at FF, crossing arrivals 91.0 ps and 49.1 ps apart, ECO and sign-off worst
+paths as above, and the clock layers' 25 segments, the only own check that
+fails.
+
+Run 008's rebuild on another machine was identical through global routing
+and differed from detailed routing on. ``optimize_mirroring`` runs before
+global routing, whose databases were equal there, so the cause found here
+does not explain it, and it stays unexplained. Run 011 is a rebuild on
+another machine of the kind at the same thread counts, and it matched at
+every stage, detailed routing included. A machine with another core count,
+other thread counts or other tool versions was not tried.
+
+Release run (011r)
+------------------
+
+``signoff run signoff/tfe.toml -j 12 --release --out build/signoff/release``
+on run 011's build, 14 min 24 s at 12 jobs and at most 11.0 GB (tool's lines,
+notes left out)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  slack        36 of 36 items passed, 272 s
+    PASS  electrical   13 of 13 items passed, 272 s
+    PASS  drc          3 of 3 items passed, 601 s
+    PASS  lvs          7 of 7 items passed, 231 s
+    PASS  routing      5 of 5 items passed, 606 s
+    PASS  mutants      2 of 2 items passed, 608 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       20 of 20 items passed, 172 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... setup_slack_ns=0.012767 hold_slack_ns=0.003745 ... power_mw=65.858 ... lane_cycles_per_track=4410
+    SIGNOFF PASS tfe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record check compared the run's figures with the ``runs/signoff.csv``
+that run 011's ``--record`` had written in the same checkout, which equals
+run 010's and is committed after 94be157. Release 1.2 is commit 94be157 with
+this run.

@@ -28,3 +28,15 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 009e,4664c05,ECO and whole sign-off (fresh clone; one make signoff),5.50,0,-1.11,0,0,79153,16344,SIGNOFF FAIL: hold -1.1 ps at FF on one scan input of lane 1 after the trunk reroute (the ECO then had no hold step); clock tree 313.8/59.4 ps at SS and 195.7/40.8 ps at FF; clock layers 26 segments below M5; 1 h 27 min
 009,f18ad4b,ECO and whole sign-off (fresh clone; one make signoff),7.40,0,2.94,0,0,79155,16344,SIGNOFF PASS (28 checks); clock tree 314.1/59.3 ps at SS and 195.4/40.2 ps at FF; own checks pass but clock layers (25 segments below M5; longest 8.5 um); ECO swapped 1 buffer to SLVT and 2 flops to RVT; 1 h 23 min
 009r,f18ad4b,release run on run 009 build (signoff --release),7.40,0,2.94,0,0,79155,16344,SIGNOFF PASS (29 checks: record 20 of 20); release 1.1; clock layers listed in signoff/pending
+010a,scratch on 6bfe78b,clock-tree stage twice on run 009's stitched database with the database written after each command,,,,,,,,17 snapshot pairs byte-identical; 25810 cells mirrored in both runs
+010b,scratch on 6bfe78b,optimize_mirroring alone in fresh sessions on 010a's legalized database (20 runs),,,,,,,,25809 cells mirrored every time (1 and 4 threads; address randomization on and off); one database
+010c,scratch on 079ce84,clock-tree stage with mirroring in a session of its own and global route twice side by side,0.16,,15.01,0,,,,databases identical between the two through global route; both mirroring sessions 25808 cells
+010d,scratch (eco.tcl with the access-point change),ECO with a forced buffer beside the swapped lane 0 clock gate on run 008's final database; signoff --only slack electrical routing drc lvs,7.79,0,8.58,,0,,,routed in one round with 0 violations (2 min 20 s; 7.5 GB); slack electrical routing drc lvs pass
+010e,scratch (eco.tcl of 079ce84),ECO on run 009's final database with the parasitics read before the SDC,7.40,,3.69,,,,,scan_in[7] hold read 2.72 ps against sign-off's 2.94; reference register offsets 0.22 ps at FF and 0.59 ps at SS; scan_in_buffer_7 moved to RVT
+010f,079ce84,ECO and whole sign-off (fresh clone; one make signoff),5.58,0,3.87,0,0,79155,16344,SIGNOFF PASS (29 checks; faults not applicable); mirroring in its own session gave 25809 cells and a third database; ECO and sign-off worst paths within 0.15 ps; clock layers 25 segments; 1 h 37 min
+010g,scratch on 079ce84,optimize_mirroring on one legalized database with 0 to 5000 characters added to the environment (8 runs),,,,,,,,25808 with 0 or 100 characters; 25809 with 1000; 25810 with 5000; same result for the same environment
+010h,7fd0c9d,two builds to global route with environments 5000 characters apart; three ECO runs on run 008's final database,0.10,,15.01,0,,,,byte-identical through global route; the three ECO databases identical
+010,94be157,ECO and whole sign-off (fresh clone; one make signoff; first machine),12.80,0,3.70,0,0,78867,16443,SIGNOFF PASS (29 checks; faults 20 of 20); clock tree 315.4/59.6 ps at SS and 196.7/40.6 ps at FF; own checks pass but clock layers (25 segments below M5; longest 5.5 um); ECO moved 2 cells to LVT for setup and 6 flops to RVT for hold; 1 h 29 min; the machine was replaced before the release run
+011,94be157,ECO and whole sign-off (fresh clone; one make signoff; second machine of the same kind),12.80,0,3.70,0,0,78867,16443,SIGNOFF PASS (29 checks; faults 20 of 20); all 22 stage outputs byte-identical to run 010; runs/signoff.csv and layout picture equal to run 010's; own checks pass but clock layers (25 segments); 1 h 40 min
+011i,94be157,second build on run 011's machine (fresh clone; make global_route then make eco),,,,,,,,all 22 stage outputs byte-identical to runs 011 and 010; detailed routing run alone (31 GB); not signed off on its own
+011r,94be157,release run on run 011's build (signoff --release),12.80,0,3.70,0,0,78867,16443,SIGNOFF PASS (30 checks: record 20 of 20; faults 20 of 20); release 1.2; clock layers listed in signoff/pending; 14 min 24 s at 12 jobs

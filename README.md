@@ -10,61 +10,72 @@ three MAC lanes, a shared radix-4 SRT divider and a trilinear field
 interpolator fed by eight field-map SRAM banks. Two register-file macros hold
 the tracks' context.
 
-![tfe, run 009: field interpolator blue, MAC lanes red, register file orange, operand network sand, divider purple, sequencer green, configuration registers cyan, track input pink, result output olive, AXI slave and crossing brown, SRAM macros dark grey, M8 straps black, M9 straps dark blue](runs/layout_009.png)
+![tfe, run 010: field interpolator blue, MAC lanes red, register file orange, operand network sand, divider purple, sequencer green, configuration registers cyan, track input pink, result output olive, AXI slave and crossing brown, SRAM macros dark grey, M8 straps black, M9 straps dark blue](runs/layout_010.png)
 
-*Final database of run 009 (commit f18ad4b), die 215.95 x 135.81 um:
+*Final database of run 010 (commit 94be157), die 215.95 x 135.81 um:
 the eight field banks east, the two context banks west, cells coloured by
 unit, the supply straps on M8 and M9 on top (`flow/layout_picture.py`).*
 
 The design is **not signed off at every target**. The `signoff`
-command gives SIGNOFF PASS with 28 checks on the ECO's final database (run
-009, `runs/009_clock_tree.rst`), and every own check passes but one: detailed
-routing leaves 25 short runs of the clock trunk below M5
-(`scripts/check_clock_layers.py`, listed in `signoff/pending`). The clock
-tree now meets its targets on sign-off's parasitics: 314.1 ps of insertion
-delay and 59.3 ps of skew at SS, 195.4 ps and 40.2 ps at FF, against 350 ps
+command gives SIGNOFF PASS with 29 checks on the ECO's final database (run
+010, `runs/010_rebuild.rst`), the faults check included, and every own check
+passes but one: detailed routing leaves 25 short runs of the clock trunk
+below M5 (`scripts/check_clock_layers.py`, listed in `signoff/pending`). The
+clock tree meets its targets on sign-off's parasitics: 315.4 ps of insertion
+delay and 59.6 ps of skew at SS, 196.7 ps and 40.6 ps at FF, against 350 ps
 and 80 ps. The tables below say what is closed and what is open, and which
 commit and run each figure comes from.
 
-Release 1.1 is commit f18ad4b. Run 009's `make signoff` of a fresh clone at
-that commit gave SIGNOFF PASS with 28 checks, and `signoff run
-signoff/tfe.toml --release` on the same build gave SIGNOFF PASS with 29
-checks (record 20 of 20; frozen, antenna, rebuilt, levels and faults not
-applicable). The release carries the open items below. Commits after f18ad4b change only documents and records. Release 1.0
-(07fc219, run 008) missed the clock tree's targets.
+Release 1.2 is commit 94be157. Run 010's `make signoff
+SIGNOFF_FLAGS=--record` of a fresh clone at that commit gave SIGNOFF PASS
+with 29 checks. Its machine was replaced before the release run, so the same
+command ran again on a fresh clone at 94be157 on another machine of the same
+kind (run 011): SIGNOFF PASS with 29 checks, and all 22 stage outputs, through
+the ECO's final DEF and GDS, byte-identical to run 010's, as were a second
+build there (run 011i), the figures in `runs/signoff.csv` and the layout
+picture. `signoff run signoff/tfe.toml --release` on run 011's build gave
+SIGNOFF PASS with 30 checks (run 011r). The release carries the open items
+below.
+Commits after 94be157 change only documents and records. Release 1.1 (f18ad4b, run 009) met the
+same targets, but its rebuild did not repeat, and release 1.0 (07fc219, run
+008) missed the clock tree's targets.
 
 ## Targets and measured results
 
-Figures are from run 009, one `make signoff SIGNOFF_FLAGS=--record` of a
-fresh clone with an empty `build/` at commit f18ad4b (`runs/009_clock_tree.rst`,
+Figures are from run 010, one `make signoff SIGNOFF_FLAGS=--record` of a
+fresh clone with an empty `build/` at commit 94be157 (`runs/010_rebuild.rst`,
 `runs/signoff.csv`), on the ECO's final database, unless the row says
-otherwise. Power, IR drop and paths through the SRAMs are estimates, because
+otherwise. Run 011, the same command on another machine, built the same
+databases byte for byte and read the same figures. Power, IR drop and paths through the SRAMs are estimates, because
 the SRAM views are typical only.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +7.4 ps in `func`, +443 ps in `shift`, extracted parasitics | run 009, `signoff run` (slack) |
-| hold | no negative slack | +2.9 ps at FF, +13.9 ps at SS, in both modes; the ECO moved two flops to RVT for it | run 009, `signoff run` (slack) |
-| sustained track rate | 4,800 lane cycles per reference track | 3 lanes x 1,470 cycles = 4,410 | run 009, goal `lane_cycles_per_track` |
-| cells | about 50,000 (requirements' estimate); the plan is the synthesized count at `LANES` = 3 | 71,855 after synthesis (64,480 logic cells, 6,337 flops); 79,153 placed in the final database. Over the estimate: the field interpolator (21,664), the register file with the operand network (7,993 + 7,852) and the configuration registers (6,715) | run 009, `signoff run` (size, placement); units from `runs/001_first_synthesis.rst` |
-| outline (frozen) | 54%, 1.6:1; die at most 29,328 um2 | die 215.946 x 135.810 um (29,327.6 um2), core 213.786 x 133.650 um; 57.6% of the core used (cells 10,164 um2, macros 6,180 um2) | run 009, `scripts/check_floorplan.py`, goal `die_area_um2` |
-| SLVT share | at most 25% of cells | 3.82% of 79,153 cells | run 009, `scripts/check_vt.py` |
-| bit-slice placement | each flop within 2 um of its site | 672 flops, all on their sites | run 009, `scripts/check_bitslice.py` |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 detailed-routing violations, 607,465 um of wire, 962,811 vias | run 009, `signoff run` (routing) |
-| clk_core insertion delay and skew | 350 ps, 80 ps | 314.1 ps and 59.3 ps at SS, 195.4 ps and 40.2 ps at FF, on sign-off's parasitics | run 009, `scripts/check_clock_tree.py` |
-| clock trunk and branches on M5 and above | no trunk or branch segment below M5 over 2 um | **missed**: 91.4% of the trunk wire on M5 to M7, 4.0% on M4; 25 segments below M5 over 2 um, the longest 8.5 um (run 008: 70, up to 19.5 um) | run 009, `scripts/check_clock_layers.py` |
-| clock guides at global route | no detour beyond 1.6 times the pin box and 40 um, no trunk guide below M5 | passes: longest trunk guide 72.4 um for a 42.7 um box (17 pins); 0 um of trunk guides below M5 | run 009, `scripts/check_clock_guides.py` |
-| power and static IR drop | 3% per rail | 65.87 mW at TT on the workload run; drop 1.49% (10.4 mV) on VDD and 1.30% on VSS (estimates) | run 009, `signoff run` (power, ir) |
-| port budgets (470, 590, 1,290 ps), clocks and constraints | met at sign-off | port skew 26.3 ps at SS and 16.1 ps at FF (at most 58.8), clock slew 53.5 ps (at most 60); clocks, sdc, constrained, exceptions, corners and parasitics pass | run 009, `signoff run` |
-| crossing request and echo | arrive within one `clk_core` period of each other | bounded between 0 and 588 ps each in `constraints/func.sdc`; arrivals differ by at most 90.7 ps at SS and 49.0 ps at FF | run 009, `scripts/report_crossing.py` |
-| slew and capacitance | Liberty limits | worst slew 0.294 ns (0.32), worst load 19.06 fF (23.04); no pin over | run 009, `signoff run` (electrical) |
-| bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% of mutants, 70% of control mutants | 10 runs pass on RTL and on both netlists; 99.78% lines, 99.35% branches; 29 of 30 mutants (96.7%), 19 of 20 control mutants (95%); gate simulation 20 of 20 | run 009, `signoff run` |
-| equivalence, RTL match, structure, crossings | proved, listed | all pass | run 009, `signoff run` |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations in 258 rules on 62 of the die's 308 windows, as the command draws them; LVS 7 of 7 | run 009, `signoff run` (drc, lvs) |
-| scan chains | 8 chains, balanced within 10% | 8 chains of 262 and 867 to 868 flops, 6,337 flops, spread 0.1%; every chain shifts on the final netlist | run 009, `tests/scan/run_scan_shift.py` |
-| reset | no control output unknown after each reset | passes | run 009, `scripts/check_reset_x.py` |
-| hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS | built from the ECO's final database; `scripts/check_views.py` passes; pin table generated from the LEF (`doc/generated/pins.rst`) | run 009, `make views` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | run 009, `signoff run` |
+| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +12.8 ps in `func`, +443 ps in `shift`, extracted parasitics | run 010, `signoff run` (slack) |
+| hold | no negative slack | +3.7 ps at FF, +15.5 ps at SS, in both modes; the ECO moved six flops to RVT for it | run 010, `signoff run` (slack) |
+| sustained track rate | 4,800 lane cycles per reference track | 3 lanes x 1,470 cycles = 4,410 | run 010, goal `lane_cycles_per_track` |
+| cells | about 50,000 (requirements' estimate); the plan is the synthesized count at `LANES` = 3 | 71,855 after synthesis (64,480 logic cells, 6,337 flops); 78,867 placed in the final database. Over the estimate: the field interpolator (21,664), the register file with the operand network (7,993 + 7,852) and the configuration registers (6,715) | run 010, `signoff run` (size, placement); units from `runs/001_first_synthesis.rst` |
+| outline (frozen) | 54%, 1.6:1; die at most 29,328 um2 | die 215.946 x 135.810 um (29,327.6 um2), core 213.786 x 133.650 um; 57.5% of the core used (cells 10,143 um2, macros 6,180 um2) | run 010, `scripts/check_floorplan.py`, goal `die_area_um2` |
+| SLVT share | at most 25% of cells | 3.85% of 78,867 cells | run 010, `scripts/check_vt.py` |
+| bit-slice placement | each flop within 2 um of its site | 672 flops, all on their sites | run 010, `scripts/check_bitslice.py` |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 detailed-routing violations, 607,438 um of wire, 958,483 vias | run 010, `signoff run` (routing) |
+| clk_core insertion delay and skew | 350 ps, 80 ps | 315.4 ps and 59.6 ps at SS, 196.7 ps and 40.6 ps at FF, on sign-off's parasitics | run 010, `scripts/check_clock_tree.py` |
+| clock trunk and branches on M5 and above | no trunk or branch segment below M5 over 2 um | **missed**: 91.7% of the trunk wire on M5 to M7, 4.0% on M4; 25 segments below M5 over 2 um, the longest 5.5 um (run 009: 25, up to 8.5 um; run 008: 70, up to 19.5 um) | run 010, `scripts/check_clock_layers.py` |
+| clock guides at global route | no detour beyond 1.6 times the pin box and 40 um, no trunk guide below M5 | passes: longest trunk guide 72.4 um for a 42.7 um box (17 pins); 0 um of trunk guides below M5 | run 010, `scripts/check_clock_guides.py` |
+| power and static IR drop | 3% per rail | 65.86 mW at TT on the workload run; drop 1.49% (10.4 mV) on VDD and 1.30% on VSS (estimates) | run 010, `signoff run` (power, ir) |
+| port budgets (470, 590, 1,290 ps), clocks and constraints | met at sign-off | port skew 25.2 ps at SS and 18.6 ps at FF (at most 58.8), clock slew 49.7 ps (at most 60); clocks, sdc, constrained, exceptions, corners and parasitics pass | run 010, `signoff run` |
+| crossing request and echo | arrive within one `clk_core` period of each other | bounded between 0 and 588 ps each in `constraints/func.sdc`; arrivals differ by at most 91.0 ps at SS and 49.1 ps at FF | run 010, `scripts/report_crossing.py` |
+| slew and capacitance | Liberty limits | worst slew 0.314 ns (0.32), worst load 15.17 fF (23.04); no pin over | run 010, `signoff run` (electrical) |
+| bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% of mutants, 70% of control mutants | 10 runs pass on RTL and on both netlists; 99.78% lines, 99.35% branches; 29 of 30 mutants (96.7%), 19 of 20 control mutants (95%); gate simulation 20 of 20 | run 010, `signoff run` |
+| faults | each RTL fix of the design review caught | 20 of 20 faults caught (19 by bench runs or the divider bench, the `armed_q` fault by a bounded search of the crossing's formal model) | run 010, `signoff run` (faults) |
+| crossing reset rule | proved or shown by a failing case | RTL proved with `abc pdr`; the copy without `armed_q` refuted once the clock sources may drift | `make prove-crossing`, `runs/010_rebuild.rst` |
+| equivalence, RTL match, structure, crossings | proved, listed | all pass | run 010, `signoff run` |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations in 258 rules on 62 of the die's 308 windows, as the command draws them; LVS 7 of 7 | run 010, `signoff run` (drc, lvs) |
+| scan chains | 8 chains, balanced within 10% | 8 chains of 262 and 867 to 868 flops, 6,337 flops, spread 0.1%; every chain shifts on the final netlist | run 010, `tests/scan/run_scan_shift.py` |
+| reset | no control output unknown after each reset | passes | run 010, `scripts/check_reset_x.py` |
+| hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS | built from the ECO's final database; `scripts/check_views.py` passes; pin table generated from the LEF (`doc/generated/pins.rst`) | run 010, `make views` |
+| rebuild | one commit gives one database | runs 010, 011 and 011i (two machines) byte-identical at all 22 stage outputs, synthesis through the ECO's final DEF and GDS | runs 010, 011 and 011i, `scripts/stage_digests.py` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; frozen, antenna, rebuilt, levels and record not applicable (runs 010 and 011); release run 30 checks, record 20 of 20 | runs 010 and 011, `signoff run`; run 011r, `signoff run --release` |
 
 RTL freeze is declared at run 006 (commit faf4647 for the flow, RTL unchanged
 since run 002). The frozen outline is stated in `doc/specification.rst`.
@@ -73,29 +84,42 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
 
 - Detailed routing leaves 25 runs of the clock trunk and branches on M4, M3
   or M2 longer than the 2 um pin stubs that `scripts/check_clock_layers.py`
-  allows (the longest 8.5 um; 4.0% of the trunk wire on M4). Global routing
+  allows (run 010: the longest 5.5 um; 4.0% of the trunk wire on M4). Global routing
   now gives the trunk no guide below M5, so the detailed router leaves M6
   guides for M4 beside the buffer pins. Attempts: the clock layer range
   M5 to M7 at global route (run 008, 70 segments), the trunk routed alone on
   an empty grid (run 009a, still 82 um of guides below M5), and those guides
   moved up to M6 (run 009, 25 segments). Listed in `signoff/pending`.
-- The crossing's request and echo are now constrained and reported, but the
-  broken crossing copy without `armed_q` still passes the crossing bench,
-  since only two cycles of skew between the synchronizers expose it
-  (`doc/verification.rst`).
-- The ECO's Vt swaps leave a cell whose new master has no placed twin without
-  stored access points, so a buffer whose routing window reaches such a cell
-  stops the ECO's router (DRT-1231, seen in run 009d with lane 0's SLVT clock
-  gate). Run 009 needed no buffer.
-- A rebuild does not always repeat the release exactly. A rebuild of release
-  1.0 on another machine of the same kind matched through global routing and
-  then differed by a few tenths of a ps of slack and about 1 ps of clock
-  figures, with the same verdicts. On this machine, runs 009e and 009 had the
-  same stitched database and differed from the clock-tree stage's
-  `optimize_mirroring` on (25,808 against 25,810 cells mirrored), so one step
-  varies even on one host (`runs/009_clock_tree.rst`). Neither was mended; a
-  rebuild should reproduce the verdicts, and with hold at +2.9 ps a figure
-  can cross its limit.
+- A rebuild is compared stage by stage. `make signoff` writes the SHA-256 of
+  every stage's output to `build/backend/stage_digests.txt`, and `make
+  compare-digests OTHER=...` names the first stage that differs from another
+  build's table. A rebuild of release 1.2 should match the table of run 010
+  (`runs/010_rebuild.rst`) at every stage, through the final DEF and GDS, at
+  the same thread counts: 4 for the stages, 14 for detailed routing, 8 for
+  the ECO's router. Runs 011 and 011i did, on another machine of the same
+  kind. The flow no longer
+  runs `optimize_mirroring`, whose choices followed the layout of memory and
+  changed with the size of the process environment; with it gone, builds with
+  environments 5,000 characters apart matched through global routing. A
+  rebuild of release 1.0 on another machine of the same kind matched through
+  global routing and then differed by a few tenths of a ps of slack and about
+  1 ps of clock figures, with the same verdicts. The mirroring step runs
+  before global routing, so it does not explain that, and it is not
+  explained; a rebuild on a machine with another core count, other thread
+  counts or other tool versions was not tried and may differ from detailed
+  routing on.
+- The crossing's `armed_q` rule is needed: `make prove-crossing` proves the
+  RTL and refutes the copy without it once the clock sources may drift, and
+  its fault is caught by a bounded search of that model, not by a bench case,
+  since the top-level bench has fixed clocks at exactly 2:1
+  (`doc/verification.rst`). With drift the RTL holds at the specified reset
+  length with no cycle to spare (six `clk_core` edges refute `no_replay`).
+- The ECO stage routes a Vt-swapped cell as its original master, so it relies
+  on the flavors having the same routing and cut geometry; it stops if they
+  differ. It does not give access points to a master that changes footprint.
+- The ECO times both corners in one session, where one reference register
+  serves both; it adds that register's offset from each corner's own pick
+  (under 0.6 ps in run 010) to its hold floor and setup target.
 - Sign-off's mutant check runs only the top-level bench. The two mutants
   that it has let survive (a leading-zero count bit of the divider, a bit of
   the sequencer's load counter) are killed by the unit benches.
@@ -115,19 +139,20 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
 | `rtl/` | SystemVerilog, one module per file; `kernel_rom.sv` and `kernel_table_pkg.sv` are generated by `model/generate_rom.py` |
 | `model/` | bit-exact Python model, double-precision reference, kernel ROM generator and cycle model of the ROM |
 | `tb/` | self-checking top-level testbench and the behavioural models of the two macros and the clock gate |
-| `tests/` | model tests (pytest), unit benches, the four-state reset simulation, bench cases in `tests/cases/` with their generator `tests/make_cases.py` |
+| `tests/` | model tests (pytest), unit benches, the four-state reset simulation, bench cases in `tests/cases/` with their generator `tests/make_cases.py`, the faults that sign-off plants (`tests/faults/`) and the crossing's formal proof (`tests/formal/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | our Tcl flow on Yosys and OpenROAD, one script per stage; `bitslice.tcl` is also the slice placement script handed to the top level (`doc/integration.rst`); `load_estimates.py` compares global-route and extracted loads; `layout_picture.py` draws the picture above |
-| `scripts/` | the project's own checks (floorplan and scan targets, bit-slice placement, SLVT share, reset X, clock insertion delay and skew with the estimate beside sign-off, clock guides at global route, clock layers, hand-off views), the crossing's arrival report, the clock wire measurement and the pin table generator |
-| `signoff/` | sign-off configuration (`tfe.toml`), the locked limits and `pending`, which lists what is not met yet (the clock layers) |
+| `flow/` | the project's Tcl flow on Yosys and OpenROAD, one script per stage; `bitslice.tcl` is also the slice placement script handed to the top level (`doc/integration.rst`); `load_estimates.py` compares global-route and extracted loads; `layout_picture.py` draws the picture above |
+| `scripts/` | the project's own checks (floorplan and scan targets, bit-slice placement, SLVT share, reset X, clock insertion delay and skew with the estimate beside sign-off, clock guides at global route, clock layers, hand-off views), the crossing's arrival report, the clock wire measurement, the ECO's paths beside sign-off's, the stage digests and the pin table generator |
+| `signoff/` | sign-off configuration (`tfe.toml`, with the faults), the locked limits and `pending`, which lists what is not met yet (the clock layers) |
 | `doc/` | specification (`specification.rst`, `interface.rst`, `algorithm.rst`, `schedule.rst`), the design review, `verification.rst`, which lists every check and the input it was seen to fail on, and `integration.rst`, the notes for the top level that places 32 copies, with its pin table in `generated/pins.rst` (written by `scripts/pin_table.py`) |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off of
-this block, and Yosys (with `read_slang`), OpenROAD, OpenSTA, KLayout,
-Verilator, Icarus Verilog 13, Python 3.11 with numpy and pytest, and the
+this block, and Yosys (with `read_slang`), SymbiYosys with ABC, OpenROAD,
+OpenSTA, KLayout, Verilator, Icarus Verilog 13, Python 3.11 with numpy and
+pytest, and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 No kit file is copied into the repository.
 
@@ -151,13 +176,18 @@ Other targets:
 | `make model` | regenerates the kernel ROM and its report |
 | `make test` | model, unit and reset tests |
 | `make signoff` | every stage to GDS, the ECO, then the whole sign-off run, the project's own checks and the hand-off views |
-| `make eco` | sign-off timing on the final database, then the ECO on its parasitics (Vt swaps for slew, port-register clock arrival, setup and hold, and a buffer where a swap cannot mend a slew or capacitance miss, routed in a window around the changed nets), finished as `eco_final` |
+| `make eco` | sign-off timing on the final database, then the ECO on its parasitics (Vt swaps for slew, port-register clock arrival, setup and hold, and a buffer where a swap cannot mend a slew or capacitance miss, routed in a window around the changed nets with each swapped cell routed as its original master), finished as `eco_final`; it writes its worst paths to `build/backend/eco_paths.tsv`, which `make signoff` sets beside sign-off's |
 | `make load-estimates` | compares the loads that repair saw on global routes with sign-off's extracted loads, net by net |
 | `make check-clock-tree` | insertion delay and skew of the clock tree on the flow's estimate (the clock-tree stage writes the same to `clock_tree_estimate.txt`, and `make signoff` measures them on sign-off's parasitics and sets the two side by side) |
 | `make views` | hand-off views of the ECO's final database in `build/views/`: LEF, SS and FF timing models (one session each), SPEF, netlist, SDC of both modes and GDS; the slice placement script is `flow/bitslice.tcl` itself |
 | `make check-views` | builds the views and holds them to the netlist and the floorplan (`scripts/check_views.py`) |
-| `make pin-table RUN=009` | rewrites `doc/generated/pins.rst` from the LEF in `build/views/` |
+| `make pin-table RUN=010` | rewrites `doc/generated/pins.rst` from the LEF in `build/views/` |
+| `make prove-crossing` | the crossing's formal proof on the RTL and its patched copies (about 6 minutes, four threads; not in CI) |
+| `make compare-digests OTHER=path` | compares this build's stage digests with another build's table and names the first stage that differs |
 
 `build/` is a link to a folder outside the checkout (for example
 `ln -s /var/cache/tfe-build build`); every result in it is rebuilt by `make`
-from committed files.
+from committed files. The thread counts are fixed (4 for the stages, 14 for
+detailed routing, 8 for the ECO's router), and a build of one commit on this
+machine repeats byte for byte at every stage; `build/backend/stage_digests.txt`
+holds the digests to compare.
