@@ -459,8 +459,12 @@ staging. Every configuration register keeps its value, and the engine keeps runn
 
 The crossing carries each domain's reset into the other domain and holds it there until the
 other side has acknowledged it. While either reset is pending, the slave accepts no new address
-(``axi_awready`` and ``axi_arready`` stay low). This lasts from about three ``clk_cfg`` cycles
-after a core reset begins until a few cycles after the later of the two resets has ended.
+(``axi_awready`` and ``axi_arready`` stay low). This begins at most seven ``clk_cfg`` cycles
+after ``rst_core_n`` falls and lasts until a few cycles after the later of the two resets has
+ended: the core reset leaves its synchronizer on the second or third ``clk_core`` edge, and the
+slave accepts no address from the fifth ``clk_cfg`` edge after that on, or the fourth where the
+two clock sources keep an exact 2:1 ratio (``make prove-crossing``, property
+``core_reset_blocks``; the proof refutes the third edge).
 
 Where requests meet
 -------------------
@@ -488,8 +492,9 @@ Where requests meet
        already have written its word.
    * - access presented during a core reset, or in the first cycle after ``rst_core_n`` rises
      - The address waits until both halves of the crossing are idle, then the access runs
-       normally and sees the reset values. An address taken in the first three ``clk_cfg``
-       cycles of the reset, before the slave has seen it, ends with SLVERR as above.
+       normally and sees the reset values. An address taken in the first cycles of the reset,
+       before the slave has seen it (up to seven ``clk_cfg`` cycles, as above), ends with
+       SLVERR as above.
    * - access in flight when ``rst_cfg_n`` falls
      - No response is given. A write may or may not take effect, and a read has no effect. No
        other access is made in its place.
