@@ -611,7 +611,7 @@ Verification
 
 * ``test_fit.py``: operand, shift, scale and constant-table rules of the
   kernels, the operation budget, the flags (saturation, divider exception,
-  parity, out of grid) and the accumulator case in which the sum overflows 48
+  parity, out of grid, the chi-square cut as a signed compare) and the accumulator case in which the sum overflows 48
   bits and returns into range (terms P, P, 2^26, -P, -P with
   P = (2^23 - 1)^2 at shift 23 give 8,388,607 with the flag);
 * ``test_store_map.py``: locations, fixed words, capacity and collisions, with

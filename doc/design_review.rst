@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. Each row below is a fault that was
 shown with a failing case, the fix now in the specification, and the test or
 run that shows the fix. A second set of cases (R2-1 to R2-4) came from a later
-reading of the plan and the requirements.
+reading of the plan and the requirements. R3-1 to R3-3 are the cases of the
+chi-square cut (CHI2_CUT and result flag 4), which came with version 2 of the
+register map.
 
 Whether each covering test passes on the design as it stands is in the
 README's table of open items.
@@ -183,3 +185,37 @@ expects the named run to fail (``signoff/tfe.toml``).
        faults ``result_ready_registered``,
        ``write_response_ready_registered`` and
        ``read_response_ready_registered``
+   * - R3-1
+     - Flag 4 is taken from another track's chi-square. With ``res_ready``
+       low the next packet is unloaded while the previous one is still
+       leaving, so a flag computed as the chi-square is unloaded, or held a
+       cycle behind the packet buffer, belongs to the neighbouring track.
+     - medium
+     - The flag is computed at the output from the buffered packet's own
+       chi-square, a signed greater-than against CHI2_CUT, as beat 0 enters
+       the output register. The buffer holds the packet until its beat 3 has
+       left.
+     - bench ``chi2_cut`` (16 tracks whose flags alternate, under random
+       ``res_ready`` and long stalls, and cuts at 0, -1, the most negative
+       value, a track's own chi-square and one below it); faults
+       ``chi2_flag_tied_low`` and ``chi2_cut_greater_or_equal``
+   * - R3-2
+     - A CHI2_CUT write that lands during a batch flags some of its tracks
+       against the old cut and the rest against the new one, at a cycle that
+       the model cannot predict.
+     - medium
+     - CHI2_CUT is RW*, so it is written only while the engine is stopped and
+       empty, and any other write answers SLVERR without effect.
+     - bench ``chi2_cut`` (a cut of 0 written while a batch runs) and ``axi``
+       (writes while running and while a result is held); fault
+       ``chi2_cut_writable_while_running``
+   * - R3-3
+     - A core reset while a flagged result waits at the output. A kept output
+       register sends the old beat 0 with its flag after the reset, and a
+       kept cut flags the next tracks although the reset should have
+       returned it to the value that flags none.
+     - medium
+     - A core reset clears the packet buffer and the output register and
+       returns CHI2_CUT to 0x7F_FFFF, at which no track is flagged.
+     - bench ``chi2_cut`` (core reset with a flagged beat 0 held at the
+       output, then the same tracks at the reset cut)

@@ -198,7 +198,7 @@ the beat is transferred. Bits [59:48] of every beat are zero.
    * - 0
      - 0
      - chi-square
-     - track ID in [15:0], flags in [19:16], zero in [23:20]
+     - track ID in [15:0], flags in [20:16], zero in [23:21]
    * - 1
      - 1
      - y
@@ -229,6 +229,15 @@ given with the model.
      - a field word read for the track had odd parity
    * - 3
      - a field position lay outside the grid
+   * - 4
+     - the chi-square is greater than CHI2_CUT, both taken as signed values
+
+Flag 4 lets the trigger merge drop poor fits without decoding the chi-square. CHI2_CUT has the
+chi-square's format (two's complement, 14 fraction bits), and a chi-square equal to the cut is
+not flagged. The flag is decided from the packet's own chi-square as its beat 0 enters the
+output register. CHI2_CUT can be written only while the engine is stopped and empty, so one
+cut applies to every track of a batch. At the reset value (0x7F_FFFF, the largest chi-square) no
+track is flagged.
 
 Result packets leave in the order in which their track packets completed at the input, and
 TRACKS_OUT counts a packet when its beat 3 is transferred. The output holds one result packet
@@ -273,8 +282,8 @@ sign extension (bits [31:24] read zero).
    * - 0x0000
      - CAPABILITY
      - RO
-     - 0x0000_0180 + LANES
-     - [3:0] number of MAC lanes, [7:4] contexts (8), [15:8] version (1)
+     - 0x0000_0280 + LANES
+     - [3:0] number of MAC lanes, [7:4] contexts (8), [15:8] version (2)
    * - 0x0004
      - CONTROL
      - RW
@@ -325,6 +334,11 @@ sign extension (bits [31:24] read zero).
      - RO
      - 0
      - track beats dropped by the parser (wraps)
+   * - 0x0034
+     - CHI2_CUT
+     - RW*
+     - 0x007F_FFFF
+     - [23:0] chi-square cut, in the chi-square's format
    * - 0x0100 + 0x20p
      - PLANE_Z[p]
      - RW*

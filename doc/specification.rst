@@ -189,7 +189,8 @@ radicand gives zero. Both set the divider flag.
 Flags
 -----
 
-Each context carries four flags, which its result packet reports.
+Each context carries four flags, which its result packet reports. The packet adds a fifth, bit 4,
+which the result output sets when the chi-square is greater than CHI2_CUT (``doc/interface.rst``).
 
 .. list-table::
    :header-rows: 1

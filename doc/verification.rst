@@ -18,8 +18,9 @@ Model
 ``python3 -m pytest tests/model`` runs the model's tests: the unit
 arithmetic (including the 48-bit overflow that returns into range), the
 store map, the precision of the fixed-point fit against the double-precision
-reference on 300 ordinary tracks, the generator's checks and the cycle model
-of the kernel ROM against ``fit_track`` on full and partial batches.
+reference on 300 ordinary tracks, the generator's checks, the cycle model
+of the kernel ROM against ``fit_track`` on full and partial batches, and
+result flag 4 at cuts around a track's chi-square.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +37,8 @@ of the kernel ROM against ``fit_track`` on full and partial batches.
        starts too close together, a kernel change with a result in flight
    * - cycle model against ``fit_track``
      - a ROM with one lane shift changed
+   * - chi-square cut (flag 4)
+     - a greater-or-equal compare; a compare of the unsigned words
 
 Unit benches
 ============
@@ -61,8 +64,8 @@ Each runner builds its benches with Verilator and compares every result with
      - a rounding constant off by one, the bypass removed, a read register
        that does not hold
    * - ``tests/unit/run_periphery_units.py``
-     - AXI slave, crossing and registers with resets of each domain at 24
-       offsets; the track parser against a reference parser
+     - AXI slave, crossing and registers (CHI2_CUT included) with resets of
+       each domain at 24 offsets; the track parser against a reference parser
      - an access replayed after a core reset, staging kept across a cfg
        reset, a wrong drop count and five more
    * - ``tests/unit/run_core_units.py``
@@ -357,14 +360,15 @@ Top-level bench
 compares every result word with the expected words that
 ``tests/make_cases.py`` computes with the model, and it checks the ports
 against ``doc/interface.rst`` in every cycle: no transfer accepted in reset,
-ready pulses, results held until taken, counters. Its ten runs are
+ready pulses, results held until taken, counters. Its eleven runs are
 ``workload``, ``tracks``, ``backpressure``, ``reset_core``, ``reset_cfg``,
-``axi``, ``parity``, ``saturation`` and ``random`` with two seeds. The
-``workload`` run prints ``FIGURE track_cycles`` and ``FIGURE lanes``.
+``axi``, ``parity``, ``saturation``, ``random`` with two seeds, and
+``chi2_cut``. The ``workload`` run prints ``FIGURE track_cycles`` and
+``FIGURE lanes``.
 
 A flipped bit in one expected word fails the run that reads it. Of the 30 and
 20 mutants that ``signoff`` draws, the bench catches 29 and 19 (the two
-survivors are described below). The ``tracks`` run ends with a sweep of hit
+survivors are described above). The ``tracks`` run ends with a sweep of hit
 errors, in which every plane of four eight-track segments has its own error
 between 2 and 8 mm and the hits lie 130 to 200 mm off the path, so a one-bit
 gain error in a lane's adder shows in q/p. It fails on a stuck carry bit of
@@ -378,6 +382,73 @@ In the ``axi`` run, ``clk_cfg`` runs at 1/3.3 of the ``clk_core`` rate for its
 last stretch, because at the exact 2:1 ratio the core half of the crossing
 always samples a request after the next ``clk_cfg`` edge, and a fault in the
 held request data stays hidden. The other runs keep the specified periods.
+
+Chi-square cut
+--------------
+
+The ``chi2_cut`` run holds the cases of result flag 4 (review rows R3-1 to
+R3-3). The model fits each segment with its own cut, and the bench compares
+every result word as in the other runs. The first six segments run the same
+eight tracks on three planes: six ordinary ones, with chi-squares from 1.45
+to 3.26, and two whose chi-square saturates at 0x7F_FFFF and at 0x80_0000.
+``tests/make_cases.py`` stops if a segment does not give the flags in the
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - case
+     - CHI2_CUT
+     - flagged, and what the bench does
+   * - reset value
+     - 0x7F_FFFF, not written
+     - none, although one track equals the cut
+   * - zero
+     - 0
+     - every track but the one at 0x80_0000
+   * - equal
+     - 0x00_7A04, the chi-square of track 0
+     - the three ordinary tracks above it and the one at 0x7F_FFFF
+   * - one below
+     - 0x00_7A03
+     - track 0 as well
+   * - negative
+     - 0xFF_FFFF (-1)
+     - every track but the one at 0x80_0000
+   * - most negative
+     - 0x80_0000
+     - every track but the one equal to it
+   * - back-pressure
+     - the 8th smallest of 16 chi-squares
+     - every other track, with ``res_ready`` high 60% of the cycles and
+       stalls of 50 to 650 cycles
+   * - write during a batch
+     - the 4th smallest of 8
+     - 4 tracks. A write of 0 while STATUS shows the batch running answers
+       SLVERR, and the cut reads back unchanged.
+   * - core reset
+     - 0, then the reset value
+     - Two flagged tracks are held with ``res_ready`` low until their beat 0,
+       flag 4 set, waits on ``res_data``. After a core reset no beat appears,
+       CHI2_CUT reads 0x007F_FFFF and the same tracks leave unflagged.
+
+Between the first two segments the bench writes 0xFF80_0000 and 0x5AFF_FFFF
+and reads back 0x0080_0000 and 0x00FF_FFFF. The ``axi`` run has CHI2_CUT in
+its list of registers (reset value, random values with random upper bits,
+writes while running and while a result is held), and 0x003C takes the
+place of 0x0034 in its twelve unmapped addresses. Every run that reads
+CAPABILITY expects version 2.
+
+Two scratch copies of the RTL (not kept) were run as well. One computes the
+flag into a register a cycle behind the packet buffer, so a packet leaves
+with the previous track's flag, and it fails ``chi2_cut`` from its second
+segment on. One without the reset of CHI2_CUT fails ``chi2_cut`` and
+``axi``. No mutant of the default draw falls in the cut logic.
+
+``signoff run --only bench,coverage,mutants`` with the ``chi2_cut`` run passed
+every bench item (11 runs), 99.8% of lines and 99.4% of branches, and caught
+29 of 30 and 19 of 20 mutants, with the two survivors described above.
 
 Own scripts
 ===========
@@ -478,7 +549,11 @@ of the design, builds the bench again and expects the named run to fail
 where the unchanged copy passes (``signoff/tfe.toml``). Each patch takes one
 fix of the design review (``design_review.rst``) out of the RTL in the
 smallest way, and its first line says what it breaks. We applied every patch
-by hand to a copy as well and ran all ten runs of the top-level bench on it.
+by hand to a copy as well and ran the top-level bench on it, with the ten runs
+that it had then, and with all eleven for the three patches of the cut,
+``result_ready_registered`` and ``crossing_without_armed``. The patch
+``result_ready_registered`` was made again, with the same change, for the
+declaration that the cut flag added to ``result_output.sv``.
 No top-level run reaches a zero divisor or a negative radicand, so the
 divider bench is named for the two divider faults.
 
@@ -570,8 +645,21 @@ divider bench is named for the two divider faults.
      - DR-4, R2-1
      - ``random`` (seed 1)
      - slopes of track 2
+   * - ``chi2_cut_greater_or_equal``
+     - R3-1
+     - ``chi2_cut``
+     - flag 4 on the track whose chi-square equals the reset cut (also fails
+       ``tracks``, ``saturation`` and ``random``)
+   * - ``chi2_flag_tied_low``
+     - R3-1
+     - ``chi2_cut``
+     - flag 4 missing at a cut of 0
+   * - ``chi2_cut_writable_while_running``
+     - R3-2
+     - ``chi2_cut``
+     - cut write during a batch answered OKAY (also fails ``axi``)
 
-``crossing_without_armed`` passes all ten top-level runs and the four runs of
+``crossing_without_armed`` passes all eleven top-level runs and the four runs of
 the crossing bench, for the reason given under unit benches, and the bench's
 fixed clocks cannot give the drift that its counterexample needs, so no bench
 case was written for it. Its entry runs ``tests/formal/prove_crossing.py
@@ -579,7 +667,10 @@ case was written for it. Its entry runs ``tests/formal/prove_crossing.py
 finds no counterexample on the RTL within 64 steps (about a minute) and one on
 the patched copy at step 55 (10 s). A bounded search is a test and proves
 nothing; the proof is ``make prove-crossing``. The rows of the review whose fix is the schedule, the
-floorplan or an estimate (DR-1, DR-2, DR-5 to DR-7, R2-2) have no fault. With
-``-j 4`` the check took 207 s and at most 2.9 GB, nearly all of it in 19
+floorplan or an estimate (DR-1, DR-2, DR-5 to DR-7, R2-2) have no fault, and
+R3-3 is covered by the ``chi2_cut`` run alone. With ``-j 4`` the check took
+207 s and at most 2.9 GB for its first 20 entries, nearly all of it in 19
 builds and runs of the top-level bench (the unchanged copy and 18 faults) and
-two runs of the divider bench.
+two runs of the divider bench. With the three entries of the cut,
+``signoff run --only faults`` caught 23 of 23 in 353 s, on a machine that was
+running a layout flow at the same time. Its memory was not measured.

@@ -20,6 +20,15 @@ def saturate(value):
     return value, False
 
 
+# CHI-SQUARE CUT
+CHI2_CUT_RESET = WORD_MAX
+
+
+def over_cut(chi2, cut):
+    """Result flag 4: the chi-square above CHI2_CUT, both read as 24-bit two's complement."""
+    return to_signed(chi2, WORD_BITS) > to_signed(cut, WORD_BITS)
+
+
 # LANE ACCUMULATION
 def mac(terms, shift):
     """Accumulate exact products in order and round once, as a lane does.

@@ -8,6 +8,7 @@ FLAG_SATURATION = 1
 FLAG_DIVIDER = 2
 FLAG_PARITY = 4
 FLAG_OUT_OF_GRID = 8
+FLAG_CHI2_CUT = 16
 
 WEIGHT_ONE = 1 << 20
 
@@ -167,6 +168,9 @@ def fit_track(config, field_words, track, trace=None):
         context.run(KERNELS["PLANE"])
     context.run(KERNELS["FINAL"])
     store = context.store
+    flags = context.flags
+    if arith.over_cut(store[STORE_MAP["chi2"]], config.get("chi2_cut", arith.CHI2_CUT_RESET)):
+        flags |= FLAG_CHI2_CUT
     return {
         "id": track.get("id", 0),
         "x": store[STORE_MAP["result_x"]],
@@ -175,5 +179,5 @@ def fit_track(config, field_words, track, trace=None):
         "ty": store[STORE_MAP["result_ty"]],
         "qop": store[STORE_MAP["result_qop"]],
         "chi2": store[STORE_MAP["chi2"]],
-        "flags": context.flags,
+        "flags": flags,
     }

@@ -26,6 +26,7 @@ FLAG_SATURATION = 1
 FLAG_DIVIDER = 2
 FLAG_PARITY = 4
 FLAG_OUT_OF_GRID = 8
+FLAG_CHI2_CUT = 16
 
 PARAM_CODES = {"step": 0, "half": 1, "sixth": 2, "variance": 3, "z": 4, "axis": 5, "other": 6, "reference": 7}
 UNIT_WEIGHT = 1 << 20
@@ -359,6 +360,12 @@ def run_batch(rom, config, field_words, tracks):
     machine.run_kernel("FINAL", loaded, 1, len(planes) - 1)
     machine.cycle += DRAIN_CYCLES
     results = [machine.unload(context) for context in range(loaded)]
+
+    # cut flag, added at the output after the unload
+    cut = config.get("chi2_cut", arith.CHI2_CUT_RESET)
+    for result in results:
+        if arith.over_cut(result["chi2"], cut):
+            result["flags"] |= FLAG_CHI2_CUT
     return results, machine.cycle
 
 

@@ -3,7 +3,7 @@ import math
 import pytest
 
 from model import arith, program
-from model.fit import (FLAG_DIVIDER, FLAG_OUT_OF_GRID, FLAG_PARITY, FLAG_SATURATION,
+from model.fit import (FLAG_CHI2_CUT, FLAG_DIVIDER, FLAG_OUT_OF_GRID, FLAG_PARITY, FLAG_SATURATION,
                        build_field_map, fit_track, fixed, reference_config)
 from model.ops import Const, Divide, Field, Hit, Mac, Param, Sqrt, Value
 
@@ -169,6 +169,28 @@ def test_saturation_flag(config, field_words):
     track["tx"] = -(1 << 23)
     track["ty"] = -(1 << 23)
     assert fit_track(config, field_words, track)["flags"] & FLAG_SATURATION
+
+
+def test_chi2_cut_flag(config, field_words):
+    track = straight_track(config)
+    chi2 = fit_track(config, field_words, track)["chi2"]
+    assert chi2 > 0
+    cuts = [(arith.CHI2_CUT_RESET, False), (0, True), (chi2, False), (chi2 - 1, True), (-1, True),
+            (-(1 << 23), True)]
+    for cut, flagged in cuts:
+        result = fit_track(dict(config, chi2_cut=cut), field_words, track)
+        assert bool(result["flags"] & FLAG_CHI2_CUT) == flagged, cut
+        assert result["flags"] & ~FLAG_CHI2_CUT == 0
+    assert fit_track(config, field_words, track)["flags"] == 0
+
+
+def test_chi2_cut_compares_signed_words():
+    assert not arith.over_cut(0x800000, 0x7FFFFF)
+    assert not arith.over_cut(0x7FFFFF, 0x7FFFFF)
+    assert arith.over_cut(0x7FFFFF, 0x7FFFFE)
+    assert arith.over_cut(5, 0xFFFFFF)
+    assert not arith.over_cut(0xFFFFFE, 0xFFFFFF)
+    assert arith.over_cut(-3, -4)
 
 
 def test_divider_flag_on_zero_innovation(config, field_words):

@@ -70,6 +70,15 @@ def test_partial_batches_and_plane_tables(rom, loaded, planes, steps, seed):
     compare(rom, config, field_words, physical_tracks(config, field_words, loaded, seed))
 
 
+def test_chi2_cut_flag_matches(rom):
+    config = reference_config()
+    field_words = build_field_map(config)
+    tracks = physical_tracks(config, field_words, 8, 9)
+    values = sorted(fit_track(config, field_words, track)["chi2"] for track in tracks)
+    results, _ = compare(rom, dict(config, chi2_cut=values[3]), field_words, tracks)
+    assert sum(bool(result["flags"] & rom_model.FLAG_CHI2_CUT) for result in results) == 4
+
+
 def test_flags_with_wild_tracks_and_a_bad_field_word(rom):
     config = reference_config()
     field_words = build_field_map(config)
