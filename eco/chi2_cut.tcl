@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_place.tcl
 set build_dir build/backend
 
 # START DATABASE
@@ -447,17 +448,7 @@ foreach inst $added {
 
 # LEGALIZATION
 # Every start cell is locked, so only the new cells move
-foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]]} {
-        $inst setPlacementStatus [lindex [dict get $placed [$inst getName]] 2]
-    }
-}
+legalize_new_cells $placed
 foreach inst [$block getInsts] {
     if {[dict exists $placed [$inst getName]]} {
         lassign [dict get $placed [$inst getName]] master location

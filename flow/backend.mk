@@ -98,7 +98,7 @@ $(PRE_ECO_OUT)/parasitics/SS.spef: $(BACKEND)/$(ROUTED).odb
 eco: $(BACKEND)/eco_final.odb
 
 $(BACKEND)/eco.stamp: $(BACKEND)/$(ROUTED).odb $(PRE_ECO_OUT)/parasitics/SS.spef constraints/func.sdc $(SETUP) \
-		flow/eco.tcl flow/eco_route.tcl flow/access_points.tcl FORCE
+		flow/eco.tcl flow/eco_route.tcl flow/eco_place.tcl FORCE
 	$(digest)
 
 $(BACKEND)/eco.odb: $(BACKEND)/eco.stamp

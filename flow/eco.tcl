@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_place.tcl
 set build_dir build/backend
 
 # CORNERS
@@ -552,17 +553,7 @@ dict for {net_name driver_name} $buffered_nets {
     incr index
 }
 
-foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]]} {
-        $inst setPlacementStatus [lindex [dict get $placed [$inst getName]] 2]
-    }
-}
+legalize_new_cells $placed
 
 set route_tag eco
 source flow/eco_route.tcl

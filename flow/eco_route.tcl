@@ -259,14 +259,16 @@ foreach net [$block getNets] {
 }
 
 # DETAILED ROUTE
-# A net in the way of a new wire has no guides, so the router cannot move it and the marker never clears. Each
-# round ends after the first passes, which rip up every net in a tile. The untouched signal nets of a marker
-# that names a rerouted net lose their wires, get their guides back, and the next round routes them too.
-# Markers between untouched nets only are left alone: the router finds them in this window of the final
-# database as well (three, each at a clock wire), so they are not the ECO's.
+# A net in the way of a new wire has no guides, so the router cannot move it and the marker never clears. The
+# untouched signal nets of a marker that names a rerouted net lose their wires, get their guides back, and the
+# next round routes them too. Markers between untouched nets only are left alone: the router finds them in this
+# window of the final database as well (three, each at a clock wire), so they are not the ECO's. The first
+# round may take 20 iterations, and stops at none left. After three, 430 patch nets kept 114 markers, and the
+# second round's router found a pin of an untouched cell without its access point (DRT-1231), after the first
+# round had written its points back.
 set_thread_count 8
 set drc_report $build_dir/${route_tag}_drc.rpt
-set end_iteration 2
+set end_iteration 20
 # The router writes its access points back to the database after a round, and some pins of untouched cells in
 # the window lose theirs (DRT-1231 in the next round). Such a cell takes the points of a cell of its class that
 # kept all of its own.
