@@ -15,6 +15,25 @@ the SRAM views are typical only. The ``signoff`` command passes the block,
 and its clock tree meets the specification's insertion delay and skew. Part
 of the trunk still runs on M4 near its pins (``README.md``).
 
+Release 1.3
+===========
+
+Release 1.3 adds the register CHI2_CUT at 0x0034 (RW*, reset 0x007F_FFFF)
+and result flag 4 in beat 0, bit [20], which is set when a track's
+chi-square is greater than CHI2_CUT as signed values, so the merge can drop
+poor fits on one bit. CAPABILITY reads version 2. The result stream's timing
+and the track rate are unchanged, and at the reset value no track is
+flagged, so a top that never writes CHI2_CUT sees release 1.2's results.
+Software writes the cut while the engine is stopped and empty, as for every
+RW* register.
+
+The change is made on release 1.2's final database: ports, pins, outline,
+placement and clock tree stay as they are, and 279 cells go on free sites in
+the configuration registers and the result output. The top therefore needs
+no change to placement, pins, supplies or the clock budget of release 1.2.
+The patched layout has not been routed to sign-off yet (``README.md``), so
+its views and the figures below are still release 1.2's.
+
 Hand-off views
 ==============
 

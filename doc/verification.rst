@@ -535,6 +535,34 @@ Own scripts
      - a netlist with chain 3 cut at position 400; run 008's netlist before
        the generated models (no model for the ECO's ICGx4 in SLVT); a
        generated clock gate whose output is held low
+   * - ``scripts/check_clock_layers.py --no-worse-than``
+     - a patch's clock trunk and branch runs below M5 over 2 um no more than
+       in its start's DEF
+     - ``tests/cases/clock_layers_worse.def`` (two runs) against
+       ``clock_layers_start.def`` (one)
+   * - ``scripts/stage_digests.py --stages release-1.2``
+     - release 1.2's rebuild, all 22 stage outputs equal to run 010's table
+       (``runs/010_stage_digests.txt``)
+     - a table with one digit of the route stage's digest changed
+   * - ``make check-rtl-patch``
+     - ``eco/rtl.patch`` applied to release 1.2's RTL gives ``rtl/``
+     - a copy of the patch with CHI2_CUT's reset value 0x7F_FFFE
+   * - ``scripts/endpoint_slacks.py`` and ``scripts/compare_endpoint_slack.py``
+     - every endpoint's setup and hold slack in both modes at SS and FF, one
+       session each, set beside release 1.2's by name; an endpoint outside
+       the patch's fan-out that moves over 2 ps fails unless a net or cell
+       that the patch changed lies on its worst path; a change file that
+       misses a changed cell or pin fails. On release 1.2's final database
+       with sign-off's parasitics every one of sign-off's 27,314 checks of a
+       ``func`` session agreed to 0.0000 ps
+     - ``tests/cases/endpoint_slack/shifted`` (one endpoint 3 ps later, no
+       cause), ``truncated`` and ``short`` (tables cut off); a change file of
+       release 1.2's ECO with one of its eight swaps left out. Not yet run on
+       release 1.3's patch
+   * - ``make compare-pins``
+     - release 1.3's pin table equal to release 1.2's, apart from the run in
+       the title
+     - not run: no view of the patch exists yet
    * - ``flow/power_grid.tcl`` (supply checks)
      - every supply pin connected, ``check_power_grid`` on both nets, every
        M8 strap joined to M7 by vias

@@ -309,6 +309,7 @@ for {set round 1} {1} {incr round} {
     puts "Routing round $round: [dict size $rerouted] nets, window [join $window { }], access points mended on\
         [mend_access_points] cells"
     set_routing_area $window
+    utl::teeStringBegin
     set failed [catch {
         detailed_route \
             -no_pin_access \
@@ -316,9 +317,30 @@ for {set round 1} {1} {incr round} {
             -droute_end_iter $end_iteration \
             -verbose 1
     } message]
+    set output [utl::teeStringEnd]
     restore_routing_area
+
+    # In a later iteration the router may rip up an untouched net at a marker, and then finds no access point
+    # on its pins, whose points it reads for routed nets only (DRT-1231 on a scan enable pin in run 012a,
+    # whose points the database holds). Such a net is rerouted like a blocking one, and the round starts again.
     if {$failed} {
-        error "detailed routing failed: $message"
+        if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name] || $round == 6} {
+            error "detailed routing failed: $message"
+        }
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        if {[dict exists $rerouted [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+            error "detailed routing failed: $message on [$net getName]"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach guide [dict get $kept_guides [$net getName]] {
+            lassign $guide layer via_layer box congested
+            odb::dbGuide_create $net $layer $via_layer $box $congested
+        }
+        dict set rerouted [$net getName] $net
+        puts "Rerouted for a pin without access point in the router: [$net getName] ($inst_name/$pin_name)"
+        continue
     }
 
     set report [open $drc_report]
@@ -355,7 +377,7 @@ for {set round 1} {1} {incr round} {
     if {$own_violations == 0} {
         break
     }
-    if {$round == 4 || ([dict size $blocking] == 0 && $end_iteration == 64)} {
+    if {$round == 6 || ([dict size $blocking] == 0 && $end_iteration == 64)} {
         error "detailed routing left $own_violations violations on rerouted nets, see $drc_report"
     }
     if {[dict size $blocking] == 0} {

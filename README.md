@@ -16,33 +16,54 @@ the tracks' context.
 the eight field banks east, the two context banks west, cells coloured by
 unit, the supply straps on M8 and M9 on top (`flow/layout_picture.py`).*
 
-The design is **not signed off at every target**. The `signoff`
-command gives SIGNOFF PASS with 29 checks on the ECO's final database (run
+## Releases
+
+| release | commit | state | how it is built |
+|---|---|---|---|
+| 1.3 | this branch | **not built to sign-off**: the patch does not route yet (below) | `make signoff`: rebuilds release 1.2 from 94be157 under `build/release-1.2`, checks its 22 stage digests against run 010's, applies `eco/chi2_cut.tcl` to a copy, then the timing ECO, the sign-off run and the own checks |
+| 1.2 | 94be157 | signed off but for the clock layers (runs 010, 011, 011r) | `git checkout 94be157`, then `make signoff` |
+
+Release 1.3 adds the register CHI2_CUT (0x0034) and result flag 4, set when a
+track's chi-square is greater than the cut, and raises CAPABILITY's version
+to 2 (`doc/interface.rst`). Release 1.2's layout is frozen, so the change is
+made as a functional ECO on its final database, with the same locked limits
+and a `[frozen]` table in `signoff/tfe.toml`; `runs/012_chi2_cut_eco.rst`
+records the runs. State at this commit:
+
+- Closed: specification, model, bench (run `chi2_cut`, 15 of 15 bench items,
+  coverage 99.78% lines and 99.36% branches, mutants 29 of 30 and 19 of 20),
+  three new faults (23 of 23 caught), the design review's rows R3-1 to R3-3,
+  and the flow through placement on the new RTL (73,883 cells in the frozen
+  outline, `signoff run --early` passes). The rebuild of release 1.2 matched
+  run 010's digests at all 22 stages on this machine.
+- The patch (279 cells, 52 pins moved, no start cell moved or removed) is
+  proved equal to the new RTL's synthesis by sign-off's `equiv`, and
+  `frozen` passes on it before routing (run 012a).
+- **Open**: the incremental route of the patch's 430 nets. OpenROAD's
+  detailed router stopped on a pin without access point (DRT-1231) in every
+  attempt of this session; the last change, which reroutes that pin's net
+  with the patch, is under test in run 012a. No closing run reached the
+  patch, so the timing, clock tree, endpoint slack, scan, views and sign-off
+  figures of release 1.3 are not measured.
+
+Release 1.2 is **not signed off at every target** either. The `signoff`
+command gives SIGNOFF PASS with 29 checks on its ECO's final database (run
 010, `runs/010_rebuild.rst`), the faults check included, and every own check
 passes but one: detailed routing leaves 25 short runs of the clock trunk
 below M5 (`scripts/check_clock_layers.py`, listed in `signoff/pending`). The
 clock tree meets its targets on sign-off's parasitics: 315.4 ps of insertion
 delay and 59.6 ps of skew at SS, 196.7 ps and 40.6 ps at FF, against 350 ps
-and 80 ps. The tables below say what is closed and what is open, and which
-commit and run each figure comes from.
-
-Release 1.2 is commit 94be157. Run 010's `make signoff
-SIGNOFF_FLAGS=--record` of a fresh clone at that commit gave SIGNOFF PASS
-with 29 checks. Its machine was replaced before the release run, so the same
-command ran again on a fresh clone at 94be157 on another machine of the same
-kind (run 011): SIGNOFF PASS with 29 checks, and all 22 stage outputs, through
-the ECO's final DEF and GDS, byte-identical to run 010's, as were a second
-build there (run 011i), the figures in `runs/signoff.csv` and the layout
-picture. `signoff run signoff/tfe.toml --release` on run 011's build gave
-SIGNOFF PASS with 30 checks (run 011r). The release carries the open items
-below.
-Commits after 94be157 change only documents and records. Release 1.1 (f18ad4b, run 009) met the
-same targets, but its rebuild did not repeat, and release 1.0 (07fc219, run
-008) missed the clock tree's targets.
+and 80 ps. Run 010's `make signoff SIGNOFF_FLAGS=--record` of a fresh clone
+at 94be157 gave SIGNOFF PASS with 29 checks, and run 011 repeated it on
+another machine of the same kind with all 22 stage outputs byte-identical;
+`signoff run signoff/tfe.toml --release` on run 011's build gave SIGNOFF PASS
+with 30 checks (run 011r). Release 1.1 (f18ad4b, run 009) met the same
+targets, but its rebuild did not repeat, and release 1.0 (07fc219, run 008)
+missed the clock tree's targets.
 
 ## Targets and measured results
 
-Figures are from run 010, one `make signoff SIGNOFF_FLAGS=--record` of a
+The table is release 1.2's. Figures are from run 010, one `make signoff SIGNOFF_FLAGS=--record` of a
 fresh clone with an empty `build/` at commit 94be157 (`runs/010_rebuild.rst`,
 `runs/signoff.csv`), on the ECO's final database, unless the row says
 otherwise. Run 011, the same command on another machine, built the same
@@ -82,6 +103,23 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
 
 ## Open items
 
+- Release 1.3's patch does not route yet. OpenROAD's detailed router, run
+  incrementally in a window of 181 x 90 um around the 430 nets, stopped on
+  DRT-1231 at `u_config_registers.plane_variance[74]_reg/SE`, a pin of an
+  untouched scan enable net whose access points the database holds, after
+  three or four iterations (`runs/012_chi2_cut_eco.rst`, attempts 4 to 6).
+- The patch's access points for a master or class that the start database
+  lacks come from pin access in a scratch session. The session gives no
+  vias, so each point reached from above takes the kit's one fixed via above
+  its layer. This patch used it for two classes of AND4x2 only; a master
+  absent from the start was not tried.
+- Release 1.3's own checks that need a routed patch (endpoint slack against
+  release 1.2, clock layers against the start, pins against release 1.2's
+  table, scan shift, views) have not run on the patch. The endpoint slack,
+  clock layer and RTL patch checks were seen to fail on bad inputs
+  (`tests/cases/`, `doc/verification.rst`); the pin comparison has not run
+  at all. The endpoint slack scripts agreed with sign-off's own slack at
+  every endpoint of release 1.2's final database to 0.0001 ps.
 - Detailed routing leaves 25 runs of the clock trunk and branches on M4, M3
   or M2 longer than the 2 um pin stubs that `scripts/check_clock_layers.py`
   allows (run 010: the longest 5.5 um; 4.0% of the trunk wire on M4). Global routing
@@ -145,7 +183,8 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
 | `scripts/` | the project's own checks (floorplan and scan targets, bit-slice placement, SLVT share, reset X, clock insertion delay and skew with the estimate beside sign-off, clock guides at global route, clock layers, hand-off views), the crossing's arrival report, the clock wire measurement, the ECO's paths beside sign-off's, the stage digests and the pin table generator |
 | `signoff/` | sign-off configuration (`tfe.toml`, with the faults), the locked limits and `pending`, which lists what is not met yet (the clock layers) |
 | `doc/` | specification (`specification.rst`, `interface.rst`, `algorithm.rst`, `schedule.rst`), the design review, `verification.rst`, which lists every check and the input it was seen to fail on, and `integration.rst`, the notes for the top level that places 32 copies, with its pin table in `generated/pins.rst` (written by `scripts/pin_table.py`) |
-| `runs/` | the runs table and a record of each run that decided something |
+| `eco/` | release 1.3's functional ECO: the patch script `chi2_cut.tcl` with the masters it may place, the RTL change as `rtl.patch`, the synthesis comparison and `eco.mk`, which rebuilds release 1.2 from its commit |
+| `runs/` | the runs table, a record of each run that decided something and run 010's stage digests, which a rebuild of release 1.2 must equal |
 
 ## Tools
 
@@ -183,6 +222,10 @@ Other targets:
 | `make check-views` | builds the views and holds them to the netlist and the floorplan (`scripts/check_views.py`) |
 | `make pin-table RUN=010` | rewrites `doc/generated/pins.rst` from the LEF in `build/views/` |
 | `make prove-crossing` | the crossing's formal proof on the RTL and its patched copies (about 6 minutes, four threads; not in CI) |
+| `make start` | release 1.2's final database rebuilt from 94be157 in `build/release-1.2`, and its 22 stage digests held to run 010's |
+| `make patch` | the access points of the patch's masters, then `eco/chi2_cut.tcl` on a copy of the start with its legalization and incremental route (`build/backend/patched.odb`) |
+| `make compare-slack` | every endpoint's setup and hold slack at SS and FF in both modes against release 1.2's sign-off timing, with the cause of every move over 2 ps outside the patch's reach |
+| `make check-rtl-patch`, `make compare-pins`, `make patch-picture` | `eco/rtl.patch` applied to release 1.2's RTL equals `rtl/`; the pin table equals release 1.2's; the layout picture with the patch's cells marked |
 | `make compare-digests OTHER=path` | compares this build's stage digests with another build's table and names the first stage that differs |
 
 `build/` is a link to a folder outside the checkout (for example
