@@ -140,6 +140,22 @@ untouched wires put back. It needed these changes for a patch of 430 nets:
        marker. Such a net is now rerouted with the patch's nets and the
        round starts again.
 
+   * - 7
+     - the first round stopped on the same DRT-1231 in its fifth iteration,
+       ``net1003`` was rerouted, and the second round passed its fifth
+       iteration but kept 349 markers from its eleventh on; its eighteenth
+       stopped on ``[ERROR DRT-0255] Maze Route cannot find path of net
+       clknet_0_u_config_registers.gen_plane\[5\].plane_clock in worker of
+       routeBox ( 40470 22800 ) ( 42750 26790 )``
+     - open. The router rips up untouched nets, clock nets among them, at
+       markers in its later iterations, although they have no guides; near
+       the window's edge (40.47 um) such a net cannot be routed again.
+       ``signoff help closing`` says that wire type FIXED and dont_touch do
+       not stop this, and that held nets must be made special in a scratch
+       session from the DEF, with the changed nets' wiring spliced back.
+       That, and smaller windows for the configuration block, the result
+       output and the 24 cut nets, are the next attempt.
+
 Each routing iteration over the window (181 x 90 um, 40 to 216 um in x)
 takes 7 to 8 min in its first two passes at 8 threads and 20 GB, and 1 to
 2 min after.

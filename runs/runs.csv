@@ -40,6 +40,6 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 011,94be157,ECO and whole sign-off (fresh clone; one make signoff; second machine of the same kind),12.80,0,3.70,0,0,78867,16443,SIGNOFF PASS (29 checks; faults 20 of 20); all 22 stage outputs byte-identical to run 010; runs/signoff.csv and layout picture equal to run 010's; own checks pass but clock layers (25 segments); 1 h 40 min
 011i,94be157,second build on run 011's machine (fresh clone; make global_route then make eco),,,,,,,,all 22 stage outputs byte-identical to runs 011 and 010; detailed routing run alone (31 GB); not signed off on its own
 011r,94be157,release run on run 011's build (signoff --release),12.80,0,3.70,0,0,78867,16443,SIGNOFF PASS (30 checks: record 20 of 20; faults 20 of 20); release 1.2; clock layers listed in signoff/pending; 14 min 24 s at 12 jobs
-012a,f3f5b5f+,release 1.2 rebuilt from 94be157 (88 min; 22 digests equal run 010); patch placed and proved; incremental route of the patch,,,,,,,,start digests PASS; equiv 6/6 and frozen 7/7 on the placed patch (279 cells added; 0 removed/resized/moved); routing stopped each time on DRT-1231 (runs/012_chi2_cut_eco.rst attempts 1 to 6)
+012a,f3f5b5f+,release 1.2 rebuilt from 94be157 (88 min; 22 digests equal run 010); patch placed and proved; incremental route of the patch,,,,,,,,start digests PASS; equiv 6/6 and frozen 7/7 on the placed patch (279 cells added; 0 removed/resized/moved); routing stopped on DRT-1231 in attempts 1 to 6 and on DRT-0255 (untouched clock net at the window edge; 349 markers left) in attempt 7 (runs/012_chi2_cut_eco.rst)
 012,01a1b18,fresh clone; make signoff SIGNOFF_FLAGS=--record; stopped in its start's detailed routing after 30 min,,,,,,,,stopped once run 012a showed that its patch stage would stop at DRT-1231
 012b,e1453e4,fresh clone; make signoff SIGNOFF_FLAGS=--record; stopped in its start's clock-tree stage after 13 min,,,,,,,,stopped for the same reason after attempt 6

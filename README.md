@@ -41,10 +41,11 @@ records the runs. State at this commit:
   `frozen` passes on it before routing (run 012a).
 - **Open**: the incremental route of the patch's 430 nets. OpenROAD's
   detailed router stopped on a pin without access point (DRT-1231) in every
-  attempt of this session; the last change, which reroutes that pin's net
-  with the patch, is under test in run 012a. No closing run reached the
-  patch, so the timing, clock tree, endpoint slack, scan, views and sign-off
-  figures of release 1.3 are not measured.
+  attempt of this session. With that pin's net rerouted as well, the router
+  kept 349 markers and then could not route an untouched clock net at the
+  window's edge (DRT-0255): it rips up nets that the patch left alone. No
+  closing run reached the patch, so the timing, clock tree, endpoint slack,
+  scan, views and sign-off figures of release 1.3 are not measured.
 
 Release 1.2 is **not signed off at every target** either. The `signoff`
 command gives SIGNOFF PASS with 29 checks on its ECO's final database (run
@@ -107,7 +108,10 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
   incrementally in a window of 181 x 90 um around the 430 nets, stopped on
   DRT-1231 at `u_config_registers.plane_variance[74]_reg/SE`, a pin of an
   untouched scan enable net whose access points the database holds, after
-  three or four iterations (`runs/012_chi2_cut_eco.rst`, attempts 4 to 6).
+  three or four iterations, and with that net rerouted too, on DRT-0255 at
+  an untouched clock net by the window's edge after 349 markers stayed
+  (`runs/012_chi2_cut_eco.rst`, attempts 4 to 7). Listed in
+  `signoff/pending` as `patch_route`.
 - The patch's access points for a master or class that the start database
   lacks come from pin access in a scratch session. The session gives no
   vias, so each point reached from above takes the kit's one fixed via above
