@@ -120,41 +120,47 @@ clean-flow:
 	rm -rf $(FLOW)
 
 # BACK END
-# Release 1.3 is release 1.2's database with a functional patch (eco/), which the timing ECO then starts from.
-# ROUTED=final runs the timing ECO on the flow's own routed database instead.
-ROUTED := patched
 include flow/backend.mk
 include flow/views.mk
+
+# RELEASE 1.3
 include eco/eco.mk
 
 # SIGN-OFF
-# Every stage to the ECO's final views, then the whole sign-off run and the project's own checks. A miss of an
-# own check is reported and the others still run; the target fails if any of them failed. The clock tree is
-# timed on sign-off's parasitics: OpenROAD's own extraction of run 007 read the insertion delay 108 ps lower.
-# Bit slices, the tree builder's estimate and the clock layers are held to release 1.2's build, which the
-# patch starts from.
-.PHONY: signoff
-signoff: eco $(BACKEND)/synthesis_changes.txt
+# Both releases. Once release 1.2's build is checked, its sign-off runs beside release 1.3's build, and release
+# 1.3's sign-off comes last, because its endpoint slack is compared with release 1.2's sign-off timing. A miss
+# of either is reported and the other still runs; the target fails if either failed.
+.PHONY: signoff signoff-1.2
+signoff:
+	@$(MAKE) start
+	@status=0; \
+	$(MAKE) signoff-1.2 > build/signoff-1.2.out 2>&1 & release_1_2=$$!; \
+	$(MAKE) release-1.3 || status=1; \
+	wait $$release_1_2 || status=1; \
+	cat build/signoff-1.2.out; \
+	$(MAKE) signoff-1.3 || status=1; \
+	exit $$status
+
+# Release 1.2: every stage to the ECO's final views, then the whole sign-off run and the project's own checks. A
+# miss of an own check is reported and the others still run; the target fails if any of them failed. The clock
+# tree is timed on sign-off's parasitics: OpenROAD's own extraction of run 007 read the insertion delay 108 ps
+# lower.
+signoff-1.2: eco
 	@status=0; \
 	signoff run signoff/tfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tfe || status=1; \
 	python3 scripts/check_floorplan.py $(BACKEND)/eco_final.odb || status=1; \
-	python3 scripts/check_bitslice.py $(BACKEND)/eco_final.odb $(START_BUILD)/flow/bitslice_sites.tsv || status=1; \
+	python3 scripts/check_bitslice.py $(BACKEND)/eco_final.odb $(FLOW)/bitslice_sites.tsv || status=1; \
 	python3 scripts/check_vt.py $(BACKEND)/eco_final.odb || status=1; \
 	python3 scripts/check_clock_tree.py $(BACKEND)/eco_final.odb --spef-slow build/signoff/tfe/parasitics/SS.spef \
 		--spef-fast build/signoff/tfe/parasitics/FF.spef | tee $(BACKEND)/clock_tree_signoff.txt || status=1; \
-	python3 scripts/compare_clock_tree.py $(START_BUILD)/backend/clock_tree_estimate.txt \
-		$(BACKEND)/clock_tree_signoff.txt || status=1; \
-	python3 scripts/check_clock_layers.py $(BACKEND)/eco_final.def || status=1; \
-	python3 scripts/check_clock_layers.py $(BACKEND)/eco_final.def --no-worse-than $(START_BUILD)/backend/eco_final.def \
+	python3 scripts/compare_clock_tree.py $(BACKEND)/clock_tree_estimate.txt $(BACKEND)/clock_tree_signoff.txt \
 		|| status=1; \
+	python3 scripts/check_clock_layers.py $(BACKEND)/eco_final.def || status=1; \
 	python3 scripts/report_crossing.py --signoff build/signoff/tfe --design $(BACKEND)/eco_final.odb \
 		--workdir $(BACKEND)/report_crossing || status=1; \
 	python3 tests/scan/run_scan_shift.py $(BACKEND)/eco_final.v --chains $(BACKEND)/scan_chains.tsv || status=1; \
 	python3 scripts/check_reset_x.py || status=1; \
 	$(MAKE) check-views || status=1; \
-	$(MAKE) compare-pins || status=1; \
-	$(MAKE) check-rtl-patch || status=1; \
-	$(MAKE) compare-slack || status=1; \
 	python3 scripts/compare_eco_timing.py --eco $(BACKEND)/eco_paths.tsv --signoff build/signoff/tfe \
 		| tee $(BACKEND)/eco_timing.txt || status=1; \
 	python3 scripts/stage_digests.py --out $(BACKEND)/stage_digests.txt || status=1; \

@@ -78,8 +78,7 @@
       "+test=parity",
       "+test=saturation",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=chi2_cut"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

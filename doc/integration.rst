@@ -32,7 +32,10 @@ placement and clock tree stay as they are, and 279 cells go on free sites in
 the configuration registers and the result output. The top therefore needs
 no change to placement, pins, supplies or the clock budget of release 1.2.
 The patched layout has not been routed to sign-off yet (``README.md``), so
-its views and the figures below are still release 1.2's.
+its views and the figures below are still release 1.2's. Release 1.3 is
+built in a patched copy of the checkout, and its views will be written to
+``build/release-1.3/src/build/views/``, beside release 1.2's in
+``build/views/``.
 
 Hand-off views
 ==============
@@ -412,9 +415,11 @@ and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``::
     ln -s /path/to/scratch build
     make signoff
 
-``make signoff`` runs every stage from synthesis to the final database, the
-ECO and its finish, the sign-off run, the project's own checks and
-``make check-views``. ``make views`` alone rebuilds the views from an existing
+``make signoff`` signs off both releases. For release 1.2 it runs every stage
+from synthesis to the final database, the ECO and its finish, the sign-off
+run, the project's own checks and ``make check-views``. Release 1.3 follows
+in its copy of the checkout, from release 1.2's final database
+(``README.md``). ``make views`` alone rebuilds the views from an existing
 ``build/backend/eco_final.odb``. Run 010 took 1 h 29 min in all: global
 routing with its repair 9 min at 4 threads, detailed routing 34 min at 14
 threads and 30 GB, the sign-off run with its faults about 15 min at 12 jobs.

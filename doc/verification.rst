@@ -20,7 +20,11 @@ arithmetic (including the 48-bit overflow that returns into range), the
 store map, the precision of the fixed-point fit against the double-precision
 reference on 300 ordinary tracks, the generator's checks, the cycle model
 of the kernel ROM against ``fit_track`` on full and partial batches, and
-result flag 4 at cuts around a track's chi-square.
+result flag 4 at cuts around a track's chi-square. The model holds both
+releases (``model/release.py``). A configuration names its release, and
+release 1.2, the default, has no CHI2_CUT, never sets flag 4, refuses a cut
+and reads CAPABILITY version 1. Each release's ``tests/make_cases.py`` names
+its own, so each bench is checked against its release.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +43,8 @@ result flag 4 at cuts around a track's chi-square.
      - a ROM with one lane shift changed
    * - chi-square cut (flag 4)
      - a greater-or-equal compare; a compare of the unsigned words
+   * - releases
+     - release 1.2 with the cut register; release 1.2 with version 2
 
 Unit benches
 ============
@@ -360,10 +366,11 @@ Top-level bench
 compares every result word with the expected words that
 ``tests/make_cases.py`` computes with the model, and it checks the ports
 against ``doc/interface.rst`` in every cycle: no transfer accepted in reset,
-ready pulses, results held until taken, counters. Its eleven runs are
-``workload``, ``tracks``, ``backpressure``, ``reset_core``, ``reset_cfg``,
-``axi``, ``parity``, ``saturation``, ``random`` with two seeds, and
-``chi2_cut``. The ``workload`` run prints ``FIGURE track_cycles`` and
+ready pulses, results held until taken, counters. Release 1.2's bench, in the
+checkout, has ten runs: ``workload``, ``tracks``, ``backpressure``,
+``reset_core``, ``reset_cfg``, ``axi``, ``parity``, ``saturation`` and
+``random`` with two seeds. Release 1.3's, which ``eco/bench.patch`` makes in
+its copy of the checkout (``README.md``), adds ``chi2_cut``. The ``workload`` run prints ``FIGURE track_cycles`` and
 ``FIGURE lanes``.
 
 A flipped bit in one expected word fails the run that reads it. Of the 30 and
@@ -438,7 +445,7 @@ and reads back 0x0080_0000 and 0x00FF_FFFF. The ``axi`` run has CHI2_CUT in
 its list of registers (reset value, random values with random upper bits,
 writes while running and while a result is held), and 0x003C takes the
 place of 0x0034 in its twelve unmapped addresses. Every run that reads
-CAPABILITY expects version 2.
+CAPABILITY expects version 2, where release 1.2's bench expects version 1.
 
 Two scratch copies of the RTL (not kept) were run as well. One computes the
 flag into a register a cycle behind the packet buffer, so a packet leaves
@@ -544,9 +551,15 @@ Own scripts
      - release 1.2's rebuild, all 22 stage outputs equal to run 010's table
        (``runs/010_stage_digests.txt``)
      - a table with one digit of the route stage's digest changed
-   * - ``make check-rtl-patch``
-     - ``eco/rtl.patch`` applied to release 1.2's RTL gives ``rtl/``
-     - a copy of the patch with CHI2_CUT's reset value 0x7F_FFFE
+   * - ``make start``
+     - the same comparison on the checkout's build, before any stage of
+       release 1.3; a failure removes its record, so the stages wait
+     - the table with one digest of the finish stage changed
+   * - ``make eco-copy``
+     - release 1.3's patches apply to the checkout with no fuzz, and a copy
+       whose patched paths hold edits that no patch has is not refreshed
+     - ``eco/rtl.patch`` with one context line indented by a space more; a
+       line added to the copy's ``rtl/tfe.sv``
    * - ``scripts/endpoint_slacks.py`` and ``scripts/compare_endpoint_slack.py``
      - every endpoint's setup and hold slack in both modes at SS and FF, one
        session each, set beside release 1.2's by name; an endpoint outside
@@ -574,7 +587,10 @@ Faults
 
 Sign-off's ``faults`` check plants each patch of ``tests/faults/`` in a copy
 of the design, builds the bench again and expects the named run to fail
-where the unchanged copy passes (``signoff/tfe.toml``). Each patch takes one
+where the unchanged copy passes (``signoff/tfe.toml`` for release 1.2, and
+``signoff/tfe_chi2_cut.toml`` run in release 1.3's copy, whose
+``tests/faults/`` holds the cut's three patches from ``eco/bench.patch``).
+Each patch takes one
 fix of the design review (``design_review.rst``) out of the RTL in the
 smallest way, and its first line says what it breaks. We applied every patch
 by hand to a copy as well and ran the top-level bench on it, with the ten runs

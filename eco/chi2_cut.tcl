@@ -1,5 +1,5 @@
 source flow/setup.tcl
-source flow/eco_place.tcl
+source eco/eco_place.tcl
 set build_dir build/backend
 
 # START DATABASE
@@ -19,10 +19,6 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
     dict set original_masters [$inst getName] [$inst getMaster]
 }
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # LOOKUPS
 proc start_inst {name} {
@@ -289,7 +285,7 @@ for {set bit 0} {$bit < 24} {incr bit} {
 # READ-BACK
 # A read of word 13 returns CHI2_CUT in [23:0] and zero above, and CAPABILITY gives version 2 (bit 9 set, bit 8
 # clear). Each changed bit of the read register takes the new value when its word is read, and its old next
-# state otherwise. The two selects are buffered for each byte.
+# state otherwise. The two selects are buffered for each byte, the cut's for the three bytes that it has.
 set not_write [add_cell not_write INVx1 [dict create A $write]]
 set read_clean [add_cell read_clean AND3x1 [dict create A $not_reset_readback B $not_write C $not_error]]
 set read_cut [add_cell read_cut NOR2x1 [dict create A $not_pending B $not_select_cut]]
@@ -301,7 +297,9 @@ set read_other [add_cell read_other NOR2x1 [dict create A $read_cut B $read_capa
 set take_cut {}
 set keep_read {}
 for {set group 0} {$group < 4} {incr group} {
-    lappend take_cut [add_cell take_cut_$group BUFx4f [dict create A $read_cut_clean]]
+    if {$group < 3} {
+        lappend take_cut [add_cell take_cut_$group BUFx4f [dict create A $read_cut_clean]]
+    }
     lappend keep_read [add_cell keep_read_$group BUFx4f [dict create A $not_read_cut]]
 }
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -575,13 +573,40 @@ foreach pin $reconnected {
 close $channel
 puts "Cells added: [llength $added], pins moved: [llength $reconnected]"
 
-# ROUTING
-set unique {}
+# PATCH NETS
+# Nets that the patch made or whose pins it changed or moved lose their wires. The route stage routes them beside
+# the untouched wires, which it holds.
+set patch_nets {}
 foreach net $changed_nets {
-    dict set unique [$net getName] $net
+    dict set patch_nets [$net getName] $net
 }
-set changed_nets [dict values $unique]
-set route_tag patch
-source flow/eco_route.tcl
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+        lassign [dict get $placed $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            continue
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set patch_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $patch_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+}
+set channel [open $build_dir/patch_nets.txt w]
+puts $channel [join [lsort [dict keys $patch_nets]] "\n"]
+close $channel
+puts "Patch nets: [dict size $patch_nets]"
 
 write_db $build_dir/patched.odb
+
+# The route stage reads the patch from the DEF, since nets held on a database read from the .odb stop the router
+write_def $build_dir/patched.def

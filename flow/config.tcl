@@ -76,8 +76,6 @@ set abc_load 3.9
 set target_utilization 0.54
 set aspect_ratio 1.6
 set die_margin 1.08
-# Core of the outline frozen at RTL freeze (run 006), width and height in um
-set frozen_core {213.786 133.650}
 set row_height 0.27
 set site_width 0.054
 set macro_halo 2.0

@@ -26,12 +26,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# The outline was frozen at RTL freeze, sized for the target utilization and aspect ratio. Later RTL changes
-# keep it, so the core is the frozen one and the utilization is only reported.
-lassign $frozen_core core_width core_height
-puts [format "Core: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, %.1f%% used" \
-    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+puts [format "Core: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height]
 
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]

@@ -1,7 +1,7 @@
 VIEWS ?= build/views
 VIEWS_FROM ?= eco_final
 
-.PHONY: views check-views pin-table compare-pins
+.PHONY: views check-views pin-table
 
 # Runs the views script for one corner. Each corner gets a session of its own, because with both loaded the
 # FF timing model takes SS delays.
@@ -26,11 +26,3 @@ check-views: views
 pin-table:
 	@test -n "$(RUN)" || (echo "pin-table: name the run of the views, for example make pin-table RUN=009"; exit 1)
 	python3 scripts/pin_table.py $(VIEWS)/tfe.lef --run $(RUN) --out doc/generated/pins.rst
-
-# PINS AGAINST RELEASE 1.2
-# A patched release keeps every port and pin: its table must equal release 1.2's apart from the run named in
-# the title
-compare-pins: views
-	python3 scripts/pin_table.py $(VIEWS)/tfe.lef --run this --out $(VIEWS)/pins.rst
-	diff <(grep -v "of run" $(START)/src/doc/generated/pins.rst) <(grep -v "of run" $(VIEWS)/pins.rst)
-	@echo "PASS pins equal release 1.2's table"

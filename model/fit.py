@@ -1,6 +1,6 @@
 import math
 
-from model import arith
+from model import arith, release
 from model.ops import Const, Divide, Field, Hit, Mac, Param, Sqrt, Value
 from model.program import CONSTANTS, KERNELS, STORE_MAP
 
@@ -30,11 +30,12 @@ def plane_entry(z, step_mm, steps, axis, sigma_mm):
     }
 
 
-def reference_config():
+def reference_config(release_name=release.FROZEN):
     """Six planes 300 mm apart, two 150 mm steps each, 0.1 mm hits."""
     axes = [0, 1, 0, 0, 1, 0]
     planes = [plane_entry(500.0 + 300.0 * p, 150.0, 2, axes[p], 0.1) for p in range(6)]
     return {
+        "release": release_name,
         "planes": planes,
         "z_reference": fixed(200.0, 10),
         "origin": [fixed(-1920.0, 10), fixed(-1920.0, 10), fixed(0.0, 10)],
@@ -169,7 +170,7 @@ def fit_track(config, field_words, track, trace=None):
     context.run(KERNELS["FINAL"])
     store = context.store
     flags = context.flags
-    if arith.over_cut(store[STORE_MAP["chi2"]], config.get("chi2_cut", arith.CHI2_CUT_RESET)):
+    if release.chi2_flagged(config, store[STORE_MAP["chi2"]]):
         flags |= FLAG_CHI2_CUT
     return {
         "id": track.get("id", 0),

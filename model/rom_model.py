@@ -2,7 +2,7 @@ import json
 from collections import Counter
 from pathlib import Path
 
-from model import arith
+from model import arith, release
 from model.ops import Const, Divide, Field, Hit, Mac, Param, Sqrt, Value
 from model.schedule import KERNEL_GAP
 
@@ -362,9 +362,8 @@ def run_batch(rom, config, field_words, tracks):
     results = [machine.unload(context) for context in range(loaded)]
 
     # cut flag, added at the output after the unload
-    cut = config.get("chi2_cut", arith.CHI2_CUT_RESET)
     for result in results:
-        if arith.over_cut(result["chi2"], cut):
+        if release.chi2_flagged(config, result["chi2"]):
             result["flags"] |= FLAG_CHI2_CUT
     return results, machine.cycle
 

@@ -168,3 +168,58 @@ was stopped after 30 min, in its start's detailed routing, once attempt 4
 showed that its patch stage would stop at DRT-1231. Run 012b (fresh clone at
 e1453e4) was stopped after 13 min, in its start's clock-tree stage, once attempt 6
 showed the same. Neither reached the patch.
+
+The layout after these runs
+===========================
+
+The paths above are those of the session's commits. After it, the checkout
+holds release 1.2 whole: ``rtl/``, ``tb/``, ``constraints/``, ``flow/``,
+``design.json``, ``signoff/tfe.toml``, release 1.2's cases and faults and the
+Makefile's stage rules equal 94be157's, so ``make eco`` builds release 1.2
+in ``build/flow`` and ``build/backend`` and ``make start`` holds it to run
+010's table. ``git archive`` and ``build/release-1.2`` are gone. Release 1.3
+is built in ``build/release-1.3/src``, a copy of the checkout with
+``eco/rtl.patch``, ``eco/bench.patch`` and ``eco/flow.patch`` applied, and
+its stages run there with ``eco/release.mk``. Its configuration is
+``signoff/tfe_chi2_cut.toml``, run in the copy. The scripts that only the ECO
+uses moved from ``flow/`` to ``eco/`` (``eco_route.tcl``, ``eco_place.tcl``,
+``access_points.tcl``, ``access_classes.py``). The patch stage will end
+after placement, and ``eco/route_patch.tcl`` routes it into ``routed.odb``,
+which the timing ECO starts from.
+
+We checked the new layout on the build of this record, whose flow and back
+end were linked from the rebuild above. The extraction before the ECO had not
+been linked, and a new one would change the ECO stage's input (the SPEF
+carries its date), so it was linked from the same build. None of the 13
+stamps changed. Make would run two reports again,
+``clock_tree_estimate.txt`` and ``clock_guides.txt``, because their scripts'
+dates are the checkout's, and both gave byte-identical files when run into a
+scratch folder. ``make start`` was run with make's ``-o`` for those two
+files, so nothing in ``build/flow`` or ``build/backend`` was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - check
+     - result
+   * - ``make start``
+     - PASS, all 22 stage outputs equal run 010's
+   * - synthesis of the copy
+     - 2 min 30 s, byte-identical to run 012a's ``synth.v``; 72,777 cells,
+       24 registers added and none removed
+   * - ``signoff run signoff/tfe_chi2_cut.toml --only
+       lock,design,bench,coverage,mutants`` in the copy
+     - lock not applicable, bench 15 of 15, 99.78% lines and 99.36%
+       branches, mutants 29 of 30 and 19 of 20, in 3 min 15 s
+   * - ``--only faults`` in the copy
+     - 23 of 23 in 310 s
+   * - ``signoff run signoff/tfe.toml --only bench``
+     - 14 of 14 (release 1.2's ten runs)
+   * - both releases' ``tests/make_cases.py``
+     - every case file byte-identical to the committed one
+   * - ``.ci/run`` on a copy of the checkout with an empty ``build/``
+     - 11 of 11 steps passed in 10 min 41 s, 8 min 30 s of it the flow to
+       placement (73,030 cells)
+
+Nothing of release 1.3 after its synthesis has run in the new layout.

@@ -5,7 +5,8 @@ import sys
 
 # STAGE OUTPUTS
 # In build order. The sign-off extraction before the ECO is listed because the ECO reads it. Release 1.2 is the
-# flow from RTL; release 1.3 patches release 1.2's final database, which its own build checks first.
+# flow from RTL in the checkout; release 1.3 patches release 1.2's final database in its copy of the checkout
+# (eco/eco.mk), after make start has checked release 1.2's digests.
 ECO_STAGES = [
     ("pre_eco_extraction", ["signoff/pre_eco/parasitics/SS.spef", "signoff/pre_eco/parasitics/FF.spef"]),
     ("eco", ["backend/eco.odb"]),
@@ -29,6 +30,7 @@ STAGES = {
         ("synthesis", ["flow/synth.v"]),
         ("access", ["backend/access.odb", "backend/access_table.txt"]),
         ("patch", ["backend/patched.odb", "backend/scan_chains.tsv", "backend/patch_cells.txt"]),
+        ("route_patch", ["backend/routed.odb"]),
     ] + ECO_STAGES,
 }
 
@@ -60,7 +62,7 @@ def read_table(path):
 def main():
     parser = argparse.ArgumentParser(description="SHA-256 of every stage's output, in build order")
     parser.add_argument("--build", default="build", help="build folder")
-    parser.add_argument("--stages", choices=sorted(STAGES), default="release-1.3", help="the release's stages")
+    parser.add_argument("--stages", choices=sorted(STAGES), default="release-1.2", help="the release's stages")
     parser.add_argument("--out", help="write the table here as well")
     parser.add_argument("--compare", help="table of another build; the first stage that differs is named")
     args = parser.parse_args()

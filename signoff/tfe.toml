@@ -1,36 +1,15 @@
 include = "signoff/tfe.limits.toml"
 design = "design.json"
 
-# The database under judgement is the ECO's final one. -D stage=patched judges the patched database before the
-# timing ECO, and -D backend=build/release-1.2/src/build/backend times release 1.2's own final database.
+# The database under judgement is the ECO's final one. -D stage=final judges the routed database before the
+# ECO, and -D stage=clock_tree the logic and function of an earlier database while the later stages run.
 [vars]
 stage = "eco_final"
-backend = "build/backend"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "$backend/$stage.odb"
-gds = "$backend/$stage.gds"
-
-# FROZEN RELEASE 1.2
-# Release 1.3 is a functional patch on release 1.2's final database, which make rebuilds from its own commit
-# (eco/eco.mk). The patch adds the CHI2_CUT flops to the geometry group's clock leaves; every start cell keeps
-# its master's footprint and its place.
-[frozen]
-start = "build/release-1.2/src/build/backend/eco_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_config_registers.chi2_cut[*]_reg"]
-reason = """the 24 flops of the new register CHI2_CUT (doc/interface.rst) are new sinks of the geometry clock \
-gate's leaves, and the patch removes no start cell"""
-
-# PATCH TARGETS
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+odb = "build/backend/$stage.odb"
+gds = "build/backend/$stage.gds"
 
 # MODES
 [[mode]]
@@ -231,19 +210,3 @@ fails = "bench:run/test=tracks"
 name = "track_load_outside_load_phase"
 patch = "tests/faults/track_load_outside_load_phase.patch"
 fails = "bench:run/test=random,seed=1"
-
-# chi-square cut
-[[fault]]
-name = "chi2_cut_greater_or_equal"
-patch = "tests/faults/chi2_cut_greater_or_equal.patch"
-fails = "bench:run/test=chi2_cut"
-
-[[fault]]
-name = "chi2_flag_tied_low"
-patch = "tests/faults/chi2_flag_tied_low.patch"
-fails = "bench:run/test=chi2_cut"
-
-[[fault]]
-name = "chi2_cut_writable_while_running"
-patch = "tests/faults/chi2_cut_writable_while_running.patch"
-fails = "bench:run/test=chi2_cut"

@@ -30,26 +30,42 @@ finish() {
     return $status
 }
 
+units() {
+    python3 tests/unit/run_units.py && python3 tests/unit/run_memory_units.py \
+        && python3 tests/unit/run_periphery_units.py && python3 tests/unit/run_core_units.py
+}
+
 # MODEL
 step model python3 -m pytest tests/model -q
 
-# SIGN-OFF FRONT END
-step lock signoff run signoff/tfe.toml --only lock,design --out build/signoff-ci-design -j "$THREADS"
+# RELEASE 1.3 COPY
+# The checkout with release 1.3's patches, which needs no build of release 1.2
+step copy make eco-copy
+copy=build/release-1.3/src
 
-# Bench, coverage and mutants run beside the flow, on their own threads
-bench_log=build/signoff-ci-function.log
-signoff run signoff/tfe.toml --only bench,coverage,mutants --out build/signoff-ci-function -j "$THREADS" \
-    > "$bench_log" 2>&1 &
-bench=$!
+# SIGN-OFF FRONT END
+# Release 1.3's configuration runs in its copy, beside the flow on its own threads. Release 1.2's bench runs
+# in the checkout.
+function_log=build/signoff-ci-function.log
+(cd "$copy" && signoff run signoff/tfe_chi2_cut.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci-function -j "$THREADS") > "$function_log" 2>&1 &
+front_end=$!
+step bench signoff run signoff/tfe.toml --only lock,design,bench --out build/signoff-ci-bench -j "$THREADS"
+
+# The locked files lie outside the copy, so the lock of release 1.3's configuration is checked from the checkout
+step lock signoff run signoff/tfe_chi2_cut.toml --only lock --out build/signoff-ci-lock -j "$THREADS"
+
+# RESET AND UNIT TESTS
+# Both releases, one after the other, beside the flow
 reset_log=build/ci-reset-x.log
-python3 scripts/check_reset_x.py > "$reset_log" 2>&1 &
+(python3 scripts/check_reset_x.py && python3 "$copy/scripts/check_reset_x.py") > "$reset_log" 2>&1 &
 reset=$!
 units_log=build/ci-units.log
-bash -c "python3 tests/unit/run_units.py && python3 tests/unit/run_memory_units.py \
-    && python3 tests/unit/run_periphery_units.py && python3 tests/unit/run_core_units.py" > "$units_log" 2>&1 &
-units=$!
+(units && cd "$copy" && units) > "$units_log" 2>&1 &
+unit_tests=$!
 
 # FLOW TO PLACEMENT
+# Release 1.2, the frozen layout that release 1.3 is patched on
 step flow make place THREADS="$THREADS"
 step early signoff run signoff/tfe.toml --early build/flow/placed.odb --out build/signoff-ci-early -j "$THREADS"
 step floorplan python3 scripts/check_floorplan.py build/flow/placed.odb
@@ -57,8 +73,8 @@ step bitslice python3 scripts/check_bitslice.py build/flow/placed.odb build/flow
 step vt python3 scripts/check_vt.py build/flow/placed.odb
 
 step reset finish "$reset" "$reset_log"
-step units finish "$units" "$units_log"
-step function finish "$bench" "$bench_log"
+step units finish "$unit_tests" "$units_log"
+step function finish "$front_end" "$function_log"
 
 echo "$passed passed, $failed failed"
 ((failed == 0))

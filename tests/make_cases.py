@@ -27,7 +27,6 @@ PLANE_COUNT = 0x0010
 Z_REFERENCE = 0x0014
 GRID_ORIGIN = (0x0018, 0x001C, 0x0020)
 GRID_SHIFT = 0x0024
-CHI2_CUT = 0x0034
 PLANE_BASE = 0x0100
 PLANE_STRIDE = 0x20
 
@@ -90,7 +89,7 @@ def track_beats(track):
 
 
 def result_beats(result):
-    beats = [(result["id"] & 0xFFFF) | (result["flags"] & 0x1F) << 16 | (result["chi2"] & WORD_MASK) << 24,
+    beats = [(result["id"] & 0xFFFF) | (result["flags"] & 0xF) << 16 | (result["chi2"] & WORD_MASK) << 24,
              pair(result["x"], result["y"]),
              pair(result["tx"], result["ty"]),
              result["qop"] & WORD_MASK]
@@ -105,8 +104,6 @@ def config_registers(config, batch_idle):
         registers.append((GRID_ORIGIN[axis], config["origin"][axis] & WORD_MASK))
     sx, sy, sz = config["shifts"]
     registers.append((GRID_SHIFT, sx | sy << 8 | sz << 16))
-    if "chi2_cut" in config:
-        registers.append((CHI2_CUT, config["chi2_cut"] & WORD_MASK))
     for p, plane in enumerate(config["planes"]):
         base = PLANE_BASE + PLANE_STRIDE * p
         registers += [(base + 0x00, plane["z"] & WORD_MASK),
@@ -475,91 +472,6 @@ def run_random():
     return run
 
 
-def renumbered(tracks, first_id):
-    return [dict(track, id=first_id + k, hits=list(track["hits"])) for k, track in enumerate(tracks)]
-
-
-def flag_pattern(results):
-    return [bool(result["flags"] & fit.FLAG_CHI2_CUT) for result in results]
-
-
-def run_chi2_cut():
-    run = Run("chi2_cut", "result flag 4 at cuts around the tracks' own chi-squares, under back-pressure, "
-                          "with a cut write refused during a batch and a core reset with a flagged result waiting")
-    rng = np.random.default_rng(111)
-    config = make_config([(1, 0), (1, 1), (1, 0)], 200.0)
-    field_words = fit.build_field_map(config)
-
-    # six ordinary tracks and two whose chi-square saturates, one at each end of the range
-    tracks = simulated_tracks(rng, config, field_words, 6, 0)
-    ends = {}
-    while len(ends) < 2:
-        track = raw_track(rng, 0)
-        chi2 = fit.fit_track(config, field_words, track)["chi2"]
-        if chi2 in (MOST_NEGATIVE, MOST_POSITIVE):
-            ends.setdefault(chi2, track)
-    tracks += [ends[MOST_POSITIVE], ends[MOST_NEGATIVE]]
-    chi2 = [fit.fit_track(config, field_words, track)["chi2"] for track in tracks]
-    middle = sorted(chi2[:6])[2]
-    pivot = chi2.index(middle)
-    if min(chi2[:6]) <= 0:
-        raise ValueError(f"chi2_cut: ordinary chi-squares {chi2[:6]}, expected all positive")
-
-    # cut values and the flags that they must give
-    cuts = [
-        ("at reset", None, [False] * 8),
-        ("0", 0, [True] * 7 + [False]),
-        (f"equal to track {pivot}", middle, [value > middle for value in chi2]),
-        (f"one below track {pivot}", middle - 1, [value >= middle for value in chi2]),
-        ("-1", -1, [True] * 7 + [False]),
-        ("most negative", MOST_NEGATIVE, [True] * 7 + [False]),
-    ]
-    first_id = 0xA000
-    for name, cut, wanted in cuts:
-        segment_config = dict(config) if cut is None else dict(config, chi2_cut=cut)
-        results, _ = run.segment(segment_config, field_words, renumbered(tracks, first_id), batch_idle=16,
-                                 note=f"(cut {name})")
-        if flag_pattern(results) != wanted:
-            raise ValueError(f"chi2_cut: cut {name} flags {flag_pattern(results)}, expected {wanted}")
-        first_id += 0x20
-
-    # Sixteen tracks for the back-pressure case, ordered so that their flags alternate, with the
-    # cut equal to the highest unflagged chi-square. A flag taken from a neighbour then changes a result.
-    pool = simulated_tracks(rng, config, field_words, 16, 0)
-    ranked = sorted(pool, key=lambda track: fit.fit_track(config, field_words, track)["chi2"])
-    low = [ranked[k] for k in rng.permutation(8)]
-    high = [ranked[8 + k] for k in rng.permutation(8)]
-    mixed = [track for couple in zip(high, low) for track in couple]
-    cut = fit.fit_track(config, field_words, ranked[7])["chi2"]
-    results, _ = run.segment(dict(config, chi2_cut=cut), field_words, renumbered(mixed, first_id), batch_idle=16,
-                             note="(cut under back-pressure, flags alternate)")
-    if flag_pattern(results) != [True, False] * 8:
-        raise ValueError(f"chi2_cut: back-pressure flags {flag_pattern(results)}")
-    first_id += 0x20
-
-    # a batch during which the testbench tries to write a cut of 0
-    batch = simulated_tracks(rng, config, field_words, 8, 0)
-    values = sorted(fit.fit_track(config, field_words, track)["chi2"] for track in batch)
-    results, _ = run.segment(dict(config, chi2_cut=values[3]), field_words, renumbered(batch, first_id),
-                             batch_idle=16, note="(cut write refused during the batch)")
-    if flag_pattern(results).count(False) != 4:
-        raise ValueError(f"chi2_cut: flags {flag_pattern(results)} with the cut at the fourth chi-square")
-    first_id += 0x20
-
-    # two flagged tracks cut by a core reset, then the same tracks at the reset cut
-    lost = simulated_tracks(rng, config, field_words, 2, 0)
-    results, _ = run.segment(dict(config, chi2_cut=0), field_words, renumbered(lost, first_id),
-                             batch_idle=16, note="(cut 0, results lost to a core reset)")
-    if flag_pattern(results) != [True, True]:
-        raise ValueError("chi2_cut: the tracks before the core reset are not flagged")
-    first_id += 0x20
-    results, _ = run.segment(dict(config), field_words, renumbered(lost, first_id), batch_idle=16,
-                             note="(cut back at reset)")
-    if any(flag_pattern(results)):
-        raise ValueError("chi2_cut: a track is flagged at the reset cut")
-    return run
-
-
 RUNS = {
     "workload": run_workload,
     "tracks": run_tracks,
@@ -570,7 +482,6 @@ RUNS = {
     "parity": run_parity,
     "saturation": run_saturation,
     "random": run_random,
-    "chi2_cut": run_chi2_cut,
 }
 
 

@@ -2,7 +2,7 @@ import math
 
 import pytest
 
-from model import arith, program
+from model import arith, program, release
 from model.fit import (FLAG_CHI2_CUT, FLAG_DIVIDER, FLAG_OUT_OF_GRID, FLAG_PARITY, FLAG_SATURATION,
                        build_field_map, fit_track, fixed, reference_config)
 from model.ops import Const, Divide, Field, Hit, Mac, Param, Sqrt, Value
@@ -171,7 +171,9 @@ def test_saturation_flag(config, field_words):
     assert fit_track(config, field_words, track)["flags"] & FLAG_SATURATION
 
 
-def test_chi2_cut_flag(config, field_words):
+# RELEASES
+def test_chi2_cut_flag(field_words):
+    config = reference_config("1.3")
     track = straight_track(config)
     chi2 = fit_track(config, field_words, track)["chi2"]
     assert chi2 > 0
@@ -182,6 +184,25 @@ def test_chi2_cut_flag(config, field_words):
         assert bool(result["flags"] & FLAG_CHI2_CUT) == flagged, cut
         assert result["flags"] & ~FLAG_CHI2_CUT == 0
     assert fit_track(config, field_words, track)["flags"] == 0
+
+
+def test_frozen_release_has_no_cut(config, field_words):
+    assert config["release"] == "1.2"
+    track = straight_track(config)
+    result = fit_track(config, field_words, track)
+    assert result == fit_track(reference_config("1.3"), field_words, track)
+    wild = dict(track, ty=-(1 << 23))
+    assert not fit_track(config, field_words, wild)["flags"] & FLAG_CHI2_CUT
+    with pytest.raises(ValueError, match="no register CHI2_CUT"):
+        fit_track(dict(config, chi2_cut=0), field_words, track)
+
+
+def test_capability_version_by_release(config):
+    assert release.capability(config, 3) == 0x0000_0183
+    assert release.capability(reference_config("1.3"), 3) == 0x0000_0283
+    assert release.capability({}, 5) == 0x0000_0185
+    with pytest.raises(ValueError):
+        release.capability(reference_config("1.4"), 3)
 
 
 def test_chi2_cut_compares_signed_words():

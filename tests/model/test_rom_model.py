@@ -71,7 +71,7 @@ def test_partial_batches_and_plane_tables(rom, loaded, planes, steps, seed):
 
 
 def test_chi2_cut_flag_matches(rom):
-    config = reference_config()
+    config = reference_config("1.3")
     field_words = build_field_map(config)
     tracks = physical_tracks(config, field_words, 8, 9)
     values = sorted(fit_track(config, field_words, track)["chi2"] for track in tracks)

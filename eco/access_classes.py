@@ -7,9 +7,9 @@ import odb
 def main():
     parser = argparse.ArgumentParser(description="access points of the cell classes that a database lacks")
     parser.add_argument("design", help="database to add the points to")
-    parser.add_argument("points", help="points of each class, from flow/access_points.tcl")
+    parser.add_argument("points", help="points of each class, from eco/access_points.tcl")
     parser.add_argument("--out", required=True, help="database with the points")
-    parser.add_argument("--table", required=True, help="class table for flow/eco_route.tcl")
+    parser.add_argument("--table", required=True, help="class table for eco/eco_route.tcl")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
