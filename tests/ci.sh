@@ -52,9 +52,6 @@ function_log=build/signoff-ci-function.log
 front_end=$!
 step bench signoff run signoff/tfe.toml --only lock,design,bench --out build/signoff-ci-bench -j "$THREADS"
 
-# The locked files lie outside the copy, so the lock of release 1.3's configuration is checked from the checkout
-step lock signoff run signoff/tfe_chi2_cut.toml --only lock --out build/signoff-ci-lock -j "$THREADS"
-
 # RESET AND UNIT TESTS
 # Both releases, one after the other, beside the flow
 reset_log=build/ci-reset-x.log

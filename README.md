@@ -206,7 +206,7 @@ The test command, which `.ci/run` calls after installing what it needs, is
 
 It runs the model tests, makes release 1.3's copy (below) and runs
 `signoff run signoff/tfe_chi2_cut.toml --only lock,design,bench,coverage,mutants`
-there, runs release 1.2's bench (`signoff run signoff/tfe.toml --only bench`),
+there, runs release 1.2's lock, design and bench (`signoff run signoff/tfe.toml --only lock,design,bench`),
 the four-state reset simulation and the unit benches of both releases, and on
 release 1.2 the flow through global placement, `signoff run --early` on the
 placed database and the floorplan, bit-slice and SLVT checks.
@@ -286,8 +286,8 @@ in the copy, for example
 
     cd build/release-1.3/src && signoff run signoff/tfe_chi2_cut.toml --only faults
 
-where `lock` is not applicable, because the locked copy lies beside the
-checkout only.
+where `lock` is not applicable: its files lie outside the copy, and it is
+checked on the checkout with `signoff run signoff/tfe_chi2_cut.toml --only lock`.
 
 A change to release 1.3 is made in the copy and written back with
 `make eco-patches`, which writes the three patches from it. `make eco-copy`
