@@ -40,6 +40,10 @@ def hold(block, patch_nets, def_rects):
                         x, y = shape.getViaXY()
                         via = shape.getTechVia() or shape.getVia()
                         odb.dbSBox_create(swire, via, x, y, "NONE")
+                        for box in via.getBoxes():
+                            if box.getTechLayer().getType() == "ROUTING":
+                                held_shapes.append((box.getTechLayer(), x + box.xMin(), y + box.yMin(),
+                                                    x + box.xMax(), y + box.yMax()))
                     else:
                         odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
                                           shape.yMax(), "NONE")
@@ -210,6 +214,51 @@ class Tracks:
                    for y in self.tracks_between(y_min, y_max))
 
 
+# Every held shape on M2, grown by the layer's spacing, in bins of 1 um
+class HeldM2:
+    def __init__(self, block, held_shapes):
+        self.spacing = block.getTech().findLayer("M2").getSpacing()
+        self.bin = block.getDbUnitsPerMicron()
+        self.bins = {}
+        for layer, x_min, y_min, x_max, y_max in held_shapes:
+            if layer.getName() != "M2":
+                continue
+            box = (x_min - self.spacing, y_min - self.spacing, x_max + self.spacing, y_max + self.spacing)
+            for key in self.keys(box):
+                self.bins.setdefault(key, []).append(box)
+
+    def keys(self, box):
+        return [(i, j) for i in range(box[0] // self.bin, box[2] // self.bin + 1)
+                for j in range(box[1] // self.bin, box[3] // self.bin + 1)]
+
+    def hit(self, box):
+        return any(other[0] < box[2] and other[2] > box[0] and other[1] < box[3] and other[3] > box[1]
+                   for key in self.keys(box) for other in self.bins.get(key, []))
+
+
+# The cell's own M2 shapes, in pins and obstructions, at a place and orientation
+def m2_boxes(master, x, y, orient):
+    width = master.getWidth()
+    height = master.getHeight()
+    boxes = [box for mterm in master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+    boxes += list(master.getObstructions())
+    placed = []
+    for box in boxes:
+        if box.getTechLayer() is None or box.getTechLayer().getName() != "M2":
+            continue
+        x_min, y_min, x_max, y_max = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+        if orient in ("MX", "R180"):
+            y_min, y_max = height - y_max, height - y_min
+        if orient in ("MY", "R180"):
+            x_min, x_max = width - x_max, width - x_min
+        placed.append((x + x_min, y + y_min, x + x_max, y + y_max))
+    return placed
+
+
+def m2_blocked(inst, held_m2, x, y, orient):
+    return any(held_m2.hit(box) for box in m2_boxes(inst.getMaster(), x, y, orient))
+
+
 def signal_pin_boxes(inst, x, y):
     dx = x - inst.getLocation()[0]
     dy = y - inst.getLocation()[1]
@@ -255,7 +304,7 @@ def read_markers(report, dbu):
     return markers
 
 
-def move_cells(block, patch_cells, tracks, search):
+def move_cells(block, patch_cells, tracks, held_m2, search):
     rows = sorted(block.getRows(), key=lambda row: row.getOrigin()[1])
     site_width = rows[0].getSite().getWidth()
     occupied = {}
@@ -283,6 +332,8 @@ def move_cells(block, patch_cells, tracks, search):
                 if any(low < new_x + width + site_width and high > new_x - site_width and other != name
                        for low, high, other in occupied.get(row_y, [])):
                     continue
+                if m2_blocked(inst, held_m2, new_x, row_y, row.getOrient()):
+                    continue
                 blocked = len(blocked_pins(inst, tracks, new_x, row_y))
                 if blocked > allowed:
                     continue
@@ -294,16 +345,21 @@ def move_cells(block, patch_cells, tracks, search):
         return best
 
     # A cell with no place in the search distance may go twice as far, and then to the place with the fewest
-    # pins short of free tracks
+    # pins short of free tracks. A cell whose own M2 shapes lie under held wires must move, to a place where
+    # they are clear, up to four times as far.
     moves = []
     for name in sorted(patch_cells):
         inst = block.findInst(name)
         x, y = inst.getLocation()
         blocked = blocked_pins(inst, tracks, x, y)
+        under_wires = m2_blocked(inst, held_m2, x, y, inst.getOrient())
         best = free_place(inst, search) or free_place(inst, 2 * search) \
             or free_place(inst, 2 * search, max(len(blocked) - 1, 0))
+        if best is None and under_wires:
+            pins = len(signal_pin_boxes(inst, x, y))
+            best = free_place(inst, 2 * search, pins) or free_place(inst, 4 * search, pins)
         if best is None:
-            log(f"No better place within {2 * search} for {name} (pins {' '.join(blocked)})")
+            log(f"No better place for {name} (pins {' '.join(blocked)})")
             continue
         left, distance, new_x, new_y, orient = best
         if left:
@@ -313,7 +369,12 @@ def move_cells(block, patch_cells, tracks, search):
         inst.setOrient(orient)
         inst.setLocation(new_x, new_y)
         moves.append((name, new_x, new_y, orient, blocked))
-        reason = f"pins {' '.join(blocked)} short of free tracks" if blocked else "access points at a held wire"
+        if under_wires:
+            reason = "its own M2 shapes under held wires"
+        elif blocked:
+            reason = f"pins {' '.join(blocked)} short of free tracks"
+        else:
+            reason = "access points at a held wire"
         log(f"Moved {name} by {distance} to ({new_x} {new_y} {orient}), {reason}")
     return moves
 
@@ -377,11 +438,24 @@ def main():
     routed_nets = patch_nets | released
     held_shapes = hold(block, routed_nets, read_rects(args.def_file))
 
-    moving = set()
+    # A patch cell with M2 shapes of its own (the scan flops' D, SE and SI pins and an obstruction) under a held
+    # M2 wire shorts with it, and the router does not mark a short between a held wire and a placed cell, so
+    # every such cell moves in every pass
+    held_m2 = HeldM2(block, held_shapes)
+    under_wires = {name for name in patch_cells
+                   if m2_blocked(block.findInst(name), held_m2, *block.findInst(name).getLocation(),
+                                 block.findInst(name).getOrient())}
+    moving = set(under_wires)
     for report in args.move:
         moving |= marker_cells(block, read_markers(report, dbu), patch_nets, patch_cells)
-    moves = move_cells(block, moving, Tracks(block, held_shapes), int(args.search * dbu))
-    log(f"Patch cells at markers: {len(moving)}, moved: {len(moves)}")
+    moves = move_cells(block, moving, Tracks(block, held_shapes), held_m2, int(args.search * dbu))
+    log(f"Patch cells with M2 under held wires: {len(under_wires)}, at markers: {len(moving - under_wires)}, "
+        f"moved: {len(moves)}")
+    stuck = [name for name in under_wires if m2_blocked(block.findInst(name), held_m2,
+                                                         *block.findInst(name).getLocation(),
+                                                         block.findInst(name).getOrient())]
+    if stuck:
+        sys.exit(f"FAIL: no free place for the M2 shapes of {' '.join(sorted(stuck))}")
 
     # The global router counts no special signal wire, so the held wires on its layers stand in as routing
     # obstructions while it runs, in place of the layer adjustments that otherwise stand in for other nets
