@@ -21,6 +21,7 @@ def hold(block, patch_nets, def_rects):
     tech = block.getTech()
     held = 0
     held_shapes = []
+    shapes_by_net = {}
     shapes = 0
     rects = 0
     for net in block.getNets():
@@ -67,11 +68,12 @@ def hold(block, patch_nets, def_rects):
                 odb.dbSBox_create(swire, tech.findLayer(layer_name), x_min, y_min, x_max, y_max, "NONE")
                 held_shapes.append((tech.findLayer(layer_name), x_min, y_min, x_max, y_max))
             rects += count
+            shapes_by_net[net.getName()] = wire_shapes(net, def_rects.get(net.getName(), []))
             odb.dbWire_destroy(wire)
         net.setSpecial()
         held += 1
     log(f"Held nets: {held}, special shapes: {shapes}, patches: {rects}")
-    return held_shapes
+    return held_shapes, shapes_by_net
 
 
 # The decoder's RECT entry gives no offsets in Python, so the patches come from the DEF's NETS section, where
@@ -379,6 +381,101 @@ def move_cells(block, patch_cells, tracks, held_m2, search):
     return moves
 
 
+# CORNERS
+# The router checks no corner-to-corner spacing against special wires, so a patch wire's convex corner can face
+# a held one closer than the rule (the first sign-off of the patch found 96 such pairs). After routing, each
+# patch shape whose corner faces a held shape's corner diagonally closer than the layer's corner spacing names
+# its net, and the held corner gets an obstruction of that size in its outward quadrant, which the facing
+# corner would overlap. Those nets lose their wires and are routed again.
+CORNER_SPACING = {"M2": 20, "M3": 20, "M4": 40, "M5": 40}
+
+
+class HeldShapes:
+    def __init__(self, shapes_by_net, dbu):
+        self.bin = dbu
+        self.bins = {}
+        self.nets = {}
+        for name, shapes in shapes_by_net.items():
+            self.nets[name] = shapes
+            for layer, x_min, y_min, x_max, y_max in shapes:
+                if layer in CORNER_SPACING:
+                    for key in self.keys(layer, (x_min, y_min, x_max, y_max), CORNER_SPACING[layer]):
+                        self.bins.setdefault(key, []).append((name, layer, x_min, y_min, x_max, y_max))
+
+    def keys(self, layer, box, margin):
+        return [(layer, i, j) for i in range((box[0] - margin) // self.bin, (box[2] + margin) // self.bin + 1)
+                for j in range((box[1] - margin) // self.bin, (box[3] + margin) // self.bin + 1)]
+
+    def facing(self, layer, box, own_shapes):
+        spacing = CORNER_SPACING[layer]
+        found = set()
+        for key in self.keys(layer, box, spacing):
+            for name, _, x_min, y_min, x_max, y_max in self.bins.get(key, []):
+                dx = max(x_min - box[2], box[0] - x_max)
+                dy = max(y_min - box[3], box[1] - y_max)
+                if dx < 0 or dy < 0 or dx * dx + dy * dy >= spacing * spacing:
+                    continue
+                x_side = 1 if box[2] <= x_min else -1
+                y_side = 1 if box[3] <= y_min else -1
+                corner = (box[2] if x_side > 0 else box[0], box[3] if y_side > 0 else box[1])
+                held_corner = (x_min if x_side > 0 else x_max, y_min if y_side > 0 else y_max)
+                if convex(corner, x_side, y_side, layer, own_shapes) \
+                        and convex(held_corner, -x_side, -y_side, layer, self.nets[name]):
+                    found.add((x_min, y_min, x_max, y_max))
+        return found
+
+
+# A rectangle's corner is a corner of its net's outline only where no other shape of the net goes on past it
+def convex(corner, x_side, y_side, layer, shapes):
+    x, y = corner
+    for point in ((x + x_side, y - y_side), (x - x_side, y + y_side), (x + x_side, y + y_side)):
+        if any(shape[0] == layer and shape[1] < point[0] < shape[3] and shape[2] < point[1] < shape[4]
+               for shape in shapes):
+            return False
+    return True
+
+
+def wire_shapes(net, patches):
+    shapes = []
+    path_iterator = odb.dbWirePathItr()
+    path_iterator.begin(net.getWire())
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while path_iterator.getNextPath(path):
+        while path_iterator.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() or shape.getVia()
+                for box in via.getBoxes():
+                    shapes.append((box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(),
+                                   y + box.yMax()))
+            else:
+                shapes.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    shapes += [patch[:5] for patch in patches]
+    return shapes
+
+
+def corner_keep_outs(block, held, nets, rects):
+    keep_outs = []
+    named = set()
+    for name in sorted(nets):
+        net = block.findNet(name)
+        if net.getWire() is None:
+            continue
+        shapes = wire_shapes(net, rects.get(name, []))
+        for layer, *box in shapes:
+            if layer not in CORNER_SPACING:
+                continue
+            for x_min, y_min, x_max, y_max in held.facing(layer, box, shapes):
+                spacing = CORNER_SPACING[layer]
+                x_low = x_max if box[0] >= x_max else x_min - spacing
+                y_low = y_max if box[1] >= y_max else y_min - spacing
+                keep_outs.append((layer, x_low, y_low, x_low + spacing, y_low + spacing))
+                named.add(name)
+    return keep_outs, named
+
+
 def main():
     parser = argparse.ArgumentParser(description="routes the patch nets beside held wires and splices them")
     parser.add_argument("def_file", help="DEF of the patched database")
@@ -393,6 +490,7 @@ def main():
     parser.add_argument("--adjustment", dest="adjustments", nargs=2, action="append", default=[],
                         metavar=("LAYER", "VALUE"), help="global-route layer adjustment")
     parser.add_argument("--global-only", action="store_true", help="stop after global routing")
+    parser.add_argument("--corner-rounds", type=int, default=3, help="rounds that clear corners facing held ones")
     parser.add_argument("--move", action="append", default=[], help="markers of an earlier pass whose patch cells move")
     parser.add_argument("--release", action="append", default=[],
                         help="markers of an earlier pass whose untouched nets are routed again")
@@ -436,7 +534,7 @@ def main():
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
     routed_nets = patch_nets | released
-    held_shapes = hold(block, routed_nets, read_rects(args.def_file))
+    held_shapes, shapes_by_net = hold(block, routed_nets, read_rects(args.def_file))
 
     # A patch cell with M2 shapes of its own (the scan flops' D, SE and SI pins and an obstruction) under a held
     # M2 wire shorts with it, and the router does not mark a short between a held wire and a placed cell, so
@@ -484,12 +582,33 @@ def main():
     design.evalTclString(f"detailed_route -output_drc {args.work}/patch_drc.rpt "
                          f"-droute_end_iter {args.end_iteration} -verbose 1")
     log(f"Detailed route: {time.time() - start:.0f} s")
+    held = HeldShapes(shapes_by_net, dbu)
+    tech = block.getTech()
+    for round_number in range(1, args.corner_rounds + 1):
+        design.evalTclString(f"write_def {args.work}/scratch_routed.def")
+        keep_outs, named = corner_keep_outs(block, held, routed_nets, read_rects(f"{args.work}/scratch_routed.def"))
+        log(f"Corner round {round_number}: {len(keep_outs)} held corners faced by {len(named)} nets")
+        if not keep_outs:
+            break
+        for layer, x_min, y_min, x_max, y_max in keep_outs:
+            odb.dbObstruction_create(block, tech.findLayer(layer), x_min, y_min, x_max, y_max)
+        for name in named:
+            odb.dbWire_destroy(block.findNet(name).getWire())
+        start = time.time()
+        design.evalTclString(f"detailed_route -output_drc {args.work}/patch_drc.rpt "
+                             f"-droute_end_iter {args.end_iteration} -verbose 1")
+        log(f"Detailed route: {time.time() - start:.0f} s")
+    else:
+        design.evalTclString(f"write_def {args.work}/scratch_routed.def")
+        keep_outs, named = corner_keep_outs(block, held, routed_nets, read_rects(f"{args.work}/scratch_routed.def"))
+        if keep_outs:
+            log(f"FAIL: {len(keep_outs)} held corners still faced by {len(named)} nets")
+            sys.exit(1)
     markers = read_markers(f"{args.work}/patch_drc.rpt", dbu)
     own = [marker for marker in markers if any(name in routed_nets for name in marker[1])]
     log(f"Markers: {len(markers)}, on routed nets: {len(own)}")
     if args.no_splice:
         sys.exit(MARKERS_LEFT if own else 0)
-    design.evalTclString(f"write_def {args.work}/scratch_routed.def")
     rects = read_rects(f"{args.work}/scratch_routed.def")
 
     # SPLICE INTO THE PATCHED DATABASE
