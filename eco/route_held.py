@@ -216,16 +216,18 @@ class Tracks:
                    for y in self.tracks_between(y_min, y_max))
 
 
-# Every held shape on M2, grown by the layer's spacing, in bins of 1 um
+# Every held shape on M2, grown by the layer's spacing across and by its end-to-end spacing (31 nm) along, in
+# bins of 1 um
 class HeldM2:
     def __init__(self, block, held_shapes):
         self.spacing = block.getTech().findLayer("M2").getSpacing()
         self.bin = block.getDbUnitsPerMicron()
         self.bins = {}
+        along = round(0.031 * self.bin) + 1
         for layer, x_min, y_min, x_max, y_max in held_shapes:
             if layer.getName() != "M2":
                 continue
-            box = (x_min - self.spacing, y_min - self.spacing, x_max + self.spacing, y_max + self.spacing)
+            box = (x_min - along, y_min - self.spacing, x_max + along, y_max + self.spacing)
             for key in self.keys(box):
                 self.bins.setdefault(key, []).append(box)
 
