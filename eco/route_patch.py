@@ -35,7 +35,7 @@ def main():
             result = subprocess.run(command + ["--work", work] + options, stdout=log, stderr=subprocess.STDOUT)
         with open(f"{work}/route.log") as log:
             summary = [line.rstrip() for line in log if line.startswith(
-                ("Held nets", "Patch cells", "Moved", "No better", "u_", "eco_", "Released", "Markers", "Nets spliced", "FAIL"))]
+                ("Held nets", "Patch cells", "Moved", "No better", "u_", "eco_", "Released", "Corner", "Markers", "Nets spliced", "FAIL"))]
         print(f"Pass {name}:", *summary, sep="\n    ", flush=True)
         if result.returncode == 0:
             with open(f"{backend}/route_pass.txt", "w") as stream:
