@@ -461,6 +461,7 @@ def wire_shapes(net, patches):
 def corner_keep_outs(block, held, nets, rects, cell_boxes):
     keep_outs = []
     named = set()
+    at_cells = []
     for name in sorted(nets):
         net = block.findNet(name)
         if net.getWire() is None:
@@ -477,10 +478,11 @@ def corner_keep_outs(block, held, nets, rects, cell_boxes):
                 if layer == "M2" and any(cell[0] - spacing < keep_out[3] and cell[2] + spacing > keep_out[1]
                                          and cell[1] - spacing < keep_out[4] and cell[3] + spacing > keep_out[2]
                                          for cell in cell_boxes):
+                    at_cells.append((name, keep_out))
                     continue
                 keep_outs.append(keep_out)
                 named.add(name)
-    return keep_outs, named
+    return keep_outs, named, at_cells
 
 
 def main():
@@ -596,9 +598,10 @@ def main():
                   for box in (block.findInst(name).getBBox() for name in patch_cells)]
     for round_number in range(1, args.corner_rounds + 1):
         design.evalTclString(f"write_def {args.work}/scratch_routed.def")
-        keep_outs, named = corner_keep_outs(block, held, routed_nets, read_rects(f"{args.work}/scratch_routed.def"),
-                                            cell_boxes)
-        log(f"Corner round {round_number}: {len(keep_outs)} held corners faced by {len(named)} nets")
+        keep_outs, named, at_cells = corner_keep_outs(block, held, routed_nets,
+                                                      read_rects(f"{args.work}/scratch_routed.def"), cell_boxes)
+        log(f"Corner round {round_number}: {len(keep_outs)} held corners faced by {len(named)} nets, "
+            f"{len(at_cells)} at patch cells")
         if not keep_outs:
             break
         for layer, x_min, y_min, x_max, y_max in keep_outs:
@@ -611,9 +614,15 @@ def main():
         log(f"Detailed route: {time.time() - start:.0f} s")
     else:
         design.evalTclString(f"write_def {args.work}/scratch_routed.def")
-        keep_outs, named = corner_keep_outs(block, held, routed_nets, read_rects(f"{args.work}/scratch_routed.def"),
-                                            cell_boxes)
+        keep_outs, named, at_cells = corner_keep_outs(block, held, routed_nets,
+                                                      read_rects(f"{args.work}/scratch_routed.def"), cell_boxes)
         log(f"Corners left after {args.corner_rounds} rounds: {len(keep_outs)}, on {len(named)} nets")
+
+    # A corner at a patch cell's pin stands in the report as a marker, so that the next pass moves the cell
+    with open(f"{args.work}/patch_drc.rpt", "a") as report:
+        for name, (layer, x_min, y_min, x_max, y_max) in at_cells:
+            report.write(f"violation type: Corner Spacing\n\tsrcs: net:{name}\n\tbbox = ({x_min / dbu:.4f}, "
+                         f"{y_min / dbu:.4f}) - ({x_max / dbu:.4f}, {y_max / dbu:.4f}) on Layer {layer}\n")
     markers = read_markers(f"{args.work}/patch_drc.rpt", dbu)
     own = [marker for marker in markers if any(name in routed_nets for name in marker[1])]
     log(f"Markers: {len(markers)}, on routed nets: {len(own)}")
