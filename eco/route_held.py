@@ -515,6 +515,7 @@ def main():
 
     # SCRATCH SESSION
     # Read from the DEF, since holding nets on a database read from the .odb stops the router
+    # The session's Tech object owns the database, and must live to the end
     tech = Tech()
     design = Design(tech)
     design.evalTclString("source flow/setup.tcl")
@@ -593,7 +594,7 @@ def main():
     log(f"Detailed route: {time.time() - start:.0f} s")
     # No keep-out goes on M2 over a patch cell, where it could take a pin's access points
     held = HeldShapes(shapes_by_net, dbu)
-    tech = block.getTech()
+    layers = block.getTech()
     cell_boxes = [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
                   for box in (block.findInst(name).getBBox() for name in patch_cells)]
     for round_number in range(1, args.corner_rounds + 1):
@@ -605,7 +606,7 @@ def main():
         if not keep_outs:
             break
         for layer, x_min, y_min, x_max, y_max in keep_outs:
-            odb.dbObstruction_create(block, tech.findLayer(layer), x_min, y_min, x_max, y_max)
+            odb.dbObstruction_create(block, layers.findLayer(layer), x_min, y_min, x_max, y_max)
         for name in named:
             odb.dbWire_destroy(block.findNet(name).getWire())
         start = time.time()
