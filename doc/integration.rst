@@ -28,12 +28,13 @@ Software writes the cut while the engine is stopped and empty, as for every
 RW* register.
 
 The change is made on release 1.2's final database: ports, pins, outline,
-placement and clock tree stay as they are, and 279 cells go on free sites in
-the configuration registers and the result output. The top therefore needs
-no change to placement, pins, supplies or the clock budget of release 1.2.
-The patched layout has not been routed to sign-off yet (``README.md``), so
-its views and the figures below are still release 1.2's. Release 1.3 is
-built in a patched copy of the checkout, and its views will be written to
+placement and clock tree stay as they are, and 278 cells go on free sites in
+the configuration registers and the result output, 24 of them scan flops on
+the geometry group's clock leaves. The top therefore needs no change to
+placement, pins, supplies or the clock budget of release 1.2. The patched
+layout has not been signed off yet (``README.md``), so its views and the
+figures below are still release 1.2's. Release 1.3 is built in a patched
+copy of the checkout, and its views will be written to
 ``build/release-1.3/src/build/views/``, beside release 1.2's in
 ``build/views/``.
 

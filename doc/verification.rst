@@ -570,12 +570,26 @@ Own scripts
        ``func`` session agreed to 0.0000 ps
      - ``tests/cases/endpoint_slack/shifted`` (one endpoint 3 ps later, no
        cause), ``truncated`` and ``short`` (tables cut off); a change file of
-       release 1.2's ECO with one of its eight swaps left out. Not yet run on
-       release 1.3's patch
+       release 1.2's ECO with one of its eight swaps left out. On release
+       1.3's patch it passed in the development build of run 013
    * - ``make compare-pins``
      - release 1.3's pin table equal to release 1.2's, apart from the run in
        the title
-     - not run: no view of the patch exists yet
+     - not seen to fail yet; it passed on the development build of run 013
+   * - ``eco/route_held.py`` (patches)
+     - every minimum-area patch (RECT) of a held wire is read from the DEF,
+       and their count equals the wire's own, net by net
+     - run 013's patched DEF with one RECT written with two spaces, which
+       the DEF reader takes and the parse does not (``FAIL: _00003_: 1
+       patches in the wire, 0 in the DEF``)
+   * - ``eco/route_held.py`` (corners)
+     - patch corners facing held corners closer than the corner spacing of
+       M2 to M5
+     - run on the development build's routed patch of run 013, where it
+       found 95 of the 96 pairs that sign-off's ``routing`` check listed
+   * - ``eco/marker_table.py``
+     - a router's markers by rule, layer and objects, every marker parsed
+     - a report whose marker has no layer (``FAIL: 1 markers not parsed``)
    * - ``flow/power_grid.tcl`` (supply checks)
      - every supply pin connected, ``check_power_grid`` on both nets, every
        M8 strap joined to M7 by vias

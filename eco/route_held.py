@@ -485,6 +485,28 @@ def corner_keep_outs(block, held, nets, rects, cell_boxes):
     return keep_outs, named, at_cells
 
 
+# Keep-outs at every outer corner of the held shapes in the guides of the nets that are routed again, so that
+# their new wires find no other corner to face
+def guide_keep_outs(block, held, names, cell_boxes):
+    keep_outs = set()
+    for name in names:
+        for guide in block.findNet(name).getGuides():
+            box = guide.getBox()
+            for layer in CORNER_SPACING:
+                spacing = CORNER_SPACING[layer]
+                for key in held.keys(layer, (box.xMin(), box.yMin(), box.xMax(), box.yMax()), 0):
+                    for _, shape_layer, x_min, y_min, x_max, y_max in held.bins.get(key, []):
+                        for x_low, y_low in ((x_min - spacing, y_min - spacing), (x_max, y_min - spacing),
+                                             (x_min - spacing, y_max), (x_max, y_max)):
+                            keep_out = (layer, x_low, y_low, x_low + spacing, y_low + spacing)
+                            if layer == "M2" and any(cell[0] - spacing < keep_out[3] and cell[2] + spacing > keep_out[1]
+                                                     and cell[1] - spacing < keep_out[4]
+                                                     and cell[3] + spacing > keep_out[2] for cell in cell_boxes):
+                                continue
+                            keep_outs.add(keep_out)
+    return sorted(keep_outs)
+
+
 def main():
     parser = argparse.ArgumentParser(description="routes the patch nets beside held wires and splices them")
     parser.add_argument("def_file", help="DEF of the patched database")
@@ -500,6 +522,8 @@ def main():
                         metavar=("LAYER", "VALUE"), help="global-route layer adjustment")
     parser.add_argument("--global-only", action="store_true", help="stop after global routing")
     parser.add_argument("--corner-rounds", type=int, default=3, help="rounds that clear corners facing held ones")
+    parser.add_argument("--guide-keep-outs", action="store_true",
+                        help="keep-outs at every held corner in the guides of the nets routed again")
     parser.add_argument("--move", action="append", default=[], help="markers of an earlier pass whose patch cells move")
     parser.add_argument("--release", action="append", default=[],
                         help="markers of an earlier pass whose untouched nets are routed again")
@@ -605,6 +629,8 @@ def main():
             f"{len(at_cells)} at patch cells")
         if not keep_outs:
             break
+        if args.guide_keep_outs:
+            keep_outs += guide_keep_outs(block, held, named, cell_boxes)
         for layer, x_min, y_min, x_max, y_max in keep_outs:
             odb.dbObstruction_create(block, layers.findLayer(layer), x_min, y_min, x_max, y_max)
         for name in named:

@@ -43,3 +43,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 012a,f3f5b5f+,release 1.2 rebuilt from 94be157 (88 min; 22 digests equal run 010); patch placed and proved; incremental route of the patch,,,,,,,,start digests PASS; equiv 6/6 and frozen 7/7 on the placed patch (279 cells added; 0 removed/resized/moved); routing stopped on DRT-1231 in attempts 1 to 6 and on DRT-0255 (untouched clock net at the window edge; 349 markers left) in attempt 7 (runs/012_chi2_cut_eco.rst)
 012,01a1b18,fresh clone; make signoff SIGNOFF_FLAGS=--record; stopped in its start's detailed routing after 30 min,,,,,,,,stopped once run 012a showed that its patch stage would stop at DRT-1231
 012b,e1453e4,fresh clone; make signoff SIGNOFF_FLAGS=--record; stopped in its start's clock-tree stage after 13 min,,,,,,,,stopped for the same reason after attempt 6
+013d,26089cb,development build on run 012a's start: patch routed beside held wires (passes a and b; 0 router markers); timing ECO made no change; sign-off run,13.2,0,3.9,0,144,79145,10177.6,SIGNOFF FAIL (26 passed; lvs: 12 shorts at new scan flops under held M2 wires; routing: 30 M2 shorts and 96 corner spacings between patch and held wires; drc: M2.S.6 8 and M3.S.6 34); frozen 7 of 7 (278 added; 429 nets rerouted); equiv 6 of 6; faults 23 of 23; own checks pass but clock layers (25; no worse than the start)
+013,97c288b..773667c,fresh depth-1 clone; release 1.2 rebuilt from an empty build (22 digests equal run 010) and make signoff-1.2; release 1.3's patch route with corner rounds,12.8,0,3.7,0,0,78867,16443,release 1.2 SIGNOFF PASS (29 checks) from a depth-1 clone; release 1.3 not signed off: pass a's corner rounds left 60 of 74 corners and 88 markers and the route had not ended at landing (runs/013_chi2_cut_route.rst)

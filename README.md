@@ -20,32 +20,46 @@ unit, the supply straps on M8 and M9 on top (`flow/layout_picture.py`).*
 
 | release | commit | state | how it is built |
 |---|---|---|---|
-| 1.3 | this branch | **not built to sign-off**: the patch does not route yet (below) | `make signoff-1.3`, in a patched copy of this checkout (below) |
-| 1.2 | 94be157, kept whole on this branch | signed off but for the clock layers (runs 010, 011, 011r) | `make signoff-1.2` in this checkout |
+| 1.3 | this branch | **not built to sign-off**: the patch routes with 0 router markers, but its corners against untouched wires do not close yet (below) | `make signoff-1.3`, in a patched copy of this checkout (below) |
+| 1.2 | 94be157, kept whole on this branch | signed off but for the clock layers (runs 010, 011, 011r; rebuilt and signed off again from a depth-1 clone of this branch in run 013) | `make signoff-1.2` in this checkout |
 
 Release 1.3 adds the register CHI2_CUT (0x0034) and result flag 4, set when a
 track's chi-square is greater than the cut, and raises CAPABILITY's version
 to 2 (`doc/interface.rst`). Release 1.2's layout is frozen, so the change is
-made as a functional ECO on its final database, with the same locked limits
-and a `[frozen]` table in its own configuration, `signoff/tfe_chi2_cut.toml`;
-`runs/012_chi2_cut_eco.rst` records the runs. State at this commit:
+made as a functional ECO on its final database. The checkout holds release
+1.2 whole, so `make` rebuilds its database from this checkout alone, and
+release 1.3 is a copy of it with the patches in `eco/` applied, signed off
+with its own configuration, `signoff/tfe_chi2_cut.toml` (the same locked
+limits, a `[frozen]` table and the patch's goals). `runs/012_chi2_cut_eco.rst`
+and `runs/013_chi2_cut_route.rst` record the runs. State at this commit:
 
-- Closed: specification, model, bench (run `chi2_cut`, 15 of 15 bench items,
-  coverage 99.78% lines and 99.36% branches, mutants 29 of 30 and 19 of 20),
-  three new faults (23 of 23 caught), the design review's rows R3-1 to R3-3,
-  and the new RTL's synthesis (72,777 cells, 24 registers added and none
-  removed). The rebuild of release 1.2 matched run 010's digests at all 22
-  stages on this machine.
-- The patch (279 cells, 52 pins moved, no start cell moved or removed) is
-  proved equal to the new RTL's synthesis by sign-off's `equiv`, and
-  `frozen` passes on it before routing (run 012a).
-- **Open**: the incremental route of the patch's 430 nets. OpenROAD's
-  detailed router stopped on a pin without access point (DRT-1231) in every
-  attempt of this session. With that pin's net rerouted as well, the router
-  kept 349 markers and then could not route an untouched clock net at the
-  window's edge (DRT-0255): it rips up nets that the patch left alone. No
-  closing run reached the patch, so the timing, clock tree, endpoint slack,
-  scan, views and sign-off figures of release 1.3 are not measured.
+- Closed: specification, model (both releases), bench (run `chi2_cut`, 15
+  of 15 bench items, coverage 99.78% lines and 99.36% branches, mutants 29
+  of 30 and 19 of 20), three new faults (23 of 23 caught), the design
+  review's rows R3-1 to R3-3, and the new RTL's synthesis (72,777 cells, 24
+  registers added and none removed).
+- A depth-1 clone of this branch rebuilt release 1.2 from an empty `build/`
+  with all 22 stage digests equal to run 010's, and its `make signoff-1.2`
+  gave SIGNOFF PASS again (run 013).
+- The patch adds 278 cells and moves 52 pins, and no start cell moves.
+  Its 429 nets are routed in a scratch session beside the untouched wires,
+  which it holds as special wires, and spliced into the patched database,
+  so that no untouched wire changes (sign-off's `frozen`: 278 cells added,
+  0 removed, resized or moved, 429 nets rerouted, 7 of 7; `equiv` 6 of 6;
+  setup +13.2 ps and hold +3.9 ps on the routed patch; development build of
+  26089cb).
+- **Open**: what the router does not check against held wires. The
+  development build's sign-off found 12 LVS shorts and 30 M2 shorts where
+  14 of the new scan flops' own M2 shapes lay under untouched wires, and 96
+  corner-to-corner spacings between patch and untouched wires (`routing`,
+  and M2.S.6 and M3.S.6 in `drc`). The flops now move clear of held M2
+  wires; the corner rounds did not converge in the closing run (74, 59, 58
+  corners). Release 1.3's closing run has not reached its sign-off. The
+  development build's own checks of release 1.3 passed but the listed
+  clock layers: clock tree 316.5/58.6 ps at SS and 197.6/40.3 ps at FF,
+  clock layers no worse than the start (25), scan chains within 2.8%, pins
+  equal to release 1.2's table, every endpoint beyond 2 ps with its cause.
+  No two ECO runs were compared, and no release run was made.
 
 Release 1.2 is **not signed off at every target** either. The `signoff`
 command gives SIGNOFF PASS with 29 checks on its ECO's final database (run
@@ -104,25 +118,33 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
 
 ## Open items
 
-- Release 1.3's patch does not route yet. OpenROAD's detailed router, run
-  incrementally in a window of 181 x 90 um around the 430 nets, stopped on
-  DRT-1231 at `u_config_registers.plane_variance[74]_reg/SE`, a pin of an
-  untouched scan enable net whose access points the database holds, after
-  three or four iterations, and with that net rerouted too, on DRT-0255 at
-  an untouched clock net by the window's edge after 349 markers stayed
-  (`runs/012_chi2_cut_eco.rst`, attempts 4 to 7). Listed in
-  `signoff/pending` as `patch_route`.
+- Release 1.3's patch route does not close yet. The detailed router, run
+  in a scratch session where every untouched net is a special net, routes
+  the 429 patch nets with 0 markers once the cells at the first pass's
+  markers have moved (`eco/route_held.py`, `eco/route_patch.py`), but it
+  marks no short between a held wire and a placed cell and checks no corner
+  spacing against special wires. Scan flops whose M2 pins lay under held
+  wires now move clear of them, and patch corners that face held corners
+  closer than the rule get a keep-out at the held corner and are routed
+  again, in rounds. In the closing run those rounds found 74, 59 and 58
+  corners in pass a, 60 were left, and the route had not ended when this
+  commit was made; keep-outs at every held corner in the rerouted nets'
+  guides did not converge either (77, then 65). The next attempt is to route
+  every signal net again from its guides with the clock nets held
+  (`runs/013_chi2_cut_route.rst`). Listed in `signoff/pending` as
+  `patch_route`.
 - The patch's access points for a master or class that the start database
   lacks come from pin access in a scratch session. The session gives no
   vias, so each point reached from above takes the kit's one fixed via above
   its layer. This patch used it for two classes of AND4x2 only; a master
   absent from the start was not tried.
-- Release 1.3's own checks that need a routed patch (endpoint slack against
-  release 1.2, clock layers against the start, pins against release 1.2's
-  table, scan shift, views) have not run on the patch. The endpoint slack
-  and clock layer checks were seen to fail on bad inputs (`tests/cases/`,
-  `doc/verification.rst`); the pin comparison has not run at all. The endpoint slack scripts agreed with sign-off's own slack at
-  every endpoint of release 1.2's final database to 0.0001 ps.
+- Release 1.3's own checks that need a signed-off patch (endpoint slack
+  against release 1.2, clock layers against the start, pins against release
+  1.2's table, scan shift, views, two byte-identical ECO runs) have not run
+  on it. The endpoint slack and clock layer checks were seen to fail on bad
+  inputs (`tests/cases/`, `doc/verification.rst`); the pin comparison has
+  not run at all. The endpoint slack scripts agreed with sign-off's own
+  slack at every endpoint of release 1.2's final database to 0.0001 ps.
 - Detailed routing leaves 25 runs of the clock trunk and branches on M4, M3
   or M2 longer than the 2 um pin stubs that `scripts/check_clock_layers.py`
   allows (run 010: the longest 5.5 um; 4.0% of the trunk wire on M4). Global routing
@@ -272,7 +294,7 @@ From the checkout:
 |---|---|
 | `make compare-synthesis` | the new RTL's synthesis (`flow/synth.v`) and its registers against release 1.2's (`backend/synthesis_changes.txt`) |
 | `make patch` | the access points of the patch's masters, then `eco/chi2_cut.tcl` on release 1.2's final database (`backend/patched.odb`) |
-| `make route-patch` | `eco/route_patch.tcl` on the placed patch (`backend/routed.odb`) |
+| `make route-patch` | the patch nets routed in a scratch session beside the untouched wires, held as special wires, in up to four passes, spliced into the patched database and filled (`eco/route_patch.py`, `eco/route_held.py`, `eco/route_patch.tcl`; `backend/routed.odb`) |
 | `make release-1.3` | sign-off timing of the routed patch, the timing ECO from it and its finish (`backend/eco_final.odb`) |
 | `make signoff-1.3` | the sign-off run on `signoff/tfe_chi2_cut.toml` (`signoff/tfe_chi2_cut`) and the own checks, which hold the patch to release 1.2's build, bit-slice sites, tree estimate, clock layers, pin table and endpoint slack |
 | `make compare-pins`, `make compare-slack`, `make patch-picture` | the pin table against release 1.2's; every endpoint's setup and hold slack at SS and FF in both modes against release 1.2's sign-off run, with the cause of every move over 2 ps outside the patch's reach; the layout picture with the patch's cells marked |
@@ -292,10 +314,11 @@ checked on the checkout with `signoff run signoff/tfe_chi2_cut.toml --only lock`
 A change to release 1.3 is made in the copy and written back with
 `make eco-patches`, which writes the three patches from it. `make eco-copy`
 refuses to refresh a copy whose patched paths hold edits that no patch has
-yet. Run 012's record gives the times of release 1.3's stages that have run:
-about 2.5 min for the synthesis, 3 min for sign-off's bench, coverage and
-mutants, 15 s for the access points and 7 to 8 min for each of the first
-routing passes. The thread counts are fixed (4 for the stages, 14 for
+yet. Runs 012 and 013 give the times of release 1.3's stages that have
+run: about 2.5 min for the synthesis, 3 min for sign-off's bench, coverage
+and mutants, 15 s for the access points and the patch, 21 min and 12.2 GB
+for the first two routing passes without the corner rounds, and 7 to 12 min
+for each corner round. The thread counts are fixed (4 for the stages, 14 for
 detailed routing, 8 for the ECO's router), and a build of one commit on this
 machine repeats byte for byte at every stage; `build/backend/stage_digests.txt`
 holds the digests to compare.
