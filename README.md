@@ -282,7 +282,7 @@ with no fuzz:
 |---|---|
 | `eco/rtl.patch` | `rtl/` |
 | `eco/bench.patch` | `tb/`, `design.json`, the case `tests/cases/chi2_cut.hex` and its generator, the AXI unit bench and the faults (three new ones and `result_ready_registered`) |
-| `eco/flow.patch` | `flow/eco.tcl` (its start database and the incremental route shared with the patch), `flow/backend.mk` (`ROUTED` and the configuration of the timing before the ECO), `flow/views.mk` (`compare-pins`) and `flow/layout_picture.py` (the patch's mark) |
+| `eco/flow.patch` | `flow/eco.tcl` (its start database, and the windowed route of its buffers in `eco/eco_route.tcl`), `flow/backend.mk` (`ROUTED` and the configuration of the timing before the ECO), `flow/views.mk` (`compare-pins`) and `flow/layout_picture.py` (the patch's mark) |
 
 Release 1.3's stages run in the copy with `eco/release.mk`, so the scripts'
 relative paths (`build/backend`, `flow/setup.tcl`) name the copy's files, and
