@@ -127,18 +127,15 @@ include flow/views.mk
 include eco/eco.mk
 
 # SIGN-OFF
-# Both releases. Once release 1.2's build is checked, its sign-off runs beside release 1.3's build, and release
-# 1.3's sign-off comes last, because its endpoint slack is compared with release 1.2's sign-off timing. A miss
-# of either is reported and the other still runs; the target fails if either failed. Release 1.3's build takes
-# the check as it stands, since both makes would otherwise rewrite release 1.2's stamps at once.
+# Both releases, one after the other: release 1.2's build is checked and signed off, then release 1.3 is built
+# and signed off, since its endpoint slack is compared with release 1.2's sign-off timing. Release 1.3's patch
+# route takes about 30 GB on 14 threads and runs alone. A miss of either release is reported and the other still
+# runs; the target fails if either failed.
 .PHONY: signoff signoff-1.2
 signoff:
 	@$(MAKE) start
 	@status=0; \
-	$(MAKE) signoff-1.2 > build/signoff-1.2.out 2>&1 & release_1_2=$$!; \
-	$(MAKE) -o $(START_CHECK) release-1.3 || status=1; \
-	wait $$release_1_2 || status=1; \
-	cat build/signoff-1.2.out; \
+	$(MAKE) signoff-1.2 || status=1; \
 	$(MAKE) signoff-1.3 || status=1; \
 	exit $$status
 

@@ -565,28 +565,53 @@ Own scripts
        session each, set beside release 1.2's by name; an endpoint outside
        the patch's fan-out that moves over 2 ps fails unless a net or cell
        that the patch changed lies on its worst path; a change file that
-       misses a changed cell or pin fails. On release 1.2's final database
+       misses a changed cell or pin fails; the distribution of every
+       endpoint's move is given, and a negative slack in the patched design
+       fails. On release 1.2's final database
        with sign-off's parasitics every one of sign-off's 27,314 checks of a
        ``func`` session agreed to 0.0000 ps
      - ``tests/cases/endpoint_slack/shifted`` (one endpoint 3 ps later, no
-       cause), ``truncated`` and ``short`` (tables cut off); a change file of
+       cause), ``truncated`` and ``short`` (tables cut off), ``negative``
+       (one hold slack of -0.5 ps on both sides); a change file of
        release 1.2's ECO with one of its eight swaps left out. On release
        1.3's patch it passed in the development build of run 013
    * - ``make compare-pins``
      - release 1.3's pin table equal to release 1.2's, apart from the run in
        the title
      - not seen to fail yet; it passed on the development build of run 013
-   * - ``eco/route_held.py`` (patches)
-     - every minimum-area patch (RECT) of a held wire is read from the DEF,
-       and their count equals the wire's own, net by net
-     - run 013's patched DEF with one RECT written with two spaces, which
-       the DEF reader takes and the parse does not (``FAIL: _00003_: 1
-       patches in the wire, 0 in the DEF``)
-   * - ``eco/route_held.py`` (corners)
-     - patch corners facing held corners closer than the corner spacing of
-       M2 to M5
-     - run on the development build's routed patch of run 013, where it
-       found 95 of the 96 pairs that sign-off's ``routing`` check listed
+   * - ``eco/check_held_wires.py`` (patches)
+     - every minimum-area patch (RECT) of a wire is read from the DEF, and
+       their count equals the wire's own, net by net
+     - the development build's final DEF of run 013 with one RECT written
+       with two spaces, which the DEF reader takes and the parse does not
+       (``FAIL: _00003_: 1 patches in the wire, 0 in the DEF``; the same
+       check stood in ``eco/route_held.py`` before, seen to fail the same
+       way)
+   * - ``eco/check_held_wires.py`` (corners and cells)
+     - routed corners facing a held clock wire's corner closer than the
+       corner spacing of M2 to M5, and patch cells whose own M2 shapes stand
+       at a held clock net's M2 wire; fails if any remains, and before the
+       route lists the clock nets to route instead
+     - the development build's final database of run 013 (attempt a), where
+       it found 3 corners and 2 patch flops against clock wires. With every
+       untouched net held, its corner part found 101 of the 102 net pairs of
+       a patch net and an untouched net that sign-off's ``routing`` check
+       listed there as corner spacings (each pair on its layer), and none
+       that sign-off did not list (run 014). A corner is convex on its net's
+       outline with the net's pin shapes included: without them, run 014's
+       first check took a held via inside an ICG's M2 clock pin for a corner
+   * - ``eco/chi2_cut.tcl`` (incremental global route)
+     - the patch nets' global route reports a total overflow of 0, and every
+       patch net of two pins or more has guides
+     - the overflow lines on a report whose total reads ``2 / 1 / 3``
+       (``the incremental global route left 3 overflow``) and on a report
+       without the table (``no overflow total``), run through the stage's
+       own lines in ``tclsh``; the guide part is not seen to fail
+   * - ``eco/eco_route.tcl`` (every signal net)
+     - no net of two pins or more is left without a wire and unrouted
+     - run 014a's inputs, where the patch's four clock leaves were not
+       passed to the route (``clknet_4_0_0_u_config_registers.geometry_clock
+       (CLOCK) has no wire and is not routed``)
    * - ``eco/marker_table.py``
      - a router's markers by rule, layer and objects, every marker parsed
      - a report whose marker has no layer (``FAIL: 1 markers not parsed``)

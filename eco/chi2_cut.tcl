@@ -13,6 +13,15 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 remove_fillers
+
+# INCREMENTAL GLOBAL ROUTE
+# Started before any edit, so that it follows every change of this session and gives the patch's nets guides at
+# the end, with release 1.2's layer adjustments, while every other net keeps release 1.2's guides
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 set placed {}
 set original_masters {}
 foreach inst [$block getInsts] {
@@ -574,8 +583,8 @@ close $channel
 puts "Cells added: [llength $added], pins moved: [llength $reconnected]"
 
 # PATCH NETS
-# Nets that the patch made or whose pins it changed or moved lose their wires. The route stage routes them beside
-# the untouched wires, which it holds.
+# Nets that the patch made or whose pins it changed or moved lose their wires, and the incremental global route
+# gives them guides. The route stage then routes every signal net again from its guides.
 set patch_nets {}
 foreach net $changed_nets {
     dict set patch_nets [$net getName] $net
@@ -599,14 +608,34 @@ dict for {name net} $patch_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    $net clearGuides
 }
 set channel [open $build_dir/patch_nets.txt w]
 puts $channel [join [lsort [dict keys $patch_nets]] "\n"]
 close $channel
 puts "Patch nets: [dict size $patch_nets]"
 
-write_db $build_dir/patched.odb
+utl::teeStringBegin
+global_route -end_incremental -verbose -congestion_report_file $build_dir/patch_congestion.rpt
+set global_route_log [utl::teeStringEnd]
 
-# The route stage reads the patch from the DEF, since nets held on a database read from the .odb stop the router
+# Every patch net with two pins or more has guides, and the global route left no overflow
+set unguided {}
+dict for {name net} $patch_nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+        lappend unguided $name
+    }
+}
+if {[llength $unguided]} {
+    error "patch nets without guides: [join $unguided {, }]"
+}
+if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_route_log -> overflow]} {
+    error "no overflow total in the incremental global route's report"
+}
+puts "Patch global route overflow: $overflow"
+if {$overflow != 0} {
+    error "the incremental global route left $overflow overflow, see $build_dir/patch_congestion.rpt"
+}
+
+write_db $build_dir/patched.odb
+# The held-wire check reads the router's minimum-area patches of the start's wires from the DEF
 write_def $build_dir/patched.def

@@ -1,33 +1,82 @@
 # INCREMENTAL ROUTE
-# Nets whose pins changed or moved lose their wires
+# Two modes. The timing ECO (route_every_signal_net 0) reroutes the nets whose pins changed or moved, which lose
+# their wires, and the incremental global route, started by the caller, gives them guides. The functional patch
+# (route_every_signal_net 1) reroutes every signal net from the guides that its database holds: the patch's nets
+# took theirs from the patch session's incremental global route, and every other net keeps release 1.2's. The
+# router checks spacing, corners included, only among the wires that it routes; held wires of untouched signal
+# nets beside the patch gave faults that it did not report (runs/013_chi2_cut_route.rst). Clock nets keep their
+# wires in both modes.
+if {![info exists route_every_signal_net]} {
+    set route_every_signal_net 0
+}
+if {![info exists route_threads]} {
+    set route_threads 8
+}
 set rerouted {}
-if {[info exists changed_nets]} {
-    foreach net $changed_nets {
+if {$route_every_signal_net} {
+    # The caller's changed_nets (the patch's nets, clock leaves with new flops among them) and released_nets
+    # (clock nets that the router cannot hold, see eco/route_patch.tcl) are routed too
+    set unguided {}
+    foreach net [concat $changed_nets $released_nets] {
+        if {![llength [$net getGuides]]} {
+            lappend unguided [$net getName]
+        }
         dict set rerouted [$net getName] $net
     }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name]} {
-        lassign [dict get $placed $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-            continue
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getGuides]]} {
+            dict set rerouted [$net getName] $net
+        } elseif {[$net getWire] ne "NULL"} {
+            lappend unguided [$net getName]
         }
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {[llength $unguided]} {
+        error "nets to route without guides: [llength $unguided] ([join [lrange $unguided 0 9] {, }])"
+    }
+    # A net with pins on two cells or more that is neither routed again nor holds a wire stays open
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "[$net getName] ([$net getSigType]) has no wire and is not routed"
+        }
+    }
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "Nets rerouted: [dict size $rerouted], every signal net with guides, [llength $changed_nets] patch nets\
+        and [llength $released_nets] released clock nets"
+} else {
+    if {[info exists changed_nets]} {
+        foreach net $changed_nets {
             dict set rerouted [$net getName] $net
         }
     }
-}
-dict for {name net} $rerouted {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name]} {
+            lassign [dict get $placed $name] master location
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+                continue
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set rerouted [$net getName] $net
+            }
+        }
     }
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "Nets rerouted: [dict size $rerouted]"
+    global_route -end_incremental -congestion_report_file $build_dir/${route_tag}_congestion.rpt
 }
-puts "Nets rerouted: [dict size $rerouted]"
-global_route -end_incremental -congestion_report_file $build_dir/${route_tag}_congestion.rpt
 
 # The database keeps the global-route guides of every net, and the router assigns tracks to and routes every net
 # that has guides, wire or not. Guides stay only on the rerouted nets, so that every other net keeps its wire.
@@ -249,7 +298,40 @@ proc restore_routing_area {} {
 # UNTOUCHED WIRES
 # The router writes back the wires of nets with a non-default rule, and drops the TAPER marks near their pins
 # (57 clock nets, shapes unchanged). Every untouched wire is kept in its net's global-wire slot and put back
-# after routing.
+# after routing where the router left its shapes as they were. A wire whose shapes the router changed (it may
+# rip up a net without guides at a marker) keeps the router's shapes and is listed.
+proc wire_signature {wire} {
+    set shapes {}
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set name [$via getName]
+            } else {
+                set name [[$shape getTechLayer] getName]
+            }
+            lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    # The router's minimum-area patches are counted; Tcl gets no offsets for them
+    set patches 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_RECT} {
+            incr patches
+        }
+    }
+    return [list $patches [lsort $shapes]]
+}
 set held_wires {}
 foreach net [$block getNets] {
     if {![dict exists $rerouted [$net getName]] && [$net getWire] ne "NULL" && [$net getGlobalWire] eq "NULL"} {
@@ -266,9 +348,10 @@ foreach net [$block getNets] {
 # round may take 20 iterations, and stops at none left. After three, 430 patch nets kept 114 markers, and the
 # second round's router found a pin of an untouched cell without its access point (DRT-1231), after the first
 # round had written its points back.
-set_thread_count 8
+set_thread_count $route_threads
 set drc_report $build_dir/${route_tag}_drc.rpt
-set end_iteration 20
+# Every signal net routed again takes the iterations of the flow's own detailed route
+set end_iteration [expr {$route_every_signal_net ? 64 : 20}]
 # The router writes its access points back to the database after a round, and some pins of untouched cells in
 # the window lose theirs (DRT-1231 in the next round). Such a cell takes the points of a cell of its class that
 # kept all of its own.
@@ -305,10 +388,12 @@ proc mend_access_points {} {
 }
 
 for {set round 1} {1} {incr round} {
-    set window [routing_window]
+    set window [expr {$route_every_signal_net ? $die_box : [routing_window]}]
     puts "Routing round $round: [dict size $rerouted] nets, window [join $window { }], access points mended on\
         [mend_access_points] cells"
-    set_routing_area $window
+    if {!$route_every_signal_net} {
+        set_routing_area $window
+    }
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
@@ -318,7 +403,9 @@ for {set round 1} {1} {incr round} {
             -verbose 1
     } message]
     set output [utl::teeStringEnd]
-    restore_routing_area
+    if {!$route_every_signal_net} {
+        restore_routing_area
+    }
 
     # In a later iteration the router may rip up an untouched net at a marker, and then finds no access point
     # on its pins, whose points it reads for routed nets only (DRT-1231 on a scan enable pin in run 012a,
@@ -328,7 +415,7 @@ for {set round 1} {1} {incr round} {
             error "detailed routing failed: $message"
         }
         set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-        if {[dict exists $rerouted [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+        if {[dict exists $rerouted [$net getName]] || [$net getSigType] ni {SIGNAL CLOCK}} {
             error "detailed routing failed: $message on [$net getName]"
         }
         if {[$net getWire] ne "NULL"} {
@@ -368,7 +455,7 @@ for {set round 1} {1} {incr round} {
         incr own_violations
         foreach name $names {
             set net [$block findNet $name]
-            if {$net ne "NULL" && ![dict exists $rerouted $name] && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && ![dict exists $rerouted $name] && [$net getSigType] in {SIGNAL CLOCK}} {
                 dict set blocking $name $net
             }
         }
@@ -396,18 +483,41 @@ for {set round 1} {1} {incr round} {
     }
 }
 set restored 0
+set moved_by_router {}
 dict for {name net} $held_wires {
     set held [$net getGlobalWire]
     if {![dict exists $rerouted $name]} {
-        if {[$net getWire] ne "NULL"} {
+        if {[$net getWire] eq "NULL" || [wire_signature [$net getWire]] ne [wire_signature $held]} {
+            lappend moved_by_router $name
+        } else {
             odb::dbWire_destroy [$net getWire]
+            [odb::dbWire_create $net] append $held
+            incr restored
         }
-        [odb::dbWire_create $net] append $held
-        incr restored
     }
     odb::dbWire_destroy $held
 }
-puts "Untouched wires put back: $restored"
+puts "Untouched wires put back: $restored, changed by the router and kept: [llength $moved_by_router]"
+foreach name $moved_by_router {
+    puts "Untouched wire changed by the router: $name ([[$block findNet $name] getSigType])"
+}
+# Every net that was not rerouted gets its guides back
+dict for {name guides} $kept_guides {
+    if {![dict exists $rerouted $name]} {
+        set net [$block findNet $name]
+        foreach guide $guides {
+            lassign $guide layer via_layer box congested
+            odb::dbGuide_create $net $layer $via_layer $box $congested
+        }
+    }
+}
+set clock_rerouted {}
+dict for {name net} $rerouted {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_rerouted $name
+    }
+}
+puts "Clock nets rerouted: [llength $clock_rerouted] ([join $clock_rerouted {, }])"
 dict for {name master} $swapped_masters {
     [$block findInst $name] swapMaster $master
 }

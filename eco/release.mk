@@ -68,23 +68,41 @@ $(BACKEND)/patched.odb: $(BACKEND)/patch.stamp
 	@cat $(BACKEND)/patch.time
 
 # PATCH ROUTE
-# The patch nets are routed in a scratch session beside the untouched wires, which it holds as special wires,
-# and their wiring is spliced into the patched database (eco/route_patch.py). The router runs on 8 threads, at
-# which its result repeats. The timing ECO then starts from the routed patch (ROUTED).
-ROUTE_THREADS := 8
+# Every signal net is routed again from its guides on the patched placement, with the clock nets' wires held
+# (eco/route_patch.tcl, eco/eco_route.tcl). The router runs alone on 14 threads, at which its result repeats.
+# eco/check_held_wires.py counts what the router does not report against held wires: routed corners facing
+# theirs, and patch cells at their M2 shapes. Before the route it lists the clock nets to route as well
+# (held_release.txt); after it, it must find none (held_wires.txt). The timing ECO starts from the routed
+# patch (ROUTED).
 route-patch: $(BACKEND)/routed.odb
 
-$(BACKEND)/routed.stamp: $(BACKEND)/patched.odb eco/route_patch.py eco/route_held.py eco/route_patch.tcl $(SETUP) \
-		FORCE
+# Rewritten only when the list changes, so that a change of the check alone does not route again
+$(BACKEND)/held_release.txt: $(BACKEND)/patched.odb eco/check_held_wires.py
+	@openroad -python -no_init -no_splash -exit eco/check_held_wires.py $< $(BACKEND)/patched.def \
+		$(BACKEND)/patch_cells.txt --list-only --names $@.new --report $(BACKEND)/held_patched.txt \
+		> $(BACKEND)/held_patched.log 2>&1 || (cat $(BACKEND)/held_patched.log; exit 1)
+	@tail -1 $(BACKEND)/held_patched.log
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BACKEND)/routed.stamp: $(BACKEND)/patched.odb $(BACKEND)/held_release.txt eco/route_patch.tcl eco/eco_route.tcl \
+		$(SETUP) FORCE
 	$(digest)
 
 $(BACKEND)/routed.odb: $(BACKEND)/routed.stamp
 	@echo "== patch route"
 	@/usr/bin/time -o $(BACKEND)/route_patch.time -f "patch route: %e s, peak %M kB" \
-		python3 eco/route_patch.py --backend $(BACKEND) --threads $(ROUTE_THREADS) > $(BACKEND)/route_patch.log 2>&1 \
-		|| (tail -30 $(BACKEND)/route_patch.log; exit 1)
-	@$(OPENROAD) eco/route_patch.tcl > $(BACKEND)/route_fill.log 2>&1 || (tail -30 $(BACKEND)/route_fill.log; exit 1)
-	@cat $(BACKEND)/route_patch.log $(BACKEND)/route_patch.time
+		$(OPENROAD) eco/route_patch.tcl > $(BACKEND)/route_patch.log 2>&1 || (tail -30 $(BACKEND)/route_patch.log; exit 1)
+	@grep -E "^(Start cells|Clock net routed|Nets rerouted|Routing round|Rerouted for|Untouched|Clock nets rerouted|Detailed routing)" \
+		$(BACKEND)/route_patch.log | cut -c1-200
+	@cat $(BACKEND)/route_patch.time
+
+# The check's list stands only once it passes, and the timing ECO waits for it
+$(BACKEND)/held_wires.txt: $(BACKEND)/routed.odb eco/check_held_wires.py
+	@openroad -python -no_init -no_splash -exit eco/check_held_wires.py $< $(BACKEND)/routed.def \
+		$(BACKEND)/patch_cells.txt --report $@.new
+	@mv $@.new $@
+
+$(BACKEND)/eco.stamp: $(BACKEND)/held_wires.txt
 
 # ENDPOINT SLACK AGAINST RELEASE 1.2
 # Release 1.2's endpoints are timed on the parasitics of its own sign-off run in the checkout, and release 1.3's

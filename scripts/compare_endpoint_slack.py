@@ -10,6 +10,8 @@ from endpoint_slacks import signoff_sessions
 CHECKS = ("setup", "hold")
 KINDS = {"port", "macro", "clock_gate", "register", "unloaded", "other"}
 CLASSES = ("reached", "steady", "caused", "unexplained")
+# Upper edges in ps of the bins in which the moves are counted
+MOVE_BINS = (2, 5, 10, 20, 50)
 
 USAGE = """\
 Compares the endpoint slacks of a patched database with those of its start, written by
@@ -29,6 +31,8 @@ present in both whose setup or hold slack moved by more than the limit is listed
 cell or net on its worst path (launch clock, data, capture clock) that the patch changed. The run
 fails if an unreached endpoint moved more than the limit without such a cause, if the change file
 misses a cell or pin that the netlists show changed, or if a table is missing, short or unreadable.
+Each mode and corner also gives the distribution of every endpoint's move and the patched design's
+worst slack, and fails if any endpoint's slack there is negative.
 """
 
 
@@ -451,12 +455,42 @@ def compare(mode, corner, start, patched, names, limit):
             cause = "none found" if kind == "unexplained" else "in the fan-out of the patch"
         print(f"            cause: {cause}")
 
+    # DISTRIBUTION
+    # Every endpoint in both, by the size of its move, and the patched design's worst slack: an endpoint whose
+    # slack is negative fails, moved or not
+    both = sorted(set(start["slacks"]) & set(patched["slacks"]))
+    negative = 0
+    for index, check in enumerate(CHECKS):
+        bins = [0] * (len(MOVE_BINS) + 1)
+        worse = better = unbounded = 0
+        for endpoint in both:
+            move = change(start["slacks"][endpoint][1 + index], patched["slacks"][endpoint][1 + index])
+            if move is None:
+                unbounded += 1
+                continue
+            bins[next((position for position, edge in enumerate(MOVE_BINS) if abs(move) <= edge), len(MOVE_BINS))] += 1
+            worse += move < -limit
+            better += move > limit
+        edges = [0] + list(MOVE_BINS)
+        ranges = [f"{low:g}-{high:g} ps {count}" for low, high, count in zip(edges, edges[1:], bins)]
+        ranges.append(f"over {MOVE_BINS[-1]:g} ps {bins[-1]}")
+        slacks = [values[1 + index] for values in patched["slacks"].values() if isinstance(values[1 + index], float)]
+        below = sum(value < 0 for value in slacks)
+        negative += below
+        print(f"   {check} moves: {', '.join(ranges)}; {worse} worse and {better} better by over {limit:g} ps; "
+              f"{unbounded} without a bound on one side; worst patched slack {min(slacks):.3f} ps, "
+              f"{below} negative")
+        if below:
+            for endpoint, values in sorted(patched["slacks"].items()):
+                if isinstance(values[1 + index], float) and values[1 + index] < 0:
+                    print(f"   FAIL     {endpoint}  {check} {values[1 + index]:.3f} ps")
+
     labels = {"reached": "reached by the patch", "steady": f"unreached within {limit:g} ps",
               "caused": "unreached beyond it with a cause", "unexplained": "without a cause"}
     summary = ", ".join(f"{labels[name]} {counts[name]} (largest {show(largest[name])} ps)" for name in CLASSES)
     print(f"SUMMARY {mode} {corner}: {len(set(start['slacks']) & set(patched['slacks']))} endpoints in both, "
           f"{len(new)} new, {len(gone)} gone; {summary}")
-    return not problems and counts["unexplained"] == 0
+    return not problems and counts["unexplained"] == 0 and negative == 0
 
 
 def main():

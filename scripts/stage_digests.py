@@ -30,7 +30,7 @@ STAGES = {
         ("synthesis", ["flow/synth.v"]),
         ("access", ["backend/access.odb", "backend/access_table.txt"]),
         ("patch", ["backend/patched.odb", "backend/scan_chains.tsv", "backend/patch_cells.txt"]),
-        ("route_patch", ["backend/routed.odb"]),
+        ("route_patch", ["backend/routed.odb", "backend/routed.def"]),
     ] + ECO_STAGES,
 }
 
