@@ -30,10 +30,19 @@ RW* register.
 The change is made on release 1.2's final database: ports, pins, outline,
 placement and clock tree stay as they are, and 278 cells go on free sites in
 the configuration registers and the result output, 24 of them scan flops on
-the geometry group's clock leaves. The top therefore needs no change to
-placement, pins, supplies or the clock budget of release 1.2. The patched
-layout has not been signed off yet (``README.md``), so its views and the
-figures below are still release 1.2's. Release 1.3 is built in a patched
+the geometry group's clock leaves. Every signal net is routed again from
+its guides, and so are 63 clock nets (the tree's trunk and branches with
+their non-default rule, and six leaves at new flops); the other 970 clock
+nets keep release 1.2's wires, and the tree's cells, places and sinks are
+unchanged. In run 014's development build the clock tree read 317.5 ps of
+insertion and 59.6 ps of skew at SS and 196.1 ps and 38.7 ps at FF on
+sign-off's parasitics (release 1.2: 315.4/59.6 and 196.7/40.6 ps), and the
+pin table equals release 1.2's. The top therefore needs no change to
+placement, pins, supplies or the clock budget of release 1.2; it takes
+release 1.3's timing views, since the rerouted wires change its port
+timing. The patched layout has not been signed off by a closing run yet
+(``README.md``), so the views and the figures below are still release
+1.2's. Release 1.3 is built in a patched
 copy of the checkout, and its views will be written to
 ``build/release-1.3/src/build/views/``, beside release 1.2's in
 ``build/views/``.

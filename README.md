@@ -20,7 +20,7 @@ unit, the supply straps on M8 and M9 on top (`flow/layout_picture.py`).*
 
 | release | commit | state | how it is built |
 |---|---|---|---|
-| 1.3 | this branch | **not built to sign-off**: the patch routes with 0 router markers, but its corners against untouched wires do not close yet (below) | `make signoff-1.3`, in a patched copy of this checkout (below) |
+| 1.3 | this branch | **not yet released**: the patch is routed with every signal net routed again, and its development build passed sign-off (run 014); the closing run from a depth-1 clone and the release run have not been made | `make signoff-1.3`, in a patched copy of this checkout (below) |
 | 1.2 | 94be157, kept whole on this branch | signed off but for the clock layers (runs 010, 011, 011r; rebuilt and signed off again from a depth-1 clone of this branch in run 013) | `make signoff-1.2` in this checkout |
 
 Release 1.3 adds the register CHI2_CUT (0x0034) and result flag 4, set when a
@@ -30,8 +30,9 @@ made as a functional ECO on its final database. The checkout holds release
 1.2 whole, so `make` rebuilds its database from this checkout alone, and
 release 1.3 is a copy of it with the patches in `eco/` applied, signed off
 with its own configuration, `signoff/tfe_chi2_cut.toml` (the same locked
-limits, a `[frozen]` table and the patch's goals). `runs/012_chi2_cut_eco.rst`
-and `runs/013_chi2_cut_route.rst` record the runs. State at this commit:
+limits, a `[frozen]` table and the patch's goals). `runs/012_chi2_cut_eco.rst`,
+`runs/013_chi2_cut_route.rst` and `runs/014_chi2_cut_reroute.rst` record the
+runs. State at this commit:
 
 - Closed: specification, model (both releases), bench (run `chi2_cut`, 15
   of 15 bench items, coverage 99.78% lines and 99.36% branches, mutants 29
@@ -41,25 +42,39 @@ and `runs/013_chi2_cut_route.rst` record the runs. State at this commit:
 - A depth-1 clone of this branch rebuilt release 1.2 from an empty `build/`
   with all 22 stage digests equal to run 010's, and its `make signoff-1.2`
   gave SIGNOFF PASS again (run 013).
-- The patch adds 278 cells and moves 52 pins, and no start cell moves.
-  Its 429 nets are routed in a scratch session beside the untouched wires,
-  which it holds as special wires, and spliced into the patched database,
-  so that no untouched wire changes (sign-off's `frozen`: 278 cells added,
-  0 removed, resized or moved, 429 nets rerouted, 7 of 7; `equiv` 6 of 6;
-  setup +13.2 ps and hold +3.9 ps on the routed patch; development build of
-  26089cb).
-- **Open**: what the router does not check against held wires. The
-  development build's sign-off found 12 LVS shorts and 30 M2 shorts where
-  14 of the new scan flops' own M2 shapes lay under untouched wires, and 96
-  corner-to-corner spacings between patch and untouched wires (`routing`,
-  and M2.S.6 and M3.S.6 in `drc`). The flops now move clear of held M2
-  wires; the corner rounds did not converge in the closing run (74, 59, 58
-  corners). Release 1.3's closing run has not reached its sign-off. The
-  development build's own checks of release 1.3 passed but the listed
-  clock layers: clock tree 316.5/58.6 ps at SS and 197.6/40.3 ps at FF,
-  clock layers no worse than the start (25), scan chains within 2.8%, pins
-  equal to release 1.2's table, every endpoint beyond 2 ps with its cause.
-  No two ECO runs were compared, and no release run was made.
+- The patch adds 278 cells and moves 52 pins, and no start cell moves. The
+  incremental global route gives its 429 nets guides (0 overflow). Then
+  every signal net is routed again from its guides, because the detailed
+  router checks spacing, corners included, only among the wires that it
+  routes: held untouched wires beside a routed patch gave shorts and corner
+  spacings that it did not report (runs 012 and 013). The clock nets keep
+  their wires, except 63 that are routed too: the 57 with the tree's
+  non-default rule, whose held wires the router misreads at their pins; the
+  4 leaves that take new flops; and 2 leaves whose M2 wires stand at new
+  flops' M2 pins. The tree's cells, places and sinks are release 1.2's. So
+  sign-off's `frozen` keeps `placement` and `clock_tree`, and its
+  `nets_rerouted` counts every signal net.
+- Development build of this commit's flow (run 014, on release 1.2's start
+  build): the router reached 0 markers in 7 iterations, 48 min 39 s on 14
+  threads (release 1.2's own route: 8 iterations, 40 min 33 s), and no
+  routed corner faces a held clock wire's and no new cell stands under one
+  (`eco/check_held_wires.py`). The timing ECO found nothing to mend. Its
+  sign-off on `signoff/tfe_chi2_cut.toml` passed 29 checks, `routing`,
+  `drc`, `lvs`, `frozen` (278 cells added, 0 removed, resized or moved;
+  56,681 nets rerouted, those whose wires differ from release 1.2's),
+  `equiv`, `rtl`, `slack` (+13.0 ps setup at SS, +4.2 ps hold at FF) and
+  `faults` (23 of 23) among them, and failed only `record`, which needs
+  the closing run's `--record` row. Its own checks passed but the listed
+  clock layers (25 segments, no worse than release 1.2's): clock tree
+  317.5/59.6 ps at SS and 196.1/38.7 ps at FF on sign-off's parasitics,
+  scan chains within 2.8%, pins equal to release 1.2's table, views, and
+  every endpoint that moved beyond 2 ps named with its cause, none with a
+  negative slack.
+- **Open**: the closing run (one `make signoff SIGNOFF_FLAGS=--record` of a
+  depth-1 clone at one commit, then `signoff run signoff/tfe_chi2_cut.toml
+  --release` in its copy), two ECO runs compared byte for byte in one
+  closing run, and release 1.3's views, pin table and picture from that
+  run. Until then release 1.2 is the signed-off release.
 
 Release 1.2 is **not signed off at every target** either. The `signoff`
 command gives SIGNOFF PASS with 29 checks on its ECO's final database (run
@@ -118,33 +133,30 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
 
 ## Open items
 
-- Release 1.3's patch route does not close yet. The detailed router, run
-  in a scratch session where every untouched net is a special net, routes
-  the 429 patch nets with 0 markers once the cells at the first pass's
-  markers have moved (`eco/route_held.py`, `eco/route_patch.py`), but it
-  marks no short between a held wire and a placed cell and checks no corner
-  spacing against special wires. Scan flops whose M2 pins lay under held
-  wires now move clear of them, and patch corners that face held corners
-  closer than the rule get a keep-out at the held corner and are routed
-  again, in rounds. In the closing run those rounds found 74, 59 and 58
-  corners in pass a, 60 were left, and the route had not ended when this
-  commit was made; keep-outs at every held corner in the rerouted nets'
-  guides did not converge either (77, then 65). The next attempt is to route
-  every signal net again from its guides with the clock nets held
-  (`runs/013_chi2_cut_route.rst`). Listed in `signoff/pending` as
-  `patch_route`.
+- Release 1.3 is not released: its patch route closed in a development
+  build (run 014), but the closing run from a depth-1 clone, the release
+  run and the byte comparison of two ECO runs are still to be made. Listed
+  in `signoff/pending` as `patch_route` until then.
+- The patch route holds 970 clock nets' wires. The router checks them as
+  regular wires, but it marks what it misreads on the 57 non-default clock
+  nets, which it therefore routes, and it is not known to check every rule
+  against a held wire: `eco/check_held_wires.py` counts corners and new
+  cells at held clock wires after the route and stops the build on any.
+  A fault that it finds is not mended in the flow: a windowed reroute of
+  the two nets of a corner, tried once, stopped on DRT-0255 at held clock
+  nets, as in run 012a.
 - The patch's access points for a master or class that the start database
   lacks come from pin access in a scratch session. The session gives no
   vias, so each point reached from above takes the kit's one fixed via above
   its layer. This patch used it for two classes of AND4x2 only; a master
   absent from the start was not tried.
-- Release 1.3's own checks that need a signed-off patch (endpoint slack
-  against release 1.2, clock layers against the start, pins against release
-  1.2's table, scan shift, views, two byte-identical ECO runs) have not run
-  on it. The endpoint slack and clock layer checks were seen to fail on bad
-  inputs (`tests/cases/`, `doc/verification.rst`); the pin comparison has
-  not run at all. The endpoint slack scripts agreed with sign-off's own
-  slack at every endpoint of release 1.2's final database to 0.0001 ps.
+- Release 1.3's own checks ran on run 014's development build and pass
+  but the clock layers (above); they have not run on a closing run's build,
+  and two ECO runs have not been compared there. The pin comparison has
+  not been seen to fail. The endpoint slack scripts agreed with sign-off's
+  own slack at every endpoint of release 1.2's final database to 0.0001 ps;
+  after a full signal reroute they name as cause the first changed net on
+  a path, which is not always the net that moved the slack most (run 014).
 - Detailed routing leaves 25 runs of the clock trunk and branches on M4, M3
   or M2 longer than the 2 um pin stubs that `scripts/check_clock_layers.py`
   allows (run 010: the longest 5.5 um; 4.0% of the trunk wire on M4). Global routing
@@ -294,13 +306,15 @@ From the checkout:
 |---|---|
 | `make compare-synthesis` | the new RTL's synthesis (`flow/synth.v`) and its registers against release 1.2's (`backend/synthesis_changes.txt`) |
 | `make patch` | the access points of the patch's masters, then `eco/chi2_cut.tcl` on release 1.2's final database (`backend/patched.odb`) |
-| `make route-patch` | the patch nets routed in a scratch session beside the untouched wires, held as special wires, in up to four passes, spliced into the patched database and filled (`eco/route_patch.py`, `eco/route_held.py`, `eco/route_patch.tcl`; `backend/routed.odb`) |
+| `make route-patch` | every signal net routed again from its guides on the patched placement, with the clock nets' wires held but for the 57 with the tree's non-default rule and those that the held-wire check names, then filled (`eco/route_patch.tcl`, `eco/eco_route.tcl`; `backend/routed.odb`); `eco/check_held_wires.py` before and after it |
 | `make release-1.3` | sign-off timing of the routed patch, the timing ECO from it and its finish (`backend/eco_final.odb`) |
 | `make signoff-1.3` | the sign-off run on `signoff/tfe_chi2_cut.toml` (`signoff/tfe_chi2_cut`) and the own checks, which hold the patch to release 1.2's build, bit-slice sites, tree estimate, clock layers, pin table and endpoint slack |
 | `make compare-pins`, `make compare-slack`, `make patch-picture` | the pin table against release 1.2's; every endpoint's setup and hold slack at SS and FF in both modes against release 1.2's sign-off run, with the cause of every move over 2 ps outside the patch's reach; the layout picture with the patch's cells marked |
 
 `make signoff` runs release 1.2 first, because release 1.3's endpoint slack
-is compared with release 1.2's sign-off timing. `SIGNOFF_FLAGS` goes to both
+is compared with release 1.2's sign-off timing, and then release 1.3's
+build and sign-off, one after the other, since the patch route needs about
+31 GB alone. `SIGNOFF_FLAGS` goes to both
 sign-off runs. With `--record`, release 1.3's figures go into
 `runs/signoff.csv` under its configuration's name, `tfe_chi2_cut`, beside
 release 1.2's rows under `tfe`. Sign-off's own commands for release 1.3 run
@@ -316,9 +330,11 @@ A change to release 1.3 is made in the copy and written back with
 refuses to refresh a copy whose patched paths hold edits that no patch has
 yet. Runs 012 and 013 give the times of release 1.3's stages that have
 run: about 2.5 min for the synthesis, 3 min for sign-off's bench, coverage
-and mutants, 15 s for the access points and the patch, 21 min and 12.2 GB
-for the first two routing passes without the corner rounds, and 7 to 12 min
-for each corner round. The thread counts are fixed (4 for the stages, 14 for
-detailed routing, 8 for the ECO's router), and a build of one commit on this
-machine repeats byte for byte at every stage; `build/backend/stage_digests.txt`
-holds the digests to compare.
+and mutants, 25 s for the access points and the patch, and 50 min and 31 GB
+for the patch route, which routes every signal net again and runs alone
+(run 014). The thread counts are fixed (4 for the stages, 14 for detailed
+routing and for the patch route, 8 for the timing ECO's router), and a build
+of one commit on this machine repeats byte for byte at every stage of
+release 1.2; `build/backend/stage_digests.txt` holds the digests to compare.
+Release 1.3's stages have digests too (`--stages release-1.3`), and two of
+its ECO runs have not yet been compared.
