@@ -73,9 +73,9 @@ runs. State at this commit:
 ![release 1.3, run 014 development build: the patch's 278 cells in magenta over release 1.2's layout](runs/layout_014_patch.png)
 
 *Run 014's development build of release 1.3 (flow of commit 2ad59b2):
-the patch's 278 cells in magenta, in the configuration registers (cyan)
-and by the result output, over release 1.2's placement (`make
-patch-picture`, `flow/layout_picture.py` with the copy's mark option).*
+the patch's 278 cells drawn enlarged in magenta over release 1.2's
+placement, coloured by unit as above (`make patch-picture`,
+`flow/layout_picture.py` with the copy's mark option).*
 
 - **Open**: the closing run (one `make signoff SIGNOFF_FLAGS=--record` of a
   depth-1 clone at one commit, then `signoff run signoff/tfe_chi2_cut.toml
