@@ -369,11 +369,31 @@ about 3 min: about 63 min from the checked start to the final database,
 against 88 min for release 1.2's rebuild from RTL (run 013), whose detailed
 route alone took 40.5 min and 29.9 GB.
 
+Two ECO runs from one start
+---------------------------
+
+Run 014b is a second ECO run of the same flow from the same start: a copy
+of the development build's sources in another folder with an empty build,
+``make -f eco/release.mk START_BUILD=<the checkout's build> eco``, from the
+new RTL's synthesis to the final views. Its 15 stage outputs
+(``scripts/stage_digests.py --stages release-1.3``: synthesis, access
+points, patch, patch route, the extraction before the ECO, the ECO and its
+finish, through the final DEF and GDS) are byte-identical to the development
+build's. The router's markers by iteration were the same (31,662, 4,593,
+2,990, 207, 9, 5, 5, 0). It took 75 min (4,497 s) with a peak of 30.6 GB,
+and its route 57 min 51 s, longer than the development build's because the
+project's CI and a release 1.2 sign-off ran beside it: the sign-off was
+started by mistake by ``make -n signoff``, whose recursive lines make runs
+even in a dry run, and it rewrote release 1.2's sign-off folder from the
+same database. In the development build, the synthesis and the access
+points came from the day before, and the route from before the held-wire
+check's fix, with the same inputs.
+
 Not done in this run
 ====================
 
 - The closing run: one ``make signoff SIGNOFF_FLAGS=--record`` of a depth-1
   clone at one commit, then ``signoff run signoff/tfe_chi2_cut.toml
   --release`` in its copy. Release 1.3 is not signed off until then.
-- Two ECO runs of the closing run compared byte for byte.
+- Two ECO runs compared byte for byte within the closing run.
 - Views, pin table and layout picture of release 1.3 from the closing run.

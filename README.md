@@ -77,11 +77,13 @@ the patch's 278 cells drawn enlarged in magenta over release 1.2's
 placement, coloured by unit as above (`make patch-picture`,
 `flow/layout_picture.py` with the copy's mark option).*
 
+- A second ECO run from the same start (run 014b) was byte-identical to
+  the development build at all 15 of release 1.3's stage outputs.
 - **Open**: the closing run (one `make signoff SIGNOFF_FLAGS=--record` of a
   depth-1 clone at one commit, then `signoff run signoff/tfe_chi2_cut.toml
-  --release` in its copy), two ECO runs compared byte for byte in one
-  closing run, and release 1.3's views, pin table and picture from that
-  run. Until then release 1.2 is the signed-off release.
+  --release` in its copy), two ECO runs compared byte for byte in that
+  run, and release 1.3's views, pin table and picture from it. Until then
+  release 1.2 is the signed-off release.
 
 Release 1.2 is **not signed off at every target** either. The `signoff`
 command gives SIGNOFF PASS with 29 checks on its ECO's final database (run
@@ -158,8 +160,7 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
   its layer. This patch used it for two classes of AND4x2 only; a master
   absent from the start was not tried.
 - Release 1.3's own checks ran on run 014's development build and pass
-  but the clock layers (above); they have not run on a closing run's build,
-  and two ECO runs have not been compared there. The pin comparison has
+  but the clock layers (above); they have not run on a closing run's build. The pin comparison has
   not been seen to fail. The endpoint slack scripts agreed with sign-off's
   own slack at every endpoint of release 1.2's final database to 0.0001 ps;
   after a full signal reroute they name as cause the first changed net on
@@ -343,5 +344,6 @@ for the patch route, which routes every signal net again and runs alone
 routing and for the patch route, 8 for the timing ECO's router), and a build
 of one commit on this machine repeats byte for byte at every stage of
 release 1.2; `build/backend/stage_digests.txt` holds the digests to compare.
-Release 1.3's stages have digests too (`--stages release-1.3`), and two of
-its ECO runs have not yet been compared.
+Release 1.3's stages have digests too (`--stages release-1.3`): two ECO
+runs of this flow from the same start were byte-identical at all 15 of them,
+through the final DEF and GDS (runs 014 and 014b).
