@@ -53,7 +53,8 @@ runs. State at this commit:
   4 leaves that take new flops; and 2 leaves whose M2 wires stand at new
   flops' M2 pins. The tree's cells, places and sinks are release 1.2's. So
   sign-off's `frozen` keeps `placement` and `clock_tree`, and its
-  `nets_rerouted` counts every signal net.
+  `nets_rerouted` counts every net whose wires changed, far beyond the
+  patch's own 429 (56,681 in run 014).
 - Development build of this commit's flow (run 014, on release 1.2's start
   build): the router reached 0 markers in 7 iterations, 48 min 39 s on 14
   threads (release 1.2's own route: 8 iterations, 40 min 33 s), and no
@@ -70,6 +71,7 @@ runs. State at this commit:
   scan chains within 2.8%, pins equal to release 1.2's table, views, and
   every endpoint that moved beyond 2 ps named with its cause, none with a
   negative slack.
+
 ![release 1.3, run 014 development build: the patch's 278 cells in magenta over release 1.2's layout](runs/layout_014_patch.png)
 
 *Run 014's development build of release 1.3 (flow of commit 2ad59b2):
