@@ -385,7 +385,13 @@ and its route 57 min 51 s, longer than the development build's because the
 project's CI and a release 1.2 sign-off ran beside it: the sign-off was
 started by mistake by ``make -n signoff``, whose recursive lines make runs
 even in a dry run, and it rewrote release 1.2's sign-off folder from the
-same database. In the development build, the synthesis and the access
+same database. The development build's table was written by
+``python3 scripts/stage_digests.py --stages release-1.3 --out
+<file>`` in the development checkout, and run 014b's by the same command
+in its folder, with ``--compare`` against the first: the two tables are
+equal line for line, and the first is committed as
+``runs/014_stage_digests.txt`` (no input of the flow; the closing run's
+table is compared with it). In the development build, the synthesis and the access
 points came from the day before, and the route from before the held-wire
 check's fix, with the same inputs.
 
