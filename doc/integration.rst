@@ -34,18 +34,24 @@ the geometry group's clock leaves. Every signal net is routed again from
 its guides, and so are 63 clock nets (the tree's trunk and branches with
 their non-default rule, and six leaves at new flops); the other 970 clock
 nets keep release 1.2's wires, and the tree's cells, places and sinks are
-unchanged. In run 014's development build the clock tree read 317.5 ps of
-insertion and 59.6 ps of skew at SS and 196.1 ps and 38.7 ps at FF on
-sign-off's parasitics (release 1.2: 315.4/59.6 and 196.7/40.6 ps), and the
-pin table equals release 1.2's. The top therefore needs no change to
-placement, pins, supplies or the clock budget of release 1.2; it takes
-release 1.3's timing views, since the rerouted wires change its port
-timing. The patched layout has not been signed off by a closing run yet
-(``README.md``), so the views and the figures below are still release
-1.2's. Release 1.3 is built in a patched
-copy of the checkout, and its views will be written to
-``build/release-1.3/src/build/views/``, beside release 1.2's in
-``build/views/``.
+unchanged. Release 1.3 is signed off, but for the clock layers that release
+1.2 misses too, by run 015 (``runs/015_release_1_3.rst``,
+the closing run of commit 4775867 and its release run). There the clock tree
+read 317.5 ps of insertion and 59.6 ps of skew at SS and 196.1 ps and 38.7
+ps at FF on sign-off's parasitics (release 1.2: 315.4/59.6 and 196.7/40.6
+ps), the crossing's request and echo 91.4 ps and 49.3 ps apart, and the pin
+table equals release 1.2's. The top therefore needs no change to placement,
+pins, supplies or the clock budget of release 1.2.
+
+Release 1.3's views replace release 1.2's whole: the LEF, netlist, GDS,
+SPEF and both timing models. Since every signal net was routed again
+(56,681 nets' wires differ from release 1.2's), the top takes the new SPEF
+and timing models, not a delta on release 1.2's, and runs its own timing
+again. The LEF is byte-identical to release 1.2's (run 015). Release 1.3 is
+built in a patched copy of the checkout, and ``make signoff-1.3`` writes its
+views to ``build/release-1.3/src/build/views/``, beside release 1.2's in
+``build/views/``. The figures in the sections below are release 1.2's (run
+010) unless a row names run 015.
 
 Hand-off views
 ==============

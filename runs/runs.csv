@@ -48,3 +48,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 014a,a3e941f+,development build: patch route with every signal net routed again and every clock net held,,,,0,88,,,stopped by the kernel out of memory (49.0 GB) in the router's 7th iteration (stubborn tiles) with 88 markers left from the 5th (M2 spacing 78; M1 spacing 7; M2 shorts 3); the script had also left the patch's four clock leaves unrouted (runs/014_chi2_cut_reroute.rst)
 014,2ad59b2,development build on run 013's start: every signal net and 63 clock nets routed again (0 markers in 7 iterations; 48 min 39 s on 14 threads); timing ECO made no change; sign-off run,13.0,0,4.2,0,0,79145,10178,SIGNOFF FAIL on record only (29 passed; no tfe_chi2_cut row before a --record run); routing/drc/lvs pass; frozen 7 of 7 (278 added; 56681 nets rerouted); equiv 6 of 6; faults 23 of 23; own checks pass but clock layers (25; no worse than the start)
 014b,2ad59b2,second ECO run from run 014's start in another folder (synthesis to final views; 75 min; 30.6 GB),13.0,0,4.2,0,0,79145,10178,all 15 release 1.3 stage outputs byte-identical to run 014's (scripts/stage_digests.py --stages release-1.3); router markers by iteration equal
+015,4775867,closing run from a depth-1 clone: release 1.2 rebuilt (22 digests equal run 010) and signed off; release 1.3 patched (every signal net and 63 clock nets routed again; 0 markers in 7 iterations; 42 min 28 s on 14 threads; 31.2 GB) and signed off; release run,13.0,0,4.2,0,0,79145,10178,SIGNOFF PASS tfe (29) and tfe_chi2_cut (29) in make signoff --record; release run SIGNOFF PASS (31; lock 1 of 1; record 20 of 20); frozen 7 of 7 (278 added; 0 moved; 56681 nets rerouted); 15 release 1.3 digests equal run 014; own checks pass but clock layers (25; no worse than the start) (runs/015_release_1_3.rst)

@@ -20,8 +20,8 @@ unit, the supply straps on M8 and M9 on top (`flow/layout_picture.py`).*
 
 | release | commit | state | how it is built |
 |---|---|---|---|
-| 1.3 | this branch | **not yet released**: the patch is routed with every signal net routed again, and its development build passed sign-off (run 014); the closing run from a depth-1 clone and the release run have not been made | `make signoff-1.3`, in a patched copy of this checkout (below) |
-| 1.2 | 94be157, kept whole on this branch | signed off but for the clock layers (runs 010, 011, 011r; rebuilt and signed off again from a depth-1 clone of this branch in run 013) | `make signoff-1.2` in this checkout |
+| 1.3 | 4775867 (flow of 2ad59b2), with run 015 | signed off but for the clock layers: SIGNOFF PASS on `signoff/tfe_chi2_cut.toml` in the closing run and in the release run (run 015) | `make signoff-1.3`, in a patched copy of this checkout (below) |
+| 1.2 | 94be157, kept whole on this branch | signed off but for the clock layers (runs 010, 011, 011r; rebuilt and signed off again from a depth-1 clone of this branch in runs 013 and 015) | `make signoff-1.2` in this checkout |
 
 Release 1.3 adds the register CHI2_CUT (0x0034) and result flag 4, set when a
 track's chi-square is greater than the cut, and raises CAPABILITY's version
@@ -32,16 +32,13 @@ release 1.3 is a copy of it with the patches in `eco/` applied, signed off
 with its own configuration, `signoff/tfe_chi2_cut.toml` (the same locked
 limits, a `[frozen]` table and the patch's goals). `runs/012_chi2_cut_eco.rst`,
 `runs/013_chi2_cut_route.rst` and `runs/014_chi2_cut_reroute.rst` record the
-runs. State at this commit:
+attempts, and `runs/015_release_1_3.rst` the closing run. State:
 
-- Closed: specification, model (both releases), bench (run `chi2_cut`, 15
-  of 15 bench items, coverage 99.78% lines and 99.36% branches, mutants 29
-  of 30 and 19 of 20), three new faults (23 of 23 caught), the design
-  review's rows R3-1 to R3-3, and the new RTL's synthesis (72,777 cells, 24
+- Specification, model (both releases), bench (run `chi2_cut`, 15 of 15
+  bench items, coverage 99.78% lines and 99.36% branches, mutants 29 of 30
+  and 19 of 20), three new faults (23 of 23 caught), the design review's
+  rows R3-1 to R3-3, and the new RTL's synthesis (72,777 cells, 24
   registers added and none removed).
-- A depth-1 clone of this branch rebuilt release 1.2 from an empty `build/`
-  with all 22 stage digests equal to run 010's, and its `make signoff-1.2`
-  gave SIGNOFF PASS again (run 013).
 - The patch adds 278 cells and moves 52 pins, and no start cell moves. The
   incremental global route gives its 429 nets guides (0 overflow). Then
   every signal net is routed again from its guides, because the detailed
@@ -54,40 +51,37 @@ runs. State at this commit:
   flops' M2 pins. The tree's cells, places and sinks are release 1.2's. So
   sign-off's `frozen` keeps `placement` and `clock_tree`, and its
   `nets_rerouted` counts every net whose wires changed, far beyond the
-  patch's own 429 (56,681 in run 014).
-- Development build of this commit's flow (run 014, on release 1.2's start
-  build): the router reached 0 markers in 7 iterations, 48 min 39 s on 14
-  threads (release 1.2's own route: 8 iterations, 40 min 33 s), and no
-  routed corner faces a held clock wire's and no new cell stands under one
-  (`eco/check_held_wires.py`). The timing ECO found nothing to mend. Its
-  sign-off on `signoff/tfe_chi2_cut.toml` passed 29 checks, `routing`,
-  `drc`, `lvs`, `frozen` (278 cells added, 0 removed, resized or moved;
-  56,681 nets rerouted, those whose wires differ from release 1.2's),
-  `equiv`, `rtl`, `slack` (+13.0 ps setup at SS, +4.2 ps hold at FF) and
-  `faults` (23 of 23) among them, and failed only `record`, which needs
-  the closing run's `--record` row. Its own checks passed but the listed
-  clock layers (25 segments, no worse than release 1.2's): clock tree
-  317.5/59.6 ps at SS and 196.1/38.7 ps at FF on sign-off's parasitics,
-  scan chains within 2.8%, pins equal to release 1.2's table, views, and
-  every endpoint that moved beyond 2 ps named with its cause, none with a
-  negative slack.
+  patch's own 429 (56,681).
+- Run 015, the closing run: one `make signoff SIGNOFF_FLAGS=--record` of a
+  depth-1 clone at 4775867, from an empty `build/`, in 3 h 3 min. Release
+  1.2 was built from RTL with all 22 stage digests equal to run 010's and
+  gave SIGNOFF PASS (29 checks). Release 1.3's patch route reached 0
+  markers in 7 iterations (42 min 28 s on 14 threads, 31.2 GB), the timing
+  ECO found nothing to mend, and `signoff/tfe_chi2_cut.toml` gave SIGNOFF
+  PASS with 29 checks, `frozen`, `equiv`, `rtl` and `faults` among them.
+  Its 15 stage outputs equal run 014's table byte for byte
+  (`runs/014_stage_digests.txt`), so two ECO runs from one start (run 014b
+  and run 015, which also rebuilt the start) gave the same final DEF and
+  GDS. The release run, `signoff run signoff/tfe_chi2_cut.toml --release`
+  in the copy on that build, gave SIGNOFF PASS with 31 checks, `lock` and
+  `record` (20 of 20 figures against the `--record` rows) among them.
+- Every own check of release 1.3 passes but the listed clock layers (25
+  segments, no worse than release 1.2's): clock tree, scan shift, reset,
+  views, pin table, bit slices, floorplan, Vt share, crossing, and every
+  endpoint's slack against release 1.2's by name (each move beyond 2 ps
+  named with its cause, none negative).
+- The `make signoff` target ends with an error because of that listed
+  miss, in both releases; the `signoff` command's verdict is SIGNOFF PASS
+  for both.
 
-![release 1.3, run 014 development build: the patch's 278 cells in magenta over release 1.2's layout](runs/layout_014_patch.png)
+![release 1.3, run 015: the patch's 278 cells in magenta over release 1.2's layout](runs/layout_015_patch.png)
 
-*Run 014's development build of release 1.3 (flow of commit 2ad59b2):
-the patch's 278 cells drawn enlarged in magenta over release 1.2's
-placement, coloured by unit as above (`make patch-picture`,
-`flow/layout_picture.py` with the copy's mark option).*
+*Release 1.3's final database from run 015 (commit 4775867): the patch's
+278 cells drawn enlarged in magenta over release 1.2's placement, coloured
+by unit as above (`make patch-picture`, `flow/layout_picture.py` with the
+copy's mark option). The picture is byte-identical to run 014's.*
 
-- A second ECO run from the same start (run 014b) was byte-identical to
-  the development build at all 15 of release 1.3's stage outputs.
-- **Open**: the closing run (one `make signoff SIGNOFF_FLAGS=--record` of a
-  depth-1 clone at one commit, then `signoff run signoff/tfe_chi2_cut.toml
-  --release` in its copy), two ECO runs compared byte for byte in that
-  run, and release 1.3's views, pin table and picture from it. Until then
-  release 1.2 is the signed-off release.
-
-Release 1.2 is **not signed off at every target** either. The `signoff`
+Release 1.2 is **not signed off at every target** either: it misses the clock layers, as release 1.3 does. The `signoff`
 command gives SIGNOFF PASS with 29 checks on its ECO's final database (run
 010, `runs/010_rebuild.rst`), the faults check included, and every own check
 passes but one: detailed routing leaves 25 short runs of the clock trunk
@@ -104,50 +98,52 @@ missed the clock tree's targets.
 
 ## Targets and measured results
 
-The table is release 1.2's. Figures are from run 010, one `make signoff SIGNOFF_FLAGS=--record` of a
-fresh clone with an empty `build/` at commit 94be157 (`runs/010_rebuild.rst`,
-`runs/signoff.csv`), on the ECO's final database, unless the row says
-otherwise. Run 011, the same command on another machine, built the same
-databases byte for byte and read the same figures. Power, IR drop and paths through the SRAMs are estimates, because
-the SRAM views are typical only.
+The table is release 1.3's. Figures are from run 015, one `make signoff
+SIGNOFF_FLAGS=--record` of a depth-1 clone with an empty `build/` at commit
+4775867 (`runs/015_release_1_3.rst`, `runs/signoff.csv` rows
+`tfe_chi2_cut`), on release 1.3's final database, unless the row says
+otherwise. Release 1.2's figures stay in `runs/010_rebuild.rst`; where
+release 1.3's differ, the row gives release 1.2's (run 010) in brackets.
+Power, IR drop and paths through the SRAMs are estimates, because the SRAM
+views are typical only.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +12.8 ps in `func`, +443 ps in `shift`, extracted parasitics | run 010, `signoff run` (slack) |
-| hold | no negative slack | +3.7 ps at FF, +15.5 ps at SS, in both modes; the ECO moved six flops to RVT for it | run 010, `signoff run` (slack) |
-| sustained track rate | 4,800 lane cycles per reference track | 3 lanes x 1,470 cycles = 4,410 | run 010, goal `lane_cycles_per_track` |
-| cells | about 50,000 (requirements' estimate); the plan is the synthesized count at `LANES` = 3 | 71,855 after synthesis (64,480 logic cells, 6,337 flops); 78,867 placed in the final database. Over the estimate: the field interpolator (21,664), the register file with the operand network (7,993 + 7,852) and the configuration registers (6,715) | run 010, `signoff run` (size, placement); units from `runs/001_first_synthesis.rst` |
-| outline (frozen) | 54%, 1.6:1; die at most 29,328 um2 | die 215.946 x 135.810 um (29,327.6 um2), core 213.786 x 133.650 um; 57.5% of the core used (cells 10,143 um2, macros 6,180 um2) | run 010, `scripts/check_floorplan.py`, goal `die_area_um2` |
-| SLVT share | at most 25% of cells | 3.85% of 78,867 cells | run 010, `scripts/check_vt.py` |
-| bit-slice placement | each flop within 2 um of its site | 672 flops, all on their sites | run 010, `scripts/check_bitslice.py` |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 detailed-routing violations, 607,438 um of wire, 958,483 vias | run 010, `signoff run` (routing) |
-| clk_core insertion delay and skew | 350 ps, 80 ps | 315.4 ps and 59.6 ps at SS, 196.7 ps and 40.6 ps at FF, on sign-off's parasitics | run 010, `scripts/check_clock_tree.py` |
-| clock trunk and branches on M5 and above | no trunk or branch segment below M5 over 2 um | **missed**: 91.7% of the trunk wire on M5 to M7, 4.0% on M4; 25 segments below M5 over 2 um, the longest 5.5 um (run 009: 25, up to 8.5 um; run 008: 70, up to 19.5 um) | run 010, `scripts/check_clock_layers.py` |
-| clock guides at global route | no detour beyond 1.6 times the pin box and 40 um, no trunk guide below M5 | passes: longest trunk guide 72.4 um for a 42.7 um box (17 pins); 0 um of trunk guides below M5 | run 010, `scripts/check_clock_guides.py` |
-| power and static IR drop | 3% per rail | 65.86 mW at TT on the workload run; drop 1.49% (10.4 mV) on VDD and 1.30% on VSS (estimates) | run 010, `signoff run` (power, ir) |
-| port budgets (470, 590, 1,290 ps), clocks and constraints | met at sign-off | port skew 25.2 ps at SS and 18.6 ps at FF (at most 58.8), clock slew 49.7 ps (at most 60); clocks, sdc, constrained, exceptions, corners and parasitics pass | run 010, `signoff run` |
-| crossing request and echo | arrive within one `clk_core` period of each other | bounded between 0 and 588 ps each in `constraints/func.sdc`; arrivals differ by at most 91.0 ps at SS and 49.1 ps at FF | run 010, `scripts/report_crossing.py` |
-| slew and capacitance | Liberty limits | worst slew 0.314 ns (0.32), worst load 15.17 fF (23.04); no pin over | run 010, `signoff run` (electrical) |
-| bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% of mutants, 70% of control mutants | 10 runs pass on RTL and on both netlists; 99.78% lines, 99.35% branches; 29 of 30 mutants (96.7%), 19 of 20 control mutants (95%); gate simulation 20 of 20 | run 010, `signoff run` |
-| faults | each RTL fix of the design review caught | 20 of 20 faults caught (19 by bench runs or the divider bench, the `armed_q` fault by a bounded search of the crossing's formal model) | run 010, `signoff run` (faults) |
+| clk_core setup at SS, 0.63 V, 100 C | 1.176 ns, no negative slack | +13.0 ps in `func` (release 1.2: +12.8), +443 ps in `shift`, extracted parasitics | run 015, `signoff run` (slack) |
+| hold | no negative slack | +4.2 ps at FF (+3.7), +18.8 ps at SS (+15.5), in both modes | run 015, `signoff run` (slack) |
+| sustained track rate | 4,800 lane cycles per reference track | 3 lanes x 1,470 cycles = 4,410 | run 015, goal `lane_cycles_per_track` |
+| cells | about 50,000 (requirements' estimate); the plan is the synthesized count at `LANES` = 3 | 72,767 after synthesis (65,258 logic cells, 6,361 flops); 79,145 placed in the final database (78,867 of release 1.2 and the patch's 278). Over the estimate: the field interpolator (21,664), the register file with the operand network (7,993 + 7,852) and the configuration registers (6,715) | run 015, `signoff run` (size, placement); units from `runs/001_first_synthesis.rst` |
+| patch: cells added | at most 400 | 278 (the CHI2_CUT register's 24 scan flops, decode, read-back and the compare tree) | run 015, `signoff run` (frozen, goal `cells_added`) |
+| patch: start cells moved, removed, resized | moved 0 | 0 moved, 0 removed, 0 resized; ports, pins, pin order, outline, placement and clock tree unchanged (the tree's 24 new sinks listed under `frozen.except`) | run 015, `signoff run` (frozen, goal `cells_moved`) |
+| patch: nets rerouted | (no limit) | 56,681 nets whose wires differ from release 1.2's: every signal net and 63 clock nets were routed again from their guides (78,407 nets), since the router checks spacing only among the wires that it routes; the other 970 clock nets kept their wires | run 015, `signoff run` (frozen); `runs/014_chi2_cut_reroute.rst` |
+| outline (frozen) | 54%, 1.6:1; die at most 29,328 um2 | die 215.946 x 135.810 um (29,327.6 um2), core 213.786 x 133.650 um; 57.7% of the core used (cells 10,298 um2 with taps, macros 6,180 um2); sign-off's cell area 10,178 um2 (10,143) | run 015, `scripts/check_floorplan.py`, goal `die_area_um2` |
+| SLVT share | at most 25% of cells | 3.83% of 79,145 cells | run 015, `scripts/check_vt.py` |
+| bit-slice placement | each flop within 2 um of its site | 672 flops, all on their sites | run 015, `scripts/check_bitslice.py` |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 detailed-routing violations, 612,211 um of wire (607,438), 930,651 vias | run 015, `signoff run` (routing) |
+| clk_core insertion delay and skew | 350 ps, 80 ps | 317.5 ps and 59.6 ps at SS, 196.1 ps and 38.7 ps at FF (315.4/59.6 and 196.7/40.6), on sign-off's parasitics | run 015, `scripts/check_clock_tree.py` |
+| clock trunk and branches on M5 and above | no trunk or branch segment below M5 over 2 um | **missed**: 91.1% of the trunk wire on M5 to M7, 4.3% on M4; 25 segments below M5 over 2 um, the longest 5.5 um, no more than release 1.2's 25 (two new, two of release 1.2's gone) | run 015, `scripts/check_clock_layers.py` |
+| clock guides at global route | no detour beyond 1.6 times the pin box and 40 um, no trunk guide below M5 | passes on release 1.2's global route, whose clock guides the patch route keeps: longest trunk guide 72.4 um for a 42.7 um box (17 pins); 0 um of trunk guides below M5 | run 015's start build (release 1.2), `scripts/check_clock_guides.py` |
+| power and static IR drop | 3% per rail | 65.84 mW at TT on the workload run (65.86); drop 1.49% (10.4 mV) on VDD and 1.30% (9.1 mV) on VSS (estimates) | run 015, `signoff run` (power, ir) |
+| port budgets (470, 590, 1,290 ps), clocks and constraints | met at sign-off | port skew 25.1 ps at SS and 16.7 ps at FF (at most 58.8), clock slew 49.7 ps (at most 60); clocks, sdc, constrained, exceptions, corners and parasitics pass | run 015, `signoff run` |
+| crossing request and echo | arrive within one `clk_core` period of each other | bounded between 0 and 588 ps each in `constraints/func.sdc`; arrivals differ by at most 91.4 ps at SS and 49.3 ps at FF | run 015, `scripts/report_crossing.py` |
+| slew and capacitance | Liberty limits | worst slew 0.293 ns (0.32), worst load 15.12 fF (23.04); no pin over | run 015, `signoff run` (electrical) |
+| bench, coverage, mutants, gate simulation | every run passes; 90% lines and branches; 85% of mutants, 70% of control mutants | 11 runs pass on RTL and on both netlists (the new `chi2_cut` among them); 99.78% lines, 99.36% branches; 29 of 30 mutants (96.7%), 19 of 20 control mutants (95%); gate simulation 22 of 22 | run 015, `signoff run` |
+| faults | each RTL fix of the design review caught | 23 of 23 faults caught (the three of release 1.3 by the `chi2_cut` run, the `armed_q` fault by a bounded search of the crossing's formal model) | run 015, `signoff run` (faults) |
 | crossing reset rule | proved or shown by a failing case | RTL proved with `abc pdr`; the copy without `armed_q` refuted once the clock sources may drift | `make prove-crossing`, `runs/010_rebuild.rst` |
-| equivalence, RTL match, structure, crossings | proved, listed | all pass | run 010, `signoff run` |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations in 258 rules on 62 of the die's 308 windows, as the command draws them; LVS 7 of 7 | run 010, `signoff run` (drc, lvs) |
-| scan chains | 8 chains, balanced within 10% | 8 chains of 262 and 867 to 868 flops, 6,337 flops, spread 0.1%; every chain shifts on the final netlist | run 010, `tests/scan/run_scan_shift.py` |
-| reset | no control output unknown after each reset | passes | run 010, `scripts/check_reset_x.py` |
-| hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS | built from the ECO's final database; `scripts/check_views.py` passes; pin table generated from the LEF (`doc/generated/pins.rst`) | run 010, `make views` |
-| rebuild | one commit gives one database | runs 010, 011 and 011i (two machines) byte-identical at all 22 stage outputs, synthesis through the ECO's final DEF and GDS | runs 010, 011 and 011i, `scripts/stage_digests.py` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; frozen, antenna, rebuilt, levels and record not applicable (runs 010 and 011); release run 30 checks, record 20 of 20 | runs 010 and 011, `signoff run`; run 011r, `signoff run --release` |
+| equivalence, RTL match, structure, crossings | proved, listed | all pass; the placed patch is equivalent to the new RTL's synthesis | run 015, `signoff run` |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations in 258 rules on 62 of the die's 308 windows, as the command draws them; LVS 7 of 7 | run 015, `signoff run` (drc, lvs) |
+| scan chains | 8 chains, balanced within 10% | 8 chains of 262 and 867 to 892 flops, 6,361 flops, spread 2.8% (0.1%: the 24 new flops join chain 2); every chain shifts on the final netlist | run 015, `tests/scan/run_scan_shift.py` |
+| reset | no control output unknown after each reset | passes | run 015, `scripts/check_reset_x.py` |
+| hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS | built from release 1.3's final database, each Liberty model in a session of its own corner; `scripts/check_views.py` passes; pin table equal to release 1.2's (`doc/generated/pins.rst`) | run 015, `make check-views compare-pins` in the copy |
+| timing against release 1.2 | every endpoint's move beyond 2 ps named with its cause, none negative | 15,295 endpoints in both, 48 new, 0 gone, in each mode and corner; every move beyond 2 ps named; worst slack +13.0 ps setup and +4.2 ps hold | run 015, `scripts/compare_endpoint_slack.py` |
+| rebuild | one commit gives one database | release 1.2's 22 stage outputs equal run 010's (runs 010, 011, 011i, 013 and 015); release 1.3's 15 equal in runs 014, 014b and 015, synthesis through the final DEF and GDS | `scripts/stage_digests.py` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; lock (its files lie outside the copy), antenna, rebuilt, levels and record not applicable; release run SIGNOFF PASS with 31 checks, lock 1 of 1, record 20 of 20; antenna, rebuilt and levels not applicable | run 015, `signoff run`; run 015's release run, `signoff run --release` |
 
 RTL freeze is declared at run 006 (commit faf4647 for the flow, RTL unchanged
 since run 002). The frozen outline is stated in `doc/specification.rst`.
 
 ## Open items
 
-- Release 1.3 is not released: its patch route closed in a development
-  build (run 014), but the closing run from a depth-1 clone, the release
-  run and the byte comparison of two ECO runs are still to be made. Listed
-  in `signoff/pending` as `patch_route` until then.
 - The patch route holds 970 clock nets' wires. The router checks them as
   regular wires, but it marks what it misreads on the 57 non-default clock
   nets, which it therefore routes, and it is not known to check every rule
@@ -161,15 +157,17 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
   vias, so each point reached from above takes the kit's one fixed via above
   its layer. This patch used it for two classes of AND4x2 only; a master
   absent from the start was not tried.
-- Release 1.3's own checks ran on run 014's development build and pass
-  but the clock layers (above); they have not run on a closing run's build. The pin comparison has
-  not been seen to fail. The endpoint slack scripts agreed with sign-off's
-  own slack at every endpoint of release 1.2's final database to 0.0001 ps;
-  after a full signal reroute they name as cause the first changed net on
-  a path, which is not always the net that moved the slack most (run 014).
+- The pin comparison of release 1.3 has not been seen to fail. The
+  endpoint slack scripts agreed with sign-off's own slack at every endpoint
+  of release 1.2's final database to 0.0001 ps; after a full signal reroute
+  they name as cause the first changed net on a path, which is not always
+  the net that moved the slack most (runs 014 and 015).
+- In the closing run, release 1.3's sign-off in the copy has no `lock`
+  check (the locked limits lie outside the copy); the release run had the
+  locked limits beside the copy and its `lock` check passed.
 - Detailed routing leaves 25 runs of the clock trunk and branches on M4, M3
   or M2 longer than the 2 um pin stubs that `scripts/check_clock_layers.py`
-  allows (run 010: the longest 5.5 um; 4.0% of the trunk wire on M4). Global routing
+  allows (run 010: the longest 5.5 um; 4.0% of the trunk wire on M4; release 1.3 in run 015: 25, the longest 5.5 um, 4.3% on M4). Global routing
   now gives the trunk no guide below M5, so the detailed router leaves M6
   guides for M4 beside the buffer pins. Attempts: the clock layer range
   M5 to M7 at global route (run 008, 70 segments), the trunk routed alone on
@@ -290,8 +288,10 @@ release 1.2 is built here as run 010 built it:
 | `make signoff-1.2` | the sign-off run on `signoff/tfe.toml` in `build/signoff/tfe`, the own checks and the views in `build/views` |
 
 Run 010's `make signoff` of a fresh clone took 1 h 29 min, the sign-off run
-with its faults about 15 min of it (`doc/integration.rst`). The rebuild of
-run 012 took 88 min to the final database.
+with its faults about 15 min of it (`doc/integration.rst`). Run 015's `make
+signoff` of both releases took 3 h 3 min: release 1.2 to its final database
+76 min, its sign-off and own checks 21 min, release 1.3's stages 56 min and
+its sign-off and own checks 29 min.
 
 ### Release 1.3
 
@@ -338,14 +338,14 @@ checked on the checkout with `signoff run signoff/tfe_chi2_cut.toml --only lock`
 A change to release 1.3 is made in the copy and written back with
 `make eco-patches`, which writes the three patches from it. `make eco-copy`
 refuses to refresh a copy whose patched paths hold edits that no patch has
-yet. Runs 012 and 013 give the times of release 1.3's stages that have
-run: about 2.5 min for the synthesis, 3 min for sign-off's bench, coverage
-and mutants, 25 s for the access points and the patch, and 50 min and 31 GB
-for the patch route, which routes every signal net again and runs alone
-(run 014). The thread counts are fixed (4 for the stages, 14 for detailed
+yet. In run 015, release 1.3's synthesis and access points took 2.7 min,
+the patch 17 s, the patch route 43.5 min with a peak of 31.2 GB (it routes
+every signal net again and runs alone), the timing before the ECO 7 min and
+the ECO with its finish 2 min. The thread counts are fixed (4 for the stages, 14 for detailed
 routing and for the patch route, 8 for the timing ECO's router), and a build
 of one commit on this machine repeats byte for byte at every stage of
 release 1.2; `build/backend/stage_digests.txt` holds the digests to compare.
 Release 1.3's stages have digests too (`--stages release-1.3`): two ECO
 runs of this flow from the same start were byte-identical at all 15 of them,
-through the final DEF and GDS (runs 014 and 014b).
+through the final DEF and GDS (runs 014 and 014b), and run 015's closing
+run, which rebuilt the start too, gave the same 15 (`runs/014_stage_digests.txt`).
