@@ -123,27 +123,12 @@ clean-flow:
 include flow/backend.mk
 include flow/views.mk
 
-# RELEASE 1.3
-include eco/eco.mk
-
 # SIGN-OFF
-# Both releases, one after the other: release 1.2's build is checked and signed off, then release 1.3 is built
-# and signed off, since its endpoint slack is compared with release 1.2's sign-off timing. Release 1.3's patch
-# route takes about 30 GB on 14 threads and runs alone. A miss of either release is reported and the other still
-# runs; the target fails if either failed.
-.PHONY: signoff signoff-1.2
-signoff:
-	@$(MAKE) start
-	@status=0; \
-	$(MAKE) signoff-1.2 || status=1; \
-	$(MAKE) signoff-1.3 || status=1; \
-	exit $$status
-
-# Release 1.2: every stage to the ECO's final views, then the whole sign-off run and the project's own checks. A
-# miss of an own check is reported and the others still run; the target fails if any of them failed. The clock
-# tree is timed on sign-off's parasitics: OpenROAD's own extraction of run 007 read the insertion delay 108 ps
-# lower.
-signoff-1.2: eco
+# Every stage to the ECO's final views, then the whole sign-off run and the project's own checks. A miss of an own
+# check is reported and the others still run; the target fails if any of them failed. The clock tree is timed on
+# sign-off's parasitics: OpenROAD's own extraction of run 007 read the insertion delay 108 ps lower.
+.PHONY: signoff
+signoff: eco
 	@status=0; \
 	signoff run signoff/tfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tfe || status=1; \
 	python3 scripts/check_floorplan.py $(BACKEND)/eco_final.odb || status=1; \

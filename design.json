@@ -78,7 +78,8 @@
       "+test=parity",
       "+test=saturation",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=chi2_cut"
     ]
   },
   "spec": "doc/specification.rst",

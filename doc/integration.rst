@@ -47,10 +47,10 @@ Release 1.3's views replace release 1.2's whole: the LEF, netlist, GDS,
 SPEF and both timing models. Since every signal net was routed again
 (56,681 nets' wires differ from release 1.2's), the top takes the new SPEF
 and timing models, not a delta on release 1.2's, and runs its own timing
-again. The LEF is byte-identical to release 1.2's (run 015). Release 1.3 is
-built in a patched copy of the checkout, and ``make signoff-1.3`` writes its
-views to ``build/release-1.3/src/build/views/``, beside release 1.2's in
-``build/views/``. The figures in the sections below are release 1.2's (run
+again. The LEF is byte-identical to release 1.2's (run 015). The views
+handed off come from the closing run of commit 4775867, where ``make
+signoff`` built release 1.3 in a patched copy of the checkout and wrote its
+views to ``build/release-1.3/src/build/views/``. The figures in the sections below are release 1.2's (run
 010) unless a row names run 015.
 
 Hand-off views

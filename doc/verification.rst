@@ -366,12 +366,11 @@ Top-level bench
 compares every result word with the expected words that
 ``tests/make_cases.py`` computes with the model, and it checks the ports
 against ``doc/interface.rst`` in every cycle: no transfer accepted in reset,
-ready pulses, results held until taken, counters. Release 1.2's bench, in the
-checkout, has ten runs: ``workload``, ``tracks``, ``backpressure``,
-``reset_core``, ``reset_cfg``, ``axi``, ``parity``, ``saturation`` and
-``random`` with two seeds. Release 1.3's, which ``eco/bench.patch`` makes in
-its copy of the checkout (``README.md``), adds ``chi2_cut``. The ``workload`` run prints ``FIGURE track_cycles`` and
-``FIGURE lanes``.
+ready pulses, results held until taken, counters. It has eleven runs:
+``workload``, ``tracks``, ``backpressure``, ``reset_core``, ``reset_cfg``,
+``axi``, ``parity``, ``saturation``, ``random`` with two seeds and
+``chi2_cut``, which release 1.3 added. The ``workload`` run prints
+``FIGURE track_cycles`` and ``FIGURE lanes``.
 
 A flipped bit in one expected word fails the run that reads it. Of the 30 and
 20 mutants that ``signoff`` draws, the bench catches 29 and 19 (the two
@@ -547,19 +546,10 @@ Own scripts
        in its start's DEF
      - ``tests/cases/clock_layers_worse.def`` (two runs) against
        ``clock_layers_start.def`` (one)
-   * - ``scripts/stage_digests.py --stages release-1.2``
-     - release 1.2's rebuild, all 22 stage outputs equal to run 010's table
-       (``runs/010_stage_digests.txt``)
+   * - ``scripts/stage_digests.py --compare``
+     - a rebuild's 22 stage outputs equal to another build's table, such as
+       run 010's (``runs/010_stage_digests.txt``)
      - a table with one digit of the route stage's digest changed
-   * - ``make start``
-     - the same comparison on the checkout's build, before any stage of
-       release 1.3; a failure removes its record, so the stages wait
-     - the table with one digest of the finish stage changed
-   * - ``make eco-copy``
-     - release 1.3's patches apply to the checkout with no fuzz, and a copy
-       whose patched paths hold edits that no patch has is not refreshed
-     - ``eco/rtl.patch`` with one context line indented by a space more; a
-       line added to the copy's ``rtl/tfe.sv``
    * - ``scripts/endpoint_slacks.py`` and ``scripts/compare_endpoint_slack.py``
      - every endpoint's setup and hold slack in both modes at SS and FF, one
        session each, set beside release 1.2's by name; an endpoint outside
@@ -575,10 +565,6 @@ Own scripts
        (one hold slack of -0.5 ps on both sides); a change file of
        release 1.2's ECO with one of its eight swaps left out. On release
        1.3's patch it passed in the development build of run 013
-   * - ``make compare-pins``
-     - release 1.3's pin table equal to release 1.2's, apart from the run in
-       the title
-     - not seen to fail yet; it passed on the development build of run 013
    * - ``eco/check_held_wires.py`` (patches)
      - every minimum-area patch (RECT) of a wire is read from the DEF, and
        their count equals the wire's own, net by net
@@ -600,13 +586,6 @@ Own scripts
        that sign-off did not list (run 014). A corner is convex on its net's
        outline with the net's pin shapes included: without them, run 014's
        first check took a held via inside an ICG's M2 clock pin for a corner
-   * - ``eco/chi2_cut.tcl`` (incremental global route)
-     - the patch nets' global route reports a total overflow of 0, and every
-       patch net of two pins or more has guides
-     - the overflow lines on a report whose total reads ``2 / 1 / 3``
-       (``the incremental global route left 3 overflow``) and on a report
-       without the table (``no overflow total``), run through the stage's
-       own lines in ``tclsh``; the guide part is not seen to fail
    * - ``eco/eco_route.tcl`` (every signal net)
      - no net of two pins or more is left without a wire and unrouted
      - run 014a's inputs, where the patch's four clock leaves were not
@@ -626,9 +605,7 @@ Faults
 
 Sign-off's ``faults`` check plants each patch of ``tests/faults/`` in a copy
 of the design, builds the bench again and expects the named run to fail
-where the unchanged copy passes (``signoff/tfe.toml`` for release 1.2, and
-``signoff/tfe_chi2_cut.toml`` run in release 1.3's copy, whose
-``tests/faults/`` holds the cut's three patches from ``eco/bench.patch``).
+where the unchanged copy passes (``signoff/tfe.toml``, 23 faults).
 Each patch takes one
 fix of the design review (``design_review.rst``) out of the RTL in the
 smallest way, and its first line says what it breaks. We applied every patch

@@ -41,7 +41,7 @@ def read_netlist(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Registers, ports and cell counts of two synthesized netlists")
-    parser.add_argument("old", help="release 1.2's synthesized netlist")
+    parser.add_argument("old", help="the start's synthesized netlist")
     parser.add_argument("new", help="the new RTL's synthesized netlist")
     args = parser.parse_args()
 

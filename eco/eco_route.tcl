@@ -2,7 +2,7 @@
 # Two modes. The timing ECO (route_every_signal_net 0) reroutes the nets whose pins changed or moved, which lose
 # their wires, and the incremental global route, started by the caller, gives them guides. The functional patch
 # (route_every_signal_net 1) reroutes every signal net from the guides that its database holds: the patch's nets
-# took theirs from the patch session's incremental global route, and every other net keeps release 1.2's. The
+# took theirs from the patch session's incremental global route, and every other net keeps the start database's. The
 # router checks spacing, corners included, only among the wires that it routes; held wires of untouched signal
 # nets beside the patch gave faults that it did not report (runs/013_chi2_cut_route.rst). Clock nets keep their
 # wires in both modes.
@@ -15,7 +15,7 @@ if {![info exists route_threads]} {
 set rerouted {}
 if {$route_every_signal_net} {
     # The caller's changed_nets (the patch's nets, clock leaves with new flops among them) and released_nets
-    # (clock nets that the router cannot hold, see eco/route_patch.tcl) are routed too
+    # (clock nets that the router cannot hold, runs/014_chi2_cut_reroute.rst) are routed too
     set unguided {}
     foreach net [concat $changed_nets $released_nets] {
         if {![llength [$net getGuides]]} {
@@ -204,7 +204,7 @@ foreach inst $needing {
 
 # CLASSES WITHOUT A TWIN
 # A master, orientation or track offset that no placed cell has takes the points that pin access gave it in a
-# scratch session, which flow/access_classes.py added to the database with the table in ACCESS_TABLE
+# scratch session, which eco/access_classes.py added to the database with the table in ACCESS_TABLE
 if {[dict size $unshared]} {
     if {![info exists ::env(ACCESS_TABLE)]} {
         error "no twin and no access table for the classes [join [dict keys $unshared] {, }]"

@@ -1,4 +1,6 @@
 BACKEND := build/backend
+# The routed database that the timing ECO starts from: final from the flow, or a functional ECO's routed patch
+ROUTED ?= final
 
 .PHONY: stitch clock_tree global_route route finish eco eco-finish backend check-clock-tree check-scan clean-backend
 
@@ -82,10 +84,10 @@ backend: finish
 # this point, so the run's verdict does not stop make; the extracted parasitics must exist.
 PRE_ECO_OUT := build/signoff/pre_eco
 
-$(PRE_ECO_OUT)/parasitics/SS.spef: $(BACKEND)/final.odb
+$(PRE_ECO_OUT)/parasitics/SS.spef: $(BACKEND)/$(ROUTED).odb
 	@echo "== sign-off timing before the ECO"
 	@mkdir -p build/signoff
-	@signoff run signoff/tfe.toml -j $(SIGNOFF_JOBS) --only timing -D stage=final --out $(PRE_ECO_OUT) \
+	@signoff run signoff/tfe.toml -j $(SIGNOFF_JOBS) --only timing -D stage=$(ROUTED) --out $(PRE_ECO_OUT) \
 		> build/signoff/pre_eco.out 2>&1 || true
 	@tail -3 build/signoff/pre_eco.out
 	@test -s $(PRE_ECO_OUT)/parasitics/SS.spef -a -s $(PRE_ECO_OUT)/parasitics/FF.spef
@@ -95,13 +97,13 @@ $(PRE_ECO_OUT)/parasitics/SS.spef: $(BACKEND)/final.odb
 # routing, and finishes under its own name
 eco: $(BACKEND)/eco_final.odb
 
-$(BACKEND)/eco.stamp: $(BACKEND)/final.odb $(PRE_ECO_OUT)/parasitics/SS.spef constraints/func.sdc $(SETUP) \
-		flow/eco.tcl FORCE
+$(BACKEND)/eco.stamp: $(BACKEND)/$(ROUTED).odb $(PRE_ECO_OUT)/parasitics/SS.spef constraints/func.sdc $(SETUP) \
+		flow/eco.tcl eco/eco_route.tcl eco/eco_place.tcl FORCE
 	$(digest)
 
 $(BACKEND)/eco.odb: $(BACKEND)/eco.stamp
 	@echo "== eco"
-	@SIGNOFF_OUT=$(PRE_ECO_OUT) $(OPENROAD) flow/eco.tcl > $(BACKEND)/eco.log 2>&1 || (tail -30 $(BACKEND)/eco.log; exit 1)
+	@ECO_FROM=$(ROUTED) SIGNOFF_OUT=$(PRE_ECO_OUT) $(OPENROAD) flow/eco.tcl > $(BACKEND)/eco.log 2>&1 || (tail -30 $(BACKEND)/eco.log; exit 1)
 
 $(BACKEND)/eco_final.stamp: $(BACKEND)/eco.odb $(SETUP) flow/finish.tcl flow/def_to_gds.py flow/layout_picture.py FORCE
 	$(digest)

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source eco/eco_place.tcl
 set build_dir build/backend
 
 # CORNERS
@@ -13,7 +14,7 @@ foreach lib [corner_libs FF] {
 define_scene slow -liberty [corner_libs SS]
 define_scene fast -liberty $fast_libs
 
-read_stage final
+read_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
 set block [ord::get_db_block]
 
 # The stored access points belong to each cell's master at the start of the stage
@@ -497,7 +498,30 @@ if {[info exists ::env(ECO_EXTRA_BUFFERS)]} {
 }
 puts "Drivers to buffer: [dict size $buffered_nets]"
 
+# CHANGE LIST
+# Cells that took another master or are new, and the pins that a new buffer drives, for the endpoint slack
+# comparison with the start
+proc write_changes {} {
+    global block build_dir original_masters
+    set channel [open $build_dir/eco_changes.txt w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $original_masters $name] && [dict get $original_masters $name] eq [$inst getMaster]} continue
+        if {[[$inst getMaster] getType] ne "CORE" && [[$inst getMaster] getType] ne "BLOCK"} continue
+        puts $channel $name
+        if {![dict exists $original_masters $name]} {
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    puts $channel "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    close $channel
+}
+
 if {[dict size $buffered_nets] == 0} {
+    write_changes
     write_db $build_dir/eco.odb
     exit
 }
@@ -529,315 +553,10 @@ dict for {net_name driver_name} $buffered_nets {
     incr index
 }
 
-foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]]} {
-        $inst setPlacementStatus [lindex [dict get $placed [$inst getName]] 2]
-    }
-}
+legalize_new_cells $placed
 
-# INCREMENTAL ROUTE
-# Nets whose pins changed or moved lose their wires
-set rerouted {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name]} {
-        lassign [dict get $placed $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-            continue
-        }
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set rerouted [$net getName] $net
-        }
-    }
-}
-dict for {name net} $rerouted {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "Nets rerouted: [dict size $rerouted] ([join [dict keys $rerouted] {, }])"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-
-# The database keeps the global-route guides of every net, and the router assigns tracks to and routes every net
-# that has guides, wire or not. Guides stay only on the rerouted nets, so that every other net keeps its wire.
-# The others are kept aside for nets that the router later finds in the way.
-set kept_guides {}
-foreach net [$block getNets] {
-    if {![dict exists $rerouted [$net getName]]} {
-        set guides {}
-        foreach guide [$net getGuides] {
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-        }
-        dict set kept_guides [$net getName] $guides
-        $net clearGuides
-    }
-}
-
-# SWAPPED CELLS
-# A Vt-swapped cell keeps the access points of its original master, and a new master that no other cell uses
-# has none, which stops the router (DRT-1231) once a routing window reaches the cell. The flavors share their
-# footprint, pins and obstructions, so each swapped cell is routed as its original master and takes its new
-# master again after the route. The geometry on routing and cut layers is compared first (the flavors differ in
-# their implant layers only), and a difference stops the stage.
-proc master_geometry {master} {
-    set shapes [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getType] in {ROUTING CUT}} {
-            lappend shapes [list obstruction [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return [lsort $shapes]
-}
-
-set swapped_masters {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $original_masters $name]} {
-        continue
-    }
-    set original [dict get $original_masters $name]
-    set master [$inst getMaster]
-    if {$master eq $original} {
-        continue
-    }
-    if {[master_geometry $master] ne [master_geometry $original]} {
-        error "[$inst getName]: [$master getName] differs in geometry from [$original getName]"
-    }
-    dict set swapped_masters $name $master
-    $inst swapMaster $original
-}
-puts "Swapped cells routed as their original masters: [dict size $swapped_masters]"
-
-# ACCESS POINTS
-# The router skips its pin access step and reads the access points that the routed database holds, which the
-# existing wires end on. A fresh pin access took 7 minutes and gave some untouched pins no point, which stops
-# the router (DRT-1231). A new cell takes the points of a placed cell of the same master and orientation on the
-# same M1 track offset, the class for which pin access computes them.
-set m1_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M1]]
-lassign [$m1_grid getGridPatternX 0] m1_origin m1_count m1_pitch
-set classes {}
-foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]] && [$inst getPinAccessIdx] >= 0} {
-        set offset [expr {([lindex [$inst getLocation] 0] - $m1_origin) % $m1_pitch}]
-        set class "[[$inst getMaster] getName] [$inst getOrient] $offset"
-        if {![dict exists $classes $class]} {
-            dict set classes $class $inst
-        }
-    }
-}
-foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]]} {
-        continue
-    }
-    set offset [expr {([lindex [$inst getLocation] 0] - $m1_origin) % $m1_pitch}]
-    set class "[[$inst getMaster] getName] [$inst getOrient] $offset"
-    if {![dict exists $classes $class]} {
-        error "no placed cell shares the access points of [$inst getName] ($class)"
-    }
-    set twin [dict get $classes $class]
-    $inst setPinAccessIdx [$twin getPinAccessIdx]
-    foreach iterm [$inst getITerms] {
-        foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
-            $iterm setAccessPoint [$point getMPin] $point
-        }
-    }
-    puts "Access points of [$inst getName] from [$twin getName]"
-}
-
-# ROUTING WINDOW
-# Every worker of the router's first pass checks its tile, wires or not. Over the whole die that pass was at
-# 10% after 4 minutes and 18 GB, and was stopped at 21 GB. The die and the gcell grid shrink to the rerouted
-# nets' guides and pins with a margin of 10 gcells, and come back afterwards. Wires outside the window stay as
-# they are.
-set gcell_grid [$block getGCellGrid]
-set grid_patterns {}
-foreach axis {X Y} {
-    for {set index 0} {$index < [$gcell_grid getNumGridPatterns$axis]} {incr index} {
-        lappend grid_patterns $axis [$gcell_grid getGridPattern$axis $index]
-    }
-}
-lassign [dict get $grid_patterns X] gcell_origin_x gcell_count_x gcell_step
-lassign [dict get $grid_patterns Y] gcell_origin_y gcell_count_y
-set die [$block getDieArea]
-set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-set window_margin [expr {10 * $gcell_step}]
-
-proc routing_window {} {
-    global block rerouted die_box window_margin gcell_step gcell_origin_x gcell_origin_y
-    lassign {1e12 1e12 -1e12 -1e12} x_min y_min x_max y_max
-    dict for {name net} $rerouted {
-        set boxes {}
-        foreach guide [$net getGuides] {
-            lappend boxes [$guide getBox]
-        }
-        foreach iterm [$net getITerms] {
-            lappend boxes [[$iterm getInst] getBBox]
-        }
-        foreach box $boxes {
-            set x_min [expr {min($x_min, [$box xMin])}]
-            set y_min [expr {min($y_min, [$box yMin])}]
-            set x_max [expr {max($x_max, [$box xMax])}]
-            set y_max [expr {max($y_max, [$box yMax])}]
-        }
-    }
-    lassign $die_box die_x_min die_y_min die_x_max die_y_max
-    set x_min [expr {max($die_x_min, $gcell_origin_x + (int($x_min - $window_margin - $gcell_origin_x) / $gcell_step) * $gcell_step)}]
-    set y_min [expr {max($die_y_min, $gcell_origin_y + (int($y_min - $window_margin - $gcell_origin_y) / $gcell_step) * $gcell_step)}]
-    set x_max [expr {min($die_x_max, $x_min + int(ceil(($x_max + $window_margin - $x_min) / double($gcell_step))) * $gcell_step)}]
-    set y_max [expr {min($die_y_max, $y_min + int(ceil(($y_max + $window_margin - $y_min) / double($gcell_step))) * $gcell_step)}]
-    return [list $x_min $y_min $x_max $y_max]
-}
-
-proc set_routing_area {box} {
-    global block gcell_grid gcell_step
-    lassign $box x_min y_min x_max y_max
-    $block setDieArea [odb::new_Rect $x_min $y_min $x_max $y_max]
-    $gcell_grid resetGrid
-    $gcell_grid addGridPatternX $x_min [expr {($x_max - $x_min) / $gcell_step}] $gcell_step
-    $gcell_grid addGridPatternY $y_min [expr {($y_max - $y_min) / $gcell_step}] $gcell_step
-}
-
-proc restore_routing_area {} {
-    global block gcell_grid die_box grid_patterns
-    $block setDieArea [odb::new_Rect {*}$die_box]
-    $gcell_grid resetGrid
-    foreach {axis pattern} $grid_patterns {
-        $gcell_grid addGridPattern$axis {*}$pattern
-    }
-}
-
-# UNTOUCHED WIRES
-# The router writes back the wires of nets with a non-default rule, and drops the TAPER marks near their pins
-# (57 clock nets, shapes unchanged). Every untouched wire is kept in its net's global-wire slot and put back
-# after routing.
-set held_wires {}
-foreach net [$block getNets] {
-    if {![dict exists $rerouted [$net getName]] && [$net getWire] ne "NULL" && [$net getGlobalWire] eq "NULL"} {
-        [odb::dbWire_create $net 1] append [$net getWire]
-        dict set held_wires [$net getName] $net
-    }
-}
-
-# DETAILED ROUTE
-# A net in the way of a new wire has no guides, so the router cannot move it and the marker never clears. Each
-# round ends after the first passes, which rip up every net in a tile. The untouched signal nets of a marker
-# that names a rerouted net lose their wires, get their guides back, and the next round routes them too.
-# Markers between untouched nets only are left alone: the router finds them in this window of the final
-# database as well (three, each at a clock wire), so they are not the ECO's.
-set_thread_count 8
-set drc_report $build_dir/eco_drc.rpt
-set end_iteration 2
-for {set round 1} {1} {incr round} {
-    set window [routing_window]
-    puts "Routing round $round: [dict size $rerouted] nets, window [join $window { }]"
-    set_routing_area $window
-    set failed [catch {
-        detailed_route \
-            -no_pin_access \
-            -output_drc $drc_report \
-            -droute_end_iter $end_iteration \
-            -verbose 1
-    } message]
-    restore_routing_area
-    if {$failed} {
-        error "detailed routing failed: $message"
-    }
-
-    set report [open $drc_report]
-    set markers [read $report]
-    close $report
-    set violations 0
-    set own_violations 0
-    set blocking {}
-    foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $markers] {
-        incr violations
-        set names {}
-        foreach source [regexp -all -inline {\S+} $sources] {
-            regsub {^net:} [string trimright $source ,] {} name
-            lappend names $name
-        }
-        set touched 0
-        foreach name $names {
-            if {[dict exists $rerouted $name]} {
-                set touched 1
-            }
-        }
-        if {!$touched} {
-            continue
-        }
-        incr own_violations
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![dict exists $rerouted $name] && [$net getSigType] eq "SIGNAL"} {
-                dict set blocking $name $net
-            }
-        }
-    }
-    puts "Routing round $round: $violations violations, $own_violations on rerouted nets"
-    if {$own_violations == 0} {
-        break
-    }
-    if {$round == 4 || ([dict size $blocking] == 0 && $end_iteration == 64)} {
-        error "detailed routing left $own_violations violations on rerouted nets, see $drc_report"
-    }
-    if {[dict size $blocking] == 0} {
-        set end_iteration 64
-    }
-    dict for {name net} $blocking {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        foreach guide [dict get $kept_guides $name] {
-            lassign $guide layer via_layer box congested
-            odb::dbGuide_create $net $layer $via_layer $box $congested
-        }
-        dict set rerouted $name $net
-        puts "Rerouted for a marker: $name"
-    }
-}
-set restored 0
-dict for {name net} $held_wires {
-    set held [$net getGlobalWire]
-    if {![dict exists $rerouted $name]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        [odb::dbWire_create $net] append $held
-        incr restored
-    }
-    odb::dbWire_destroy $held
-}
-puts "Untouched wires put back: $restored"
-dict for {name master} $swapped_masters {
-    [$block findInst $name] swapMaster $master
-}
-puts "Detailed routing rounds: $round, nets rerouted: [dict size $rerouted] ([join [dict keys $rerouted] {, }])"
-set_thread_count $threads
-
-# FILLER
-set fillers {}
-foreach vt $vt_tags {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_placement
+set route_tag eco
+source eco/eco_route.tcl
+write_changes
 
 write_db $build_dir/eco.odb

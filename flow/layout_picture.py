@@ -23,6 +23,9 @@ UNITS = {
     "other": 0xd0d0d0,
 }
 MACRO_COLOUR = 0x404040
+# A functional patch's cells, named by a pattern that -rd mark gives, are drawn on top and enlarged
+MARK_COLOUR = 0xff00ff
+MARK_MARGIN = 0.6
 STRAP_COLOURS = {"M8": 0x000000, "M9": 0x1a3a8a}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 WIDTH = 800
@@ -45,6 +48,8 @@ for lef in glob.glob(os.path.join(lef_dir, "*.lef")):
                 sizes[master] = (float(words[1]), float(words[3]))
 
 # INSTANCES AND STRAPS
+marking = re.compile(mark) if "mark" in globals() and mark else None
+marked = []
 units = {}
 macros = []
 straps = {layer: [] for layer in STRAP_COLOURS}
@@ -78,6 +83,8 @@ with open(design_def) as lines:
             box = pya.DBox(float(x) / scale, float(y) / scale, float(x) / scale + width, float(y) / scale + height)
             if master.startswith("fake"):
                 macros.append(box)
+            elif marking and marking.match(name):
+                marked.append(box.enlarged(MARK_MARGIN, MARK_MARGIN))
             else:
                 prefix = re.match(r"[a-z_]*", name).group(0)
                 units.setdefault(prefix if prefix in UNITS else "other", []).append(box)
@@ -105,6 +112,8 @@ groups = [("die", 0xffffff, "outline", [die])]
 groups += [(unit, colour, "solid", units.get(unit, [])) for unit, colour in UNITS.items()]
 groups += [("macro", MACRO_COLOUR, "solid", macros)]
 groups += [(layer, colour, "outline", straps[layer]) for layer, colour in STRAP_COLOURS.items()]
+if marking:
+    groups += [("patch", MARK_COLOUR, "solid", marked)]
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -130,4 +139,6 @@ view.zoom_box(die)
 height = int(WIDTH * die.height() / die.width())
 view.save_image(picture, WIDTH, height)
 print(f"Wrote {picture} ({WIDTH} x {height}): {sum(len(boxes) for boxes in units.values())} cells, "
-      f"{len(macros)} macros, {len(straps['M8'])} M8 and {len(straps['M9'])} M9 straps")
+      f"{len(macros)} macros, {len(straps['M8'])} M8 and {len(straps['M9'])} M9 straps, {len(marked)} marked")
+if marking and not marked:
+    raise RuntimeError(f"no instance matches the mark {mark}")

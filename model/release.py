@@ -2,7 +2,7 @@ from model import arith
 
 # RELEASES
 # Release 1.3 adds the register CHI2_CUT (0x0034) and result flag 4, and raises CAPABILITY's version to 2.
-# A configuration that names no release is release 1.2's, the frozen layout.
+# A configuration that names no release is release 1.2's.
 RELEASES = {
     "1.2": {"version": 1, "chi2_cut": False},
     "1.3": {"version": 2, "chi2_cut": True},

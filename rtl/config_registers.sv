@@ -41,6 +41,7 @@ module config_registers
   output logic [7:0][23:0] plane_variance,
   output logic [7:0][2:0]  plane_steps,
   output logic [7:0]       plane_axis,
+  output logic [23:0]      chi2_cut,
 
   // FIELD MAP
   output logic             map_write,
@@ -62,6 +63,7 @@ module config_registers
   localparam logic [3:0] REG_TRACKS_IN = 4'd10;
   localparam logic [3:0] REG_TRACKS_OUT = 4'd11;
   localparam logic [3:0] REG_DROPPED_BEATS = 4'd12;
+  localparam logic [3:0] REG_CHI2_CUT = 4'd13;
 
   // PLANE REGISTER WORDS
   localparam logic [2:0] PLANE_Z = 3'd0;
@@ -76,6 +78,7 @@ module config_registers
   localparam logic [3:0] PLANE_COUNT_RESET = 4'd6;
   localparam logic [4:0] GRID_SHIFT_RESET = 5'd12;
   localparam logic [2:0] PLANE_STEPS_RESET = 3'd1;
+  localparam logic [23:0] CHI2_CUT_RESET = 24'h7F_FFFF;
 
   localparam logic [31:0] CAPABILITY = {16'd0, 8'(VERSION), 4'(CONTEXTS), 4'(LANES)};
 
@@ -119,6 +122,7 @@ module config_registers
   logic [4:0]  grid_shift_x_q;
   logic [4:0]  grid_shift_y_q;
   logic [4:0]  grid_shift_z_q;
+  logic [23:0] chi2_cut_q;
   logic [7:0][23:0] plane_z_q;
   logic [7:0][23:0] plane_step_q;
   logic [7:0][23:0] plane_half_q;
@@ -143,7 +147,7 @@ module config_registers
   logic        staging_clock;
 
   // ADDRESS DECODE
-  assign global_page = (access_address[15:6] == 10'd0) && (access_address[5:2] <= REG_DROPPED_BEATS);
+  assign global_page = (access_address[15:6] == 10'd0) && (access_address[5:2] <= REG_CHI2_CUT);
   assign plane_page = (access_address[15:8] == 8'h01) && (access_address[4:2] <= PLANE_CONTROL);
   assign field_page = (access_address[15:14] == 2'b10);
   assign global_index = access_address[5:2];
@@ -171,6 +175,7 @@ module config_registers
       REG_GRID_ORIGIN_Y: global_write_ok = writable;
       REG_GRID_ORIGIN_Z: global_write_ok = writable;
       REG_GRID_SHIFT:    global_write_ok = writable && grid_shift_ok;
+      REG_CHI2_CUT:      global_write_ok = writable;
       default:           global_write_ok = 1'b0;
     endcase
   end
@@ -212,7 +217,9 @@ module config_registers
   end
 
   assign control_write = commit_q && global_page && ((global_index == REG_CONTROL) || (global_index == REG_BATCH_IDLE));
-  assign geometry_write = commit_q && global_page && (global_index >= REG_PLANE_COUNT) && (global_index <= REG_GRID_SHIFT);
+  assign geometry_write = commit_q && global_page
+                       && (((global_index >= REG_PLANE_COUNT) && (global_index <= REG_GRID_SHIFT))
+                           || (global_index == REG_CHI2_CUT));
   assign low_write = commit_q && field_page && !field_high;
   assign high_write = commit_q && field_page && field_high;
 
@@ -253,6 +260,7 @@ module config_registers
       grid_shift_x_q <= GRID_SHIFT_RESET;
       grid_shift_y_q <= GRID_SHIFT_RESET;
       grid_shift_z_q <= GRID_SHIFT_RESET;
+      chi2_cut_q <= CHI2_CUT_RESET;
     end else begin
       case (global_index)
         REG_PLANE_COUNT: begin
@@ -269,6 +277,9 @@ module config_registers
         end
         REG_GRID_ORIGIN_Z: begin
           grid_origin_z_q <= access_data[23:0];
+        end
+        REG_CHI2_CUT: begin
+          chi2_cut_q <= access_data[23:0];
         end
         default: begin
           grid_shift_x_q <= access_data[4:0];
@@ -415,6 +426,7 @@ module config_registers
         REG_GRID_SHIFT:    read_value = {11'd0, grid_shift_z_q, 3'd0, grid_shift_y_q, 3'd0, grid_shift_x_q};
         REG_TRACKS_IN:     read_value = tracks_in_q;
         REG_TRACKS_OUT:    read_value = tracks_out_q;
+        REG_CHI2_CUT:      read_value = {8'd0, chi2_cut_q};
         default:           read_value = dropped_beats;
       endcase
     end
@@ -442,6 +454,7 @@ module config_registers
   assign plane_variance = plane_variance_q;
   assign plane_steps = plane_steps_q;
   assign plane_axis = plane_axis_q;
+  assign chi2_cut = chi2_cut_q;
 
   assign map_write = map_write_q;
   assign map_index = staged_index_q;

@@ -10,6 +10,7 @@ module result_output (
   input  logic [63:0] word_data,
   input  logic        packet_commit,
   input  logic [3:0]  packet_flags,
+  input  logic [23:0] chi2_cut,        // static while a batch runs
   output logic        packet_sent,
 
   // RESULT STREAM
@@ -41,6 +42,7 @@ module result_output (
   logic        sent_q;
 
   logic        advance;
+  logic        chi2_over_cut;
   logic [63:0] next_beat;
 
   // PACKET BUFFER
@@ -78,9 +80,12 @@ module result_output (
   end
 
   // BEAT FORMAT
+  // The cut flag is decided from the buffered packet, which stays in place until its beat 3 has left.
+  assign chi2_over_cut = $signed(chi_square_q) > $signed(chi2_cut);
+
   always_comb begin
     case (beat_q)
-      2'd0:    next_beat = {4'd0, 12'd0, chi_square_q, 4'd0, flags_q, id_q};
+      2'd0:    next_beat = {4'd0, 12'd0, chi_square_q, 3'd0, chi2_over_cut, flags_q, id_q};
       2'd1:    next_beat = {4'd1, 12'd0, y_q, x_q};
       2'd2:    next_beat = {4'd2, 12'd0, ty_q, tx_q};
       default: next_beat = {4'd3, 12'd0, 24'd0, qop_q};

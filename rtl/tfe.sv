@@ -156,6 +156,7 @@ module tfe
   logic [7:0][23:0] plane_variance;
   logic [7:0][2:0] plane_steps;
   logic [7:0] plane_axis;
+  logic [23:0] chi2_cut;
   logic map_write;
   logic [10:0] map_index;
   logic [63:0] map_data;
@@ -196,7 +197,8 @@ module tfe
     .plane_axis(plane_axis),
     .map_write(map_write),
     .map_index(map_index),
-    .map_data(map_data)
+    .map_data(map_data),
+    .chi2_cut(chi2_cut)
   );
 
   // TRACK INPUT
@@ -529,6 +531,7 @@ module tfe
     .word_data(result_word_data),
     .packet_commit(result_commit),
     .packet_flags(result_flags),
+    .chi2_cut(chi2_cut),
     .packet_sent(packet_sent),
     .res_valid(res_valid),
     .res_ready(res_ready),

@@ -9,7 +9,7 @@ package tfe_pkg;
   localparam int RF_ENTRIES = 16;
   localparam int RF_READ_PORTS = 8;
   localparam int RF_WRITE_PORTS = 4;
-  localparam int VERSION = 1;
+  localparam int VERSION = 2;
 
   // OPERAND BUS CODES
   localparam logic [3:0] BUS_R0 = 4'd0;

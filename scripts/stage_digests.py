@@ -4,35 +4,23 @@ import pathlib
 import sys
 
 # STAGE OUTPUTS
-# In build order. The sign-off extraction before the ECO is listed because the ECO reads it. Release 1.2 is the
-# flow from RTL in the checkout; release 1.3 patches release 1.2's final database in its copy of the checkout
-# (eco/eco.mk), after make start has checked release 1.2's digests.
-ECO_STAGES = [
+# In build order. The sign-off extraction before the ECO is listed because the ECO reads it.
+STAGES = [
+    ("synthesis", ["flow/synth.v"]),
+    ("floorplan", ["flow/floorplan.odb"]),
+    ("power_grid", ["flow/power_grid.odb"]),
+    ("scan", ["flow/scan.odb"]),
+    ("placement", ["flow/placed.odb", "flow/bitslice_sites.tsv"]),
+    ("stitch", ["backend/stitched.odb", "backend/scan_chains.tsv"]),
+    ("clock_tree", ["backend/clock_tree.odb"]),
+    ("global_route", ["backend/global_route.odb"]),
+    ("route", ["backend/route.odb"]),
+    ("finish", ["backend/final.odb", "backend/final.def", "backend/final.v", "backend/final.gds"]),
     ("pre_eco_extraction", ["signoff/pre_eco/parasitics/SS.spef", "signoff/pre_eco/parasitics/FF.spef"]),
     ("eco", ["backend/eco.odb"]),
     ("eco_finish", ["backend/eco_final.odb", "backend/eco_final.def", "backend/eco_final.v",
                     "backend/eco_final.gds"]),
 ]
-STAGES = {
-    "release-1.2": [
-        ("synthesis", ["flow/synth.v"]),
-        ("floorplan", ["flow/floorplan.odb"]),
-        ("power_grid", ["flow/power_grid.odb"]),
-        ("scan", ["flow/scan.odb"]),
-        ("placement", ["flow/placed.odb", "flow/bitslice_sites.tsv"]),
-        ("stitch", ["backend/stitched.odb", "backend/scan_chains.tsv"]),
-        ("clock_tree", ["backend/clock_tree.odb"]),
-        ("global_route", ["backend/global_route.odb"]),
-        ("route", ["backend/route.odb"]),
-        ("finish", ["backend/final.odb", "backend/final.def", "backend/final.v", "backend/final.gds"]),
-    ] + ECO_STAGES,
-    "release-1.3": [
-        ("synthesis", ["flow/synth.v"]),
-        ("access", ["backend/access.odb", "backend/access_table.txt"]),
-        ("patch", ["backend/patched.odb", "backend/scan_chains.tsv", "backend/patch_cells.txt"]),
-        ("route_patch", ["backend/routed.odb", "backend/routed.def"]),
-    ] + ECO_STAGES,
-}
 
 
 def digest(path):
@@ -62,7 +50,6 @@ def read_table(path):
 def main():
     parser = argparse.ArgumentParser(description="SHA-256 of every stage's output, in build order")
     parser.add_argument("--build", default="build", help="build folder")
-    parser.add_argument("--stages", choices=sorted(STAGES), default="release-1.2", help="the release's stages")
     parser.add_argument("--out", help="write the table here as well")
     parser.add_argument("--compare", help="table of another build; the first stage that differs is named")
     args = parser.parse_args()
@@ -71,7 +58,7 @@ def main():
     build = pathlib.Path(args.build)
     rows = []
     missing = []
-    for stage, files in STAGES[args.stages]:
+    for stage, files in STAGES:
         for name in files:
             path = build / name
             if not path.is_file():

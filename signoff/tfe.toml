@@ -210,3 +210,19 @@ fails = "bench:run/test=tracks"
 name = "track_load_outside_load_phase"
 patch = "tests/faults/track_load_outside_load_phase.patch"
 fails = "bench:run/test=random,seed=1"
+
+# chi-square cut
+[[fault]]
+name = "chi2_cut_greater_or_equal"
+patch = "tests/faults/chi2_cut_greater_or_equal.patch"
+fails = "bench:run/test=chi2_cut"
+
+[[fault]]
+name = "chi2_flag_tied_low"
+patch = "tests/faults/chi2_flag_tied_low.patch"
+fails = "bench:run/test=chi2_cut"
+
+[[fault]]
+name = "chi2_cut_writable_while_running"
+patch = "tests/faults/chi2_cut_writable_while_running.patch"
+fails = "bench:run/test=chi2_cut"

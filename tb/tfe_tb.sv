@@ -32,6 +32,7 @@ module tfe_tb;
   localparam logic [15:0] ADDRESS_TRACKS_IN = 16'h0028;
   localparam logic [15:0] ADDRESS_TRACKS_OUT = 16'h002C;
   localparam logic [15:0] ADDRESS_DROPPED_BEATS = 16'h0030;
+  localparam logic [15:0] ADDRESS_CHI2_CUT = 16'h0034;
   localparam logic [15:0] ADDRESS_PLANE_BASE = 16'h0100;
   localparam logic [15:0] ADDRESS_FIELD_BASE = 16'h8000;
 
@@ -1100,8 +1101,8 @@ module tfe_tb;
     if (response != OKAY) begin
       fail($sformatf("CAPABILITY read response %0d", response));
     end
-    if (capability[31:16] != 16'h0 || capability[15:8] != 8'd1 || capability[7:4] != 4'd8 || capability[3:0] < 4'd3 || capability[3:0] > 4'd5) begin
-      fail($sformatf("CAPABILITY %h: expected version 1, 8 contexts, 3 to 5 lanes", capability));
+    if (capability[31:16] != 16'h0 || capability[15:8] != 8'd2 || capability[7:4] != 4'd8 || capability[3:0] < 4'd3 || capability[3:0] > 4'd5) begin
+      fail($sformatf("CAPABILITY %h: expected version 2, 8 contexts, 3 to 5 lanes", capability));
     end
   endtask
 
@@ -1335,7 +1336,7 @@ module tfe_tb;
   endtask
 
   // TEST: AXI
-  logic [15:0] unmapped_addresses [12] = '{16'h0034, 16'h0038, 16'h00FC, 16'h0118, 16'h011C, 16'h0200,
+  logic [15:0] unmapped_addresses [12] = '{16'h003C, 16'h0038, 16'h00FC, 16'h0118, 16'h011C, 16'h0200,
                                           16'h02FC, 16'h0400, 16'h1000, 16'h4000, 16'h7FFC, 16'hC000};
 
   // A random value that the register accepts, with random reserved bits.
@@ -1448,7 +1449,7 @@ module tfe_tb;
     logic [31:0] reset_value;
   } register_t;
 
-  localparam int REGISTER_COUNT = 8 + 8 * 6;
+  localparam int REGISTER_COUNT = 9 + 8 * 6;
 
   function automatic register_t configuration_register(input int i);
     register_t r;
@@ -1464,10 +1465,11 @@ module tfe_tb;
       5: r.address = ADDRESS_ORIGIN_Z;
       6: begin r.address = ADDRESS_GRID_SHIFT; r.mask = 32'h001F1F1F; r.reset_value = 32'h000C0C0C; end
       7: begin r.address = ADDRESS_CONTROL; r.mask = 32'h00000001; end
+      8: begin r.address = ADDRESS_CHI2_CUT; r.reset_value = 32'h007FFFFF; end
       default: begin
-        plane = (i - 8) / 6;
-        r.address = ADDRESS_PLANE_BASE + 16'(plane * 32 + ((i - 8) % 6) * 4);
-        if ((i - 8) % 6 == 5) begin
+        plane = (i - 9) / 6;
+        r.address = ADDRESS_PLANE_BASE + 16'(plane * 32 + ((i - 9) % 6) * 4);
+        if ((i - 9) % 6 == 5) begin
           r.mask = 32'h00000017;
           r.reset_value = 32'h00000001;
         end
@@ -1786,6 +1788,133 @@ module tfe_tb;
     stop_and_check();
   endtask
 
+  // TEST: CHI2_CUT
+  // segment numbers in chi2_cut.hex
+  localparam int CUT_VALUES = 6;
+  localparam int CUT_BACKPRESSURE = 6;
+  localparam int CUT_REFUSED = 7;
+  localparam int CUT_RESET = 8;
+  localparam int CUT_AFTER_RESET = 9;
+
+  function automatic logic [31:0] segment_register(input int segment, input logic [15:0] address);
+    int first;
+    first = segment_register_first[segment];
+    for (int i = first; i < first + segment_register_count[segment]; i++) begin
+      if (register_address[i] == address) begin
+        return register_data[i];
+      end
+    end
+    fail($sformatf("segment %0d writes no register %h", segment, address));
+    return 32'h0;
+  endfunction
+
+  task automatic test_chi2_cut();
+    logic [31:0] cut;
+    logic [31:0] data;
+    logic [1:0] response;
+    longint beats_before;
+    int first;
+    int polls;
+    watchdog_cycles = 300000;
+    reset_both();
+    if (segment_count != CUT_AFTER_RESET + 1) begin
+      fail($sformatf("chi2_cut: %0d segments in the case file, expected %0d", segment_count, CUT_AFTER_RESET + 1));
+      finish_bench();
+    end
+
+    // reset value, then the cut values
+    read_expect(ADDRESS_CHI2_CUT, 32'h007FFFFF, OKAY);
+    run_segment(0);
+    read_expect(ADDRESS_CHI2_CUT, 32'h007FFFFF, OKAY);
+    write_expect(ADDRESS_CONTROL, 32'h0, OKAY);
+    wait_stopped();
+    write_expect(ADDRESS_CHI2_CUT, 32'hFF800000, OKAY);
+    read_expect(ADDRESS_CHI2_CUT, 32'h00800000, OKAY);
+    write_expect(ADDRESS_CHI2_CUT, 32'h5AFFFFFF, OKAY);
+    read_expect(ADDRESS_CHI2_CUT, 32'h00FFFFFF, OKAY);
+    for (int s = 1; s < CUT_VALUES; s++) begin
+      run_segment(s);
+    end
+
+    // flags that alternate from track to track, with res_ready low at random and in stalls
+    driver_gap_percent = 35;
+    driver_gap_max = 16;
+    result_ready_percent = 60;
+    stalls_running = 1;
+    fork
+      while (stalls_running) begin
+        repeat (20 + random_below(STREAM_TEST, 200)) @(negedge clk_core);
+        result_stall = 50 + random_below(STREAM_TEST, 600);
+      end
+      begin
+        run_segment(CUT_BACKPRESSURE);
+        stalls_running = 0;
+      end
+    join
+    driver_gap_percent = 0;
+    result_ready_percent = 100;
+    result_stall = 0;
+
+    // a cut of 0 written while the batch runs is refused, and the batch keeps its own cut
+    cut = segment_register(CUT_REFUSED, ADDRESS_CHI2_CUT);
+    configure_segment(CUT_REFUSED);
+    start_engine();
+    queue_segment(CUT_REFUSED);
+    polls = 0;
+    do begin
+      axi_read(ADDRESS_STATUS, data, response);
+      polls = polls + 1;
+    end while (!data[1] && polls < 400);
+    if (!data[1]) begin
+      fail($sformatf("chi2_cut: no batch running, STATUS %h", data));
+    end
+    write_expect(ADDRESS_CHI2_CUT, 32'h0, SLVERR);
+    read_expect(ADDRESS_CHI2_CUT, cut, OKAY);
+    axi_read(ADDRESS_STATUS, data, response);
+    if (!data[1]) begin
+      fail($sformatf("chi2_cut: the batch ended before the cut write was answered, STATUS %h", data));
+    end
+    wait_results(64'd1000000);
+    read_expect(ADDRESS_CHI2_CUT, cut, OKAY);
+    $display("cut write refused during a batch, %0d result packets since reset", packets_received);
+    check_counters();
+
+    // core reset while a flagged packet waits at the output
+    configure_segment(CUT_RESET);
+    start_engine();
+    result_beat_limit = beats_received;
+    queue_segment(CUT_RESET);
+    first = segment_track_first[CUT_RESET];
+    polls = 0;
+    while (!res_valid && polls < 100000) begin
+      @(negedge clk_core);
+      polls = polls + 1;
+    end
+    repeat (20) @(negedge clk_core);
+    if (!res_valid || res_data !== result_beats[first*4] || !res_data[20]) begin
+      fail($sformatf("chi2_cut: flagged beat 0 %h not waiting at the output (valid %b, data %h)", result_beats[first*4], res_valid, res_data));
+    end
+    beats_before = beats_received;
+    pulse_core_reset(5);
+    result_beat_limit = -1;
+    repeat (200) @(negedge clk_core);
+    if (beats_received != beats_before) begin
+      fail($sformatf("chi2_cut: %0d result beats after the core reset with no track sent", beats_received - beats_before));
+    end
+    read_expect(ADDRESS_CHI2_CUT, 32'h007FFFFF, OKAY);
+    read_expect(ADDRESS_STATUS, 32'h1, OKAY);
+    check_counters();
+
+    // the same tracks at the reset cut, which is not written again
+    configure_segment(CUT_AFTER_RESET);
+    read_expect(ADDRESS_CHI2_CUT, 32'h007FFFFF, OKAY);
+    start_engine();
+    queue_segment(CUT_AFTER_RESET);
+    wait_results(64'd1000000);
+    $display("core reset with a flagged result waiting: %0d tracks through at the reset cut", packets_received);
+    stop_and_check();
+  endtask
+
   // DISPATCH
   task automatic run_test();
     load_cases($sformatf("tests/cases/%s.hex", test_name));
@@ -1799,6 +1928,7 @@ module tfe_tb;
       "parity": test_segments();
       "saturation": test_segments();
       "random": test_random();
+      "chi2_cut": test_chi2_cut();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask

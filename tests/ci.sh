@@ -38,31 +38,22 @@ units() {
 # MODEL
 step model python3 -m pytest tests/model -q
 
-# RELEASE 1.3 COPY
-# The checkout with release 1.3's patches, which needs no build of release 1.2
-step copy make eco-copy
-copy=build/release-1.3/src
-
 # SIGN-OFF FRONT END
-# Release 1.3's configuration runs in its copy, beside the flow on its own threads. Release 1.2's bench runs
-# in the checkout.
+# Beside the flow, on its own threads
 function_log=build/signoff-ci-function.log
-(cd "$copy" && signoff run signoff/tfe_chi2_cut.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff-ci-function -j "$THREADS") > "$function_log" 2>&1 &
+signoff run signoff/tfe.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function \
+    -j "$THREADS" > "$function_log" 2>&1 &
 front_end=$!
-step bench signoff run signoff/tfe.toml --only lock,design,bench --out build/signoff-ci-bench -j "$THREADS"
 
 # RESET AND UNIT TESTS
-# Both releases, one after the other, beside the flow
 reset_log=build/ci-reset-x.log
-(python3 scripts/check_reset_x.py && python3 "$copy/scripts/check_reset_x.py") > "$reset_log" 2>&1 &
+python3 scripts/check_reset_x.py > "$reset_log" 2>&1 &
 reset=$!
 units_log=build/ci-units.log
-(units && cd "$copy" && units) > "$units_log" 2>&1 &
+units > "$units_log" 2>&1 &
 unit_tests=$!
 
 # FLOW TO PLACEMENT
-# Release 1.2, the frozen layout that release 1.3 is patched on
 step flow make place THREADS="$THREADS"
 step early signoff run signoff/tfe.toml --early build/flow/placed.odb --out build/signoff-ci-early -j "$THREADS"
 step floorplan python3 scripts/check_floorplan.py build/flow/placed.odb

@@ -5,7 +5,7 @@ module axi_crossing_tb;
 
   localparam int TIMEOUT_CYCLES = 400;
 
-  localparam logic [31:0] CAPABILITY = {16'd0, 8'd1, 4'd8, 4'(tfe_pkg::LANES)};
+  localparam logic [31:0] CAPABILITY = {16'd0, 8'd2, 4'd8, 4'(tfe_pkg::LANES)};
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] ABORTED = 2'b11;
@@ -103,6 +103,7 @@ module axi_crossing_tb;
   logic [7:0][23:0] plane_variance;
   logic [7:0][2:0]  plane_steps;
   logic [7:0]       plane_axis;
+  logic [23:0]      chi2_cut;
 
   // DESIGN UNDER TEST
   reset_synchronizer u_core_reset (
@@ -208,7 +209,8 @@ module axi_crossing_tb;
     .plane_axis      (plane_axis),
     .map_write       (map_write),
     .map_index       (map_index),
-    .map_data        (map_data)
+    .map_data        (map_data),
+    .chi2_cut        (chi2_cut)
   );
 
   // CHECKING
@@ -539,6 +541,7 @@ module axi_crossing_tb;
   localparam logic [15:0] A_TRACKS_IN = 16'h0028;
   localparam logic [15:0] A_TRACKS_OUT = 16'h002C;
   localparam logic [15:0] A_DROPPED_BEATS = 16'h0030;
+  localparam logic [15:0] A_CHI2_CUT = 16'h0034;
 
   function automatic logic [15:0] plane_address(input int plane, input int offset);
     return 16'h0100 + 16'(plane * 32 + offset * 4);
@@ -556,6 +559,8 @@ module axi_crossing_tb;
     read_expect(A_TRACKS_IN, 32'd0, OKAY);
     read_expect(A_TRACKS_OUT, 32'd0, OKAY);
     read_expect(A_DROPPED_BEATS, 32'h0000_0abc, OKAY);
+    read_expect(A_CHI2_CUT, 32'h007F_FFFF, OKAY);
+    if (chi2_cut !== 24'h7F_FFFF) fail("chi2_cut output at reset");
     for (int plane = 0; plane < 8; plane++) begin
       for (int offset = 0; offset < 5; offset++) begin
         read_expect(plane_address(plane, offset), 32'd0, OKAY);
@@ -593,9 +598,12 @@ module axi_crossing_tb;
       if (plane_steps[plane] !== 3'(plane % 4 + 1) || plane_axis[plane] !== 1'b1) fail("plane control outputs");
     end
     if (plane_variance[7] !== value[23:0]) fail("plane_variance output");
+    write_expect(A_CHI2_CUT, 32'hFF80_0001, OKAY);
+    read_expect(A_CHI2_CUT, 32'h0080_0001, OKAY);
+    if (chi2_cut !== 24'h80_0001) fail("chi2_cut output");
   endtask
 
-  logic [15:0] unmapped[9] = '{16'h0034, 16'h0040, 16'h00FC, 16'h0118, 16'h011C, 16'h0200, 16'h4000, 16'hC000, 16'hFFFC};
+  logic [15:0] unmapped[9] = '{16'h0038, 16'h0040, 16'h00FC, 16'h0118, 16'h011C, 16'h0200, 16'h4000, 16'hC000, 16'hFFFC};
 
   task automatic test_errors();
     logic [1:0] response;
@@ -639,6 +647,7 @@ module axi_crossing_tb;
   task automatic test_running();
     write_expect(A_Z_REFERENCE, 32'd1000, OKAY);
     write_expect(plane_address(1, 0), 32'd500, OKAY);
+    write_expect(A_CHI2_CUT, 32'h0000_4000, OKAY);
     write_expect(A_CONTROL, 32'd1, OKAY);
     if (run !== 1'b1) fail("run output");
     read_expect(A_STATUS, 32'd0, OKAY);
@@ -646,6 +655,7 @@ module axi_crossing_tb;
     write_expect(A_PLANE_COUNT, 32'd4, SLVERR);
     write_expect(A_GRID_SHIFT, 32'h000D_0D0D, SLVERR);
     write_expect(plane_address(1, 0), 32'd600, SLVERR);
+    write_expect(A_CHI2_CUT, 32'd0, SLVERR);
     write_expect(16'h8010, 32'd1, SLVERR);
     write_expect(A_BATCH_IDLE, 32'd5, OKAY);
     read_expect(A_Z_REFERENCE, 32'd1000, OKAY);
@@ -660,6 +670,9 @@ module axi_crossing_tb;
     read_expect(A_STATUS, 32'd2, OKAY);
     write_expect(A_Z_REFERENCE, 32'd2000, SLVERR);
     write_expect(plane_address(7, 4), 32'd2000, SLVERR);
+    write_expect(A_CHI2_CUT, 32'd0, SLVERR);
+    read_expect(A_CHI2_CUT, 32'h0000_4000, OKAY);
+    if (chi2_cut !== 24'h00_4000) fail("chi2_cut output after refused writes");
     stopped_empty = 1'b1;
     batch_running = 1'b0;
     write_expect(A_Z_REFERENCE, 32'd2000, OKAY);

@@ -18,68 +18,58 @@ unit, the supply straps on M8 and M9 on top (`flow/layout_picture.py`).*
 
 ## Releases
 
-| release | commit | state | how it is built |
+| release | commit | state | how it is rebuilt |
 |---|---|---|---|
-| 1.3 | 4775867 (flow of 2ad59b2), with run 015 | signed off but for the clock layers: SIGNOFF PASS on `signoff/tfe_chi2_cut.toml` in the closing run and in the release run (run 015) | `make signoff-1.3`, in a patched copy of this checkout (below) |
-| 1.2 | 94be157, kept whole on this branch | signed off but for the clock layers (runs 010, 011, 011r; rebuilt and signed off again from a depth-1 clone of this branch in runs 013 and 015) | `make signoff-1.2` in this checkout |
+| 2.0 | this branch, in development | open: release 1.3's function in fewer cells and a smaller outline, laid out and signed off from RTL; not yet built (below) | `make signoff` in this checkout |
+| 1.3 | 4775867 (flow of 2ad59b2), with run 015 | **the signed-off release**, but for the clock layers: SIGNOFF PASS on `signoff/tfe_chi2_cut.toml` in the closing run and in the release run (run 015) | at 4775867, `make signoff`: release 1.2 from RTL, then release 1.3 as a functional ECO on its final database in a patched copy of the checkout |
+| 1.2 | 94be157 | signed off but for the clock layers (runs 010, 011, 011r; rebuilt in runs 013 and 015) | at 94be157, `make signoff` |
 
 Release 1.3 adds the register CHI2_CUT (0x0034) and result flag 4, set when a
 track's chi-square is greater than the cut, and raises CAPABILITY's version
-to 2 (`doc/interface.rst`). Release 1.2's layout is frozen, so the change is
-made as a functional ECO on its final database. The checkout holds release
-1.2 whole, so `make` rebuilds its database from this checkout alone, and
-release 1.3 is a copy of it with the patches in `eco/` applied, signed off
-with its own configuration, `signoff/tfe_chi2_cut.toml` (the same locked
-limits, a `[frozen]` table and the patch's goals). `runs/012_chi2_cut_eco.rst`,
-`runs/013_chi2_cut_route.rst` and `runs/014_chi2_cut_reroute.rst` record the
-attempts, and `runs/015_release_1_3.rst` the closing run. State:
+to 2 (`doc/interface.rst`). It was made as a functional ECO on release 1.2's
+frozen final database (`runs/012_chi2_cut_eco.rst` to
+`runs/015_release_1_3.rst`), and its views are the ones handed off. This
+branch now holds release 1.3's RTL, testbench, cases, unit benches, faults
+and flow whole, and `signoff/tfe.toml` judges them, so `make` builds release
+1.3's function from RTL rather than as a patch. The patched copy, the patch
+and its route left the branch with that change; the timing ECO stage, the
+endpoint slack comparison, the stage digests and the held-wire check stay.
 
-- Specification, model (both releases), bench (run `chi2_cut`, 15 of 15
-  bench items, coverage 99.78% lines and 99.36% branches, mutants 29 of 30
-  and 19 of 20), three new faults (23 of 23 caught), the design review's
-  rows R3-1 to R3-3, and the new RTL's synthesis (72,777 cells, 24
-  registers added and none removed).
-- The patch adds 278 cells and moves 52 pins, and no start cell moves. The
-  incremental global route gives its 429 nets guides (0 overflow). Then
-  every signal net is routed again from its guides, because the detailed
-  router checks spacing, corners included, only among the wires that it
-  routes: held untouched wires beside a routed patch gave shorts and corner
-  spacings that it did not report (runs 012 and 013). The clock nets keep
-  their wires, except 63 that are routed too: the 57 with the tree's
-  non-default rule, whose held wires the router misreads at their pins; the
-  4 leaves that take new flops; and 2 leaves whose M2 wires stand at new
-  flops' M2 pins. The tree's cells, places and sinks are release 1.2's. So
-  sign-off's `frozen` keeps `placement` and `clock_tree`, and its
-  `nets_rerouted` counts every net whose wires changed, far beyond the
-  patch's own 429 (56,681).
-- Run 015, the closing run: one `make signoff SIGNOFF_FLAGS=--record` of a
-  depth-1 clone at 4775867, from an empty `build/`, in 3 h 3 min. Release
-  1.2 was built from RTL with all 22 stage digests equal to run 010's and
-  gave SIGNOFF PASS (29 checks). Release 1.3's patch route reached 0
-  markers in 7 iterations (42 min 28 s on 14 threads, 31.2 GB), the timing
-  ECO found nothing to mend, and `signoff/tfe_chi2_cut.toml` gave SIGNOFF
-  PASS with 29 checks, `frozen`, `equiv`, `rtl` and `faults` among them.
-  Its 15 stage outputs equal run 014's table byte for byte
-  (`runs/014_stage_digests.txt`), so two ECO runs from one start (run 014b
-  and run 015, which also rebuilt the start) gave the same final DEF and
-  GDS. The release run, `signoff run signoff/tfe_chi2_cut.toml --release`
-  in the copy on that build, gave SIGNOFF PASS with 31 checks, `lock` and
-  `record` (20 of 20 figures against the `--record` rows) among them.
-- Every own check of release 1.3 passes but the listed clock layers (25
-  segments, no worse than release 1.2's): clock tree, scan shift, reset,
-  views, pin table, bit slices, floorplan, Vt share, crossing, and every
-  endpoint's slack against release 1.2's by name (each move beyond 2 ps
-  named with its cause, none negative).
-- The `make signoff` target ends with an error because of that listed
-  miss, in both releases; the `signoff` command's verdict is SIGNOFF PASS
-  for both.
+The testbench and its cases are locked at release 1.3's. A sign-off from
+release 1.2's commit (94be157, or release 1.2's half of `make signoff` at
+4775867) therefore fails its `lock` check, because its bench is release
+1.2's. Release 1.3's sign-off at 4775867 runs in the patched copy, whose
+bench equals the locked one.
+
+Release 2.0 is an area-recovery derivative of release 1.3: the same
+function bit for bit, with the same clocks, modes, ports, macros, three
+lanes and targets, in fewer cells and an outline derived again from its own
+area. State:
+
+- The tree holds release 1.3's design; CI passes on it. No layout of it has
+  been built from RTL yet.
+- Open: the analysis of where the cells go, the changes and their review,
+  the RTL, the new outline and floorplan, the layout and its sign-off.
+
+The rest of this file describes release 1.3 as signed off in run 015, unless
+a paragraph names release 2.0.
 
 ![release 1.3, run 015: the patch's 278 cells in magenta over release 1.2's layout](runs/layout_015_patch.png)
 
 *Release 1.3's final database from run 015 (commit 4775867): the patch's
 278 cells drawn enlarged in magenta over release 1.2's placement, coloured
-by unit as above (`make patch-picture`, `flow/layout_picture.py` with the
-copy's mark option). The picture is byte-identical to run 014's.*
+by unit as above. The picture is byte-identical to run 014's.*
+
+Run 015, the closing run of release 1.3, was one `make signoff
+SIGNOFF_FLAGS=--record` of a depth-1 clone at 4775867, from an empty
+`build/`, in 3 h 3 min. Release 1.2 was built from RTL with all 22 stage
+digests equal to run 010's and gave SIGNOFF PASS (29 checks). Release 1.3's
+patch route reached 0 markers in 7 iterations, the timing ECO found nothing
+to mend, and `signoff/tfe_chi2_cut.toml` gave SIGNOFF PASS with 29 checks,
+`frozen`, `equiv`, `rtl` and `faults` among them. The release run gave
+SIGNOFF PASS with 31 checks, `lock` and `record` among them. Every own check
+of release 1.3 passes but the listed clock layers (25 segments, no worse
+than release 1.2's).
 
 Release 1.2 is **not signed off at every target** either: it misses the clock layers, as release 1.3 does. The `signoff`
 command gives SIGNOFF PASS with 29 checks on its ECO's final database (run
@@ -98,7 +88,8 @@ missed the clock tree's targets.
 
 ## Targets and measured results
 
-The table is release 1.3's. Figures are from run 015, one `make signoff
+The table is release 1.3's, the signed-off release. Release 2.0 has no
+figures yet. Figures are from run 015, one `make signoff
 SIGNOFF_FLAGS=--record` of a depth-1 clone with an empty `build/` at commit
 4775867 (`runs/015_release_1_3.rst`, `runs/signoff.csv` rows
 `tfe_chi2_cut`), on release 1.3's final database, unless the row says
@@ -144,7 +135,7 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
 
 ## Open items
 
-- The patch route holds 970 clock nets' wires. The router checks them as
+- Release 1.3's patch route (at 4775867) held 970 clock nets' wires. The router checks them as
   regular wires, but it marks what it misreads on the 57 non-default clock
   nets, which it therefore routes, and it is not known to check every rule
   against a held wire: `eco/check_held_wires.py` counts corners and new
@@ -152,12 +143,12 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
   A fault that it finds is not mended in the flow: a windowed reroute of
   the two nets of a corner, tried once, stopped on DRT-0255 at held clock
   nets, as in run 012a.
-- The patch's access points for a master or class that the start database
-  lacks come from pin access in a scratch session. The session gives no
+- Release 1.3's patch took its access points for a master or class that the start database
+  lacks from pin access in a scratch session. The session gives no
   vias, so each point reached from above takes the kit's one fixed via above
   its layer. This patch used it for two classes of AND4x2 only; a master
   absent from the start was not tried.
-- The pin comparison of release 1.3 has not been seen to fail. The
+- Release 1.3's pin comparison (at 4775867) was not seen to fail. The
   endpoint slack scripts agreed with sign-off's own slack at every endpoint
   of release 1.2's final database to 0.0001 ps; after a full signal reroute
   they name as cause the first changed net on a path, which is not always
@@ -220,16 +211,16 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
 | path | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `kernel_rom.sv` and `kernel_table_pkg.sv` are generated by `model/generate_rom.py` |
-| `model/` | bit-exact Python model of both releases (`model/release.py`), double-precision reference, kernel ROM generator and cycle model of the ROM |
+| `model/` | bit-exact Python model (`model/release.py` keeps release 1.2's settings beside release 1.3's), double-precision reference, kernel ROM generator and cycle model of the ROM |
 | `tb/` | self-checking top-level testbench and the behavioural models of the two macros and the clock gate |
-| `tests/` | model tests (pytest), unit benches, the four-state reset simulation, release 1.2's bench cases in `tests/cases/` with their generator `tests/make_cases.py`, the faults that sign-off plants (`tests/faults/`), the crossing's formal proof (`tests/formal/`) and the inputs that the clock layer and endpoint slack checks were seen to fail on; release 1.3's case and faults are in `eco/bench.patch` |
+| `tests/` | model tests (pytest), unit benches, the four-state reset simulation, the bench cases in `tests/cases/` with their generator `tests/make_cases.py`, the faults that sign-off plants (`tests/faults/`), the crossing's formal proof (`tests/formal/`) and the inputs that the clock layer and endpoint slack checks were seen to fail on |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the project's Tcl flow on Yosys and OpenROAD, one script per stage; `bitslice.tcl` is also the slice placement script handed to the top level (`doc/integration.rst`); `load_estimates.py` compares global-route and extracted loads; `layout_picture.py` draws the picture above |
 | `scripts/` | the project's own checks (floorplan and scan targets, bit-slice placement, SLVT share, reset X, clock insertion delay and skew with the estimate beside sign-off, clock guides at global route, clock layers, hand-off views), the crossing's arrival report, the clock wire measurement, the ECO's paths beside sign-off's, the stage digests and the pin table generator |
-| `signoff/` | sign-off configurations (`tfe.toml` for release 1.2, with the faults, and `tfe_chi2_cut.toml` for release 1.3, which adds the frozen table, the patch's targets and faults), the locked limits and `pending`, which lists what is not met yet (the clock layers and the patch's route) |
+| `signoff/` | the sign-off configuration `tfe.toml` with the faults, the locked limits and `pending`, which lists what is not met yet |
 | `doc/` | specification (`specification.rst`, `interface.rst`, `algorithm.rst`, `schedule.rst`), the design review, `verification.rst`, which lists every check and the input it was seen to fail on, and `integration.rst`, the notes for the top level that places 32 copies, with its pin table in `generated/pins.rst` (written by `scripts/pin_table.py`) |
-| `eco/` | release 1.3's functional ECO: the patches to the checkout (`rtl.patch`, `bench.patch`, `flow.patch`), the patch script `chi2_cut.tcl` with the masters it may place, the incremental route and legalization that it shares with the timing ECO, the access points of new masters, the synthesis comparison, `eco.mk`, which makes the copy, and `release.mk`, which runs release 1.3's stages in it |
-| `runs/` | the runs table, a record of each run that decided something and run 010's stage digests, which a rebuild of release 1.2 must equal |
+| `eco/` | the incremental route and legalization of the timing ECO (`eco_route.tcl`, `eco_place.tcl`), which can also route every signal net again after a functional patch, and the tools that release 1.3's patch used and a later functional ECO can use: the held-wire check, access points for new masters, the synthesis comparison and the router's marker table |
+| `runs/` | the runs table, a record of each run that decided something, and the stage digests of run 010 (release 1.2) and run 014 (release 1.3's patch) |
 
 ## Tools
 
@@ -246,12 +237,11 @@ The test command, which `.ci/run` calls after installing what it needs, is
 
     make ci
 
-It runs the model tests, makes release 1.3's copy (below) and runs
-`signoff run signoff/tfe_chi2_cut.toml --only lock,design,bench,coverage,mutants`
-there, runs release 1.2's lock, design and bench (`signoff run signoff/tfe.toml --only lock,design,bench`),
-the four-state reset simulation and the unit benches of both releases, and on
-release 1.2 the flow through global placement, `signoff run --early` on the
-placed database and the floorplan, bit-slice and SLVT checks.
+It runs the model tests, `signoff run signoff/tfe.toml --only
+lock,design,bench,coverage,mutants`, the four-state reset simulation, the
+unit benches, and the flow through global placement with `signoff run
+--early` on the placed database and the floorplan, bit-slice and SLVT
+checks.
 
 Other targets:
 
@@ -261,7 +251,7 @@ Other targets:
 | `make place` | floorplan, power grid, scan substitution and placement |
 | `make model` | regenerates the kernel ROM and its report |
 | `make test` | model, unit and reset tests |
-| `make signoff` | both releases, `make signoff-1.2` and then `make signoff-1.3` (below) |
+| `make signoff` | every stage to the ECO's final database, the sign-off run on `signoff/tfe.toml` in `build/signoff/tfe`, the own checks and the views in `build/views` |
 | `make eco` | sign-off timing on the final database, then the ECO on its parasitics (Vt swaps for slew, port-register clock arrival, setup and hold, and a buffer where a swap cannot mend a slew or capacitance miss, routed in a window around the changed nets with each swapped cell routed as its original master), finished as `eco_final`; it writes its worst paths to `build/backend/eco_paths.tsv`, which `make signoff` sets beside sign-off's |
 | `make load-estimates` | compares the loads that repair saw on global routes with sign-off's extracted loads, net by net |
 | `make check-clock-tree` | insertion delay and skew of the clock tree on the flow's estimate (the clock-tree stage writes the same to `clock_tree_estimate.txt`, and `make signoff` measures them on sign-off's parasitics and sets the two side by side) |
@@ -275,77 +265,8 @@ Other targets:
 `ln -s /var/cache/tfe-build build`); every result in it is rebuilt by `make`
 from committed files.
 
-### Release 1.2
-
-The checkout's `rtl/`, `tb/`, `constraints/`, `flow/`, `design.json`,
-`signoff/tfe.toml` and the Makefile's stage rules are those of 94be157, so
-release 1.2 is built here as run 010 built it:
-
-| command | result |
-|---|---|
-| `make eco` | the final database, `build/backend/eco_final.odb` |
-| `make start` | its 22 stage outputs held to run 010's table (`runs/010_stage_digests.txt`); the result is `build/release-1.3/start.txt`, which every stage of release 1.3 waits for |
-| `make signoff-1.2` | the sign-off run on `signoff/tfe.toml` in `build/signoff/tfe`, the own checks and the views in `build/views` |
-
-Run 010's `make signoff` of a fresh clone took 1 h 29 min, the sign-off run
-with its faults about 15 min of it (`doc/integration.rst`). Run 015's `make
-signoff` of both releases took 3 h 3 min: release 1.2 to its final database
-76 min, its sign-off and own checks 21 min, release 1.3's stages 56 min and
-its sign-off and own checks 29 min.
-
-### Release 1.3
-
-Release 1.3 is built in a copy of the checkout, `build/release-1.3/src`.
-`make eco-copy` writes it from the checkout's files without `build/`, listed
-without git so that a source archive serves too, and applies three patches
-with no fuzz:
-
-| patch | what it changes |
-|---|---|
-| `eco/rtl.patch` | `rtl/` |
-| `eco/bench.patch` | `tb/`, `design.json`, the case `tests/cases/chi2_cut.hex` and its generator, the AXI unit bench and the faults (three new ones and `result_ready_registered`) |
-| `eco/flow.patch` | `flow/eco.tcl` (its start database, and the windowed route of its buffers in `eco/eco_route.tcl`), `flow/backend.mk` (`ROUTED` and the configuration of the timing before the ECO), `flow/views.mk` (`compare-pins`) and `flow/layout_picture.py` (the patch's mark) |
-
-Release 1.3's stages run in the copy with `eco/release.mk`, so the scripts'
-relative paths (`build/backend`, `flow/setup.tcl`) name the copy's files, and
-its build lies in `build/release-1.3/src/build`. The patch starts from
-release 1.2's `build/backend/eco_final.odb` once `make start` has passed.
-From the checkout:
-
-| command | result, in `build/release-1.3/src/build` |
-|---|---|
-| `make compare-synthesis` | the new RTL's synthesis (`flow/synth.v`) and its registers against release 1.2's (`backend/synthesis_changes.txt`) |
-| `make patch` | the access points of the patch's masters, then `eco/chi2_cut.tcl` on release 1.2's final database (`backend/patched.odb`) |
-| `make route-patch` | every signal net routed again from its guides on the patched placement, with the clock nets' wires held but for the 57 with the tree's non-default rule and those that the held-wire check names, then filled (`eco/route_patch.tcl`, `eco/eco_route.tcl`; `backend/routed.odb`); `eco/check_held_wires.py` before and after it |
-| `make release-1.3` | sign-off timing of the routed patch, the timing ECO from it and its finish (`backend/eco_final.odb`) |
-| `make signoff-1.3` | the sign-off run on `signoff/tfe_chi2_cut.toml` (`signoff/tfe_chi2_cut`) and the own checks, which hold the patch to release 1.2's build, bit-slice sites, tree estimate, clock layers, pin table and endpoint slack |
-| `make compare-pins`, `make compare-slack`, `make patch-picture` | the pin table against release 1.2's; every endpoint's setup and hold slack at SS and FF in both modes against release 1.2's sign-off run, with the cause of every move over 2 ps outside the patch's reach; the layout picture with the patch's cells marked |
-
-`make signoff` runs release 1.2 first, because release 1.3's endpoint slack
-is compared with release 1.2's sign-off timing, and then release 1.3's
-build and sign-off, one after the other, since the patch route needs about
-31 GB alone. `SIGNOFF_FLAGS` goes to both
-sign-off runs. With `--record`, release 1.3's figures go into
-`runs/signoff.csv` under its configuration's name, `tfe_chi2_cut`, beside
-release 1.2's rows under `tfe`. Sign-off's own commands for release 1.3 run
-in the copy, for example
-
-    cd build/release-1.3/src && signoff run signoff/tfe_chi2_cut.toml --only faults
-
-where `lock` is not applicable: its files lie outside the copy, and it is
-checked on the checkout with `signoff run signoff/tfe_chi2_cut.toml --only lock`.
-
-A change to release 1.3 is made in the copy and written back with
-`make eco-patches`, which writes the three patches from it. `make eco-copy`
-refuses to refresh a copy whose patched paths hold edits that no patch has
-yet. In run 015, release 1.3's synthesis and access points took 2.7 min,
-the patch 17 s, the patch route 43.5 min with a peak of 31.2 GB (it routes
-every signal net again and runs alone), the timing before the ECO 7 min and
-the ECO with its finish 2 min. The thread counts are fixed (4 for the stages, 14 for detailed
-routing and for the patch route, 8 for the timing ECO's router), and a build
-of one commit on this machine repeats byte for byte at every stage of
-release 1.2; `build/backend/stage_digests.txt` holds the digests to compare.
-Release 1.3's stages have digests too (`--stages release-1.3`): two ECO
-runs of this flow from the same start were byte-identical at all 15 of them,
-through the final DEF and GDS (runs 014 and 014b), and run 015's closing
-run, which rebuilt the start too, gave the same 15 (`runs/014_stage_digests.txt`).
+Run 010's `make signoff` of release 1.2 from a fresh clone took 1 h 29 min,
+the sign-off run with its faults about 15 min of it. The thread counts are
+fixed (4 for the stages, 14 for detailed routing, 8 for the timing ECO's
+router), and a build of one commit on this machine repeats byte for byte at
+every stage; `build/backend/stage_digests.txt` holds the digests to compare.
