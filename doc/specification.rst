@@ -389,7 +389,10 @@ The outline is frozen at RTL freeze (``runs/006_first_full_pass.rst``):
      - 1.600; 54% of the core for the synthesized cells after scan
        substitution and the ten macros
 
-``scripts/check_floorplan.py`` holds every database to this outline.
+The floorplan stage takes this core from ``frozen_core`` in
+``flow/config.tcl`` rather than from the synthesized area, so release 1.3's
+24 added flops leave it unchanged, and ``scripts/check_floorplan.py`` holds
+every database to it.
 
 The regions below are the plan's, at the estimated outline. The flow places
 them relative to the core's edges, so the field cluster stays flush with the

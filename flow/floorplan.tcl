@@ -29,8 +29,13 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-puts [format "Core: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
+puts [format "Core: cells %.0f um2, macros %.0f um2, derived core %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height]
+if {[llength $frozen_core]} {
+    lassign $frozen_core core_width core_height
+    puts [format "Core: frozen at %.3f x %.3f um, %.1f%% used" $core_width $core_height \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
