@@ -36,7 +36,7 @@ endef
 # SYNTHESIS
 synth: $(FLOW)/synth.v
 
-$(FLOW)/synthesis.stamp: design.json $(RTL) flow/config.tcl flow/synthesis.tcl FORCE
+$(FLOW)/synthesis.stamp: design.json $(RTL) flow/config.tcl flow/synthesis.tcl flow/adder_map.v FORCE
 	$(digest)
 
 $(FLOW)/synth.v: $(FLOW)/synthesis.stamp

@@ -40,19 +40,30 @@ opt_clean -purge
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
 
+# FULL ADDERS
+# Three-input sum and majority pairs go to the kit's full-adder cell, about half the area of the XNOR and
+# majority cells that ABC would use. The kit's own adder map inverts the outputs, and gave 1,954 more cells
+# than inverting the inputs (flow/adder_map.v).
+extract_fa -fa
+techmap -map flow/adder_map.v
+techmap
+opt -fast -purge
+
 # FLOPS
 dfflibmap -liberty $dff_lib {*}$dont_use_args
 opt
 setundef -zero
 
 # MAPPING
+# ABC does not buffer: with one fixed load for every pin its buffers were a third of the inverters and
+# buffers of release 1.3, and placement's repair buffers each net on its placed wire.
 set constraints [open $build_dir/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load"
 close $constraints
 
 set round "&st;&syn2;&if,-g,-K,6;&synch2;&nf"
-set abc_script "+&get,-n;&st;&dch;&nf;$round;$round;$round;$round;$round;&put;buffer,-c;topo;stime,-c;upsize,-c;dnsize,-c"
+set abc_script "+&get,-n;&st;&dch;&nf;$round;$round;$round;$round;$round;&put;topo;stime,-c;upsize,-c;dnsize,-c"
 abc -script $abc_script -D $abc_delay_target -constr $build_dir/abc.constr {*}$lib_args {*}$dont_use_args
 
 # CLEAN UP
