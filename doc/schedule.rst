@@ -93,7 +93,8 @@ schedule uses these latencies exactly, with no slack in either direction.
    * - interpolator components, started at t
      - t + 7, t + 8, t + 9, next start at t + 3 or later
    * - register file written at w
-     - readable at w (write-to-read bypass)
+     - readable by an operation issued at w, whose operand cycle w + 1
+       selects the entry after the write
    * - store read at t
      - M0 to M3 and H usable by an operation issued at t + 1, or written to
        the register file (source M) at t + 2

@@ -57,11 +57,13 @@ behind wrappers.
    * - register file
      - ``register_file``
      - core
-     - 16 x 24-bit flops, 8 read and 4 write ports, write-to-read bypass
+     - 16 x 24-bit flops, 8 read and 4 write ports, one-hot read address
+       registered, entry selected in the operand cycle
    * - MAC lane
      - ``mac_lane`` (x ``LANES``)
      - core
-     - radix-4 Booth 24 x 24 multiplier with 4:2 compressors, 48-bit
+     - radix-4 Booth 24 x 24 multiplier with 4:2 compressors, the first
+       row of them ahead of the Booth-stage registers, 48-bit
        accumulator, round half-up and saturate
    * - divide and square root
      - ``divide_sqrt``
@@ -84,7 +86,8 @@ behind wrappers.
    * - configuration
      - ``config_registers``
      - core
-     - register map, plane table, field-map write staging, counters
+     - register map, plane table, a clock gate per register, field-map
+       write staging, counters
    * - AXI slave
      - ``axi_slave``
      - cfg
@@ -323,10 +326,13 @@ without it under drift and with resets of seven ``clk_core`` edges, and
 proves the RTL in both cases, with two bounds of its properties loosened.
 
 Clock gates (``clock_gate``, around the kit's ``ICGx1_ASAP7_75t_R``) stop the
-idle lanes, the divider, the interpolator's corner registers and the
-configuration register groups. The synchronized reset of the domain is ORed
-into every enable, so every flop behind a gate sees its reset, and
-``scan_en`` is the test enable.
+idle lanes, the divider, the interpolator's corner registers and every
+configuration register. The synchronized reset of the domain is ORed into
+every enable, so every flop behind a gate sees its reset, and ``scan_en`` is
+the test enable. The configuration unit has 55 gates, one for each of the 48
+plane registers, the five geometry registers, CHI2_CUT and GRID_SHIFT with
+PLANE_COUNT. Each register loads the access data, or its reset value in
+reset, whenever its gate is open, so it needs no hold multiplexer.
 
 There are two modes.
 
@@ -393,6 +399,67 @@ The floorplan stage takes this core from ``frozen_core`` in
 ``flow/config.tcl`` rather than from the synthesized area, so release 1.3's
 24 added flops leave it unchanged, and ``scripts/check_floorplan.py`` holds
 every database to it.
+
+Release 2.0 sizes
+-----------------
+
+Release 2.0 keeps release 1.3's function, latencies, ports, macros and three
+lanes in fewer cells. Release 1.3's synthesis has 72,777 cells and 8,853 um2
+of standard cells (``runs/016_area.rst``). Most of the excess was in the
+mapping, not in the structure, so most of the saving comes from synthesis:
+
+* every full adder (a three-input sum and its majority) is mapped to the
+  kit's ``FAx1`` cell, fed with inverted inputs, instead of two XNOR cells
+  and a majority cell;
+* ABC no longer buffers. Its one fixed load per pin gave about a tenth of
+  the netlist's cells as buffers, and placement's repair buffers each net on
+  its placed wire instead;
+* every unit but the divider is mapped in one pass. In unit trials the five
+  restructuring rounds took the interpolator's worst path from 250 to 94 ps of slack and
+  added 18% to its cells, while the divider's operand paths need them.
+
+Three RTL changes remove logic that the structure does not need, and none
+changes a latency:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - change
+   * - register file
+     - The eight read addresses are registered one-hot (128 flops in place of
+       192 read-data flops), and the entry is selected from them in the
+       operand cycle. The entries then already hold every write of the read
+       cycle, so the write-to-read bypass goes. The register file and the
+       operand network both select in the operand cycle.
+   * - configuration
+     - one clock gate per register, as above, in place of one per group
+       with a hold multiplexer on every bit
+   * - MAC lane
+     - The first row of 4:2 compressors moves ahead of the Booth-stage
+       registers, which then hold 4 rows instead of 6. The stage boundaries
+       of the multiply stay where they are.
+
+The trial synthesis 016f of these changes has 49,622 cells and 6,594 um2 of
+standard cells, 32% and 26% below release 1.3. The plan's size for
+release 2.0 is its synthesized count at RTL freeze, and ``signoff/tfe.toml``
+holds it to at most 52,000 cells.
+
+The outline is derived as before, from the standard-cell area after scan
+substitution and the 6,180 um2 of macros, at 54% and 1.6:1. With the trial's
+area and its 6,162 flops at 0.073 um2 more each as scan flops, that is about
+(7,043 + 6,180) / 0.54 = 24,490 um2, a core of about 197.9 x 123.7 um and a
+die of about 200.1 x 125.9 um, 14% below release 1.3's. The figures are
+estimates until RTL freeze, where the flow derives the outline once and
+``frozen_core`` fixes it.
+
+The floorplan keeps its regions relative to the core's edges. At a core
+height of 123.7 um the two rows of field banks (42.0 um each with 2 um
+halos) leave about 35 um between them for the interpolator, against 45 um
+now, and the east edge keeps the result pins between the two rows (y 50 to
+76 of the core, with 44 to 79 free). The context banks (33.6 um) stay at y
+40 and 88 on the west edge with the track pins between them.
 
 The regions below are the plan's, at the estimated outline. The flow places
 them relative to the core's edges, so the field cluster stays flush with the
