@@ -64,11 +64,6 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 # ABC maps half the cells to SLVT when offered, so SLVT is left to timing repair
 set synthesis_dont_use [concat $dont_use *_ASAP7_75t_SL]
 
-# Logic depth target for ABC: the core period less setup uncertainty, over the 5% late derate
-set core_period 1176
-set setup_uncertainty 35
-set late_derate 1.05
-set abc_delay_target [expr {int(($core_period - $setup_uncertainty) / $late_derate)}]
 set abc_driver BUFx2_ASAP7_75t_$primary_vt
 set abc_load 3.9
 

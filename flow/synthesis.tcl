@@ -62,9 +62,24 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load"
 close $constraints
 
+# One mapping pass for every unit but the divider. The five restructuring rounds cost the field interpolator 18%
+# more cells and 156 ps of slack (runs/016_area.rst); the divider keeps them, because one pass takes 100 ps
+# from its operand paths, which close at 21 ps after routing. The scripts take no delay target: ABC's mapper
+# reads one only as {D} in a script, and release 1.3's five rounds ran without it too.
+set sizing "&put;topo;stime,-c;upsize,-c;dnsize,-c"
 set round "&st;&syn2;&if,-g,-K,6;&synch2;&nf"
-set abc_script "+&get,-n;&st;&dch;&nf;$round;$round;$round;$round;$round;&put;topo;stime,-c;upsize,-c;dnsize,-c"
-abc -script $abc_script -D $abc_delay_target -constr $build_dir/abc.constr {*}$lib_args {*}$dont_use_args
+set single_pass "+&get,-n;&st;&dch;&nf;$sizing"
+set restructured "+&get,-n;&st;&dch;&nf;$round;$round;$round;$round;$round;$sizing"
+set restructured_units {divide_sqrt}
+foreach module [concat [tee -q -s result.string select -list-mod A:keep_hierarchy] $top] {
+    set script $single_pass
+    if {[lindex [split $module \$] 0] in $restructured_units} {
+        set script $restructured
+    }
+    yosys cd $module
+    abc -script $script -constr $build_dir/abc.constr {*}$lib_args {*}$dont_use_args
+    yosys cd
+}
 
 # CLEAN UP
 opt_clean -purge

@@ -53,3 +53,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 016b,c0a8606,synthesis without ABC's buffer pass (trial): placement,0.18,0,,,,69359,,65353 cells after synthesis; repair inserted 3211 buffers where it inserted 773 (runs/016_area.rst)
 016c,c0a8606,synthesis without ABC's buffer pass and with full-adder cells (trial): synthesis to finish,103.4,0,-23.6,0,0,64900,,60763 cells after synthesis with 2764 FAx1; placed WNS -0.64 ps; detailed route 0 violations; stitch to finish 51 min; 28.0 GB; post-route hold before the ECO as in release 1.2
 016d,c0a8606,full-adder cells through the kit's adder map (trial): synthesis,,,,,,,,62717 cells after synthesis (units summed); the inverted-input map gave 1954 fewer
+016e,1dba251,synthesis mapped in one pass for every unit but the divider (trial of the flow now committed): placement,0.05,0,,,,55397,,52605 cells after synthesis and 6944 um2 of standard cells; repair inserted 2339 buffers; 50% of release 1.3's frozen core
+016f,1dba251,016e with the trial RTL of the register file; configuration registers and MAC lane: synthesis,,,,,,,,49622 cells after synthesis; 6594 um2 of standard cells; 6162 flops (the specification's estimate for release 2.0)
