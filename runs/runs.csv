@@ -51,7 +51,7 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 015,4775867,closing run from a depth-1 clone: release 1.2 rebuilt (22 digests equal run 010) and signed off; release 1.3 patched (every signal net and 63 clock nets routed again; 0 markers in 7 iterations; 42 min 28 s on 14 threads; 31.2 GB) and signed off; release run,13.0,0,4.2,0,0,79145,10178,SIGNOFF PASS tfe (29) and tfe_chi2_cut (29) in make signoff --record; release run SIGNOFF PASS (31; lock 1 of 1; record 20 of 20); frozen 7 of 7 (278 added; 0 moved; 56681 nets rerouted); 15 release 1.3 digests equal run 014; own checks pass but clock layers (25; no worse than the start) (runs/015_release_1_3.rst)
 016a,c0a8606,release 1.3 from RTL in the development build: synthesis to global route,-0.34,-0.34,,,,73883,,72777 cells after synthesis; placed WNS -0.34 ps; stopped at global route: scripts/check_clock_guides.py failed on one leaf (79.8 um of guides for a 32.5 um pin box)
 016b,c0a8606,synthesis without ABC's buffer pass (trial): placement,0.18,0,,,,69359,,65353 cells after synthesis; repair inserted 3211 buffers where it inserted 773 (runs/016_area.rst)
-016c,c0a8606,synthesis without ABC's buffer pass and with full-adder cells (trial): synthesis to finish,103.4,0,-23.6,0,0,64900,,60763 cells after synthesis with 2764 FAx1; placed WNS -0.64 ps; detailed route 0 violations; stitch to finish 51 min; 28.0 GB; post-route hold before the ECO as in release 1.2
-016d,c0a8606,full-adder cells through the kit's adder map (trial): synthesis,,,,,,,,62717 cells after synthesis (units summed); the inverted-input map gave 1954 fewer
+016c,c0a8606,synthesis without ABC's buffer pass and with full-adder cells (trial): synthesis to finish,103.4,0,-23.6,0,0,64900,,60703 cells after synthesis with 2764 FAx1; placed WNS -0.64 ps; detailed route 0 violations; stitch to finish 51 min; 28.0 GB; post-route hold before the ECO as in release 1.2
+016d,c0a8606,full-adder cells through the kit's adder map (trial): synthesis,,,,,,,,62657 cells after synthesis; the inverted-input map gave 1954 fewer
 016e,1dba251,synthesis mapped in one pass for every unit but the divider (trial of the flow now committed): placement,0.05,0,,,,55397,,52605 cells after synthesis and 6944 um2 of standard cells; repair inserted 2339 buffers; 50% of release 1.3's frozen core
 016f,1dba251,016e with the trial RTL of the register file; configuration registers and MAC lane: synthesis,,,,,,,,49622 cells after synthesis; 6594 um2 of standard cells; 6162 flops (the specification's estimate for release 2.0)
