@@ -46,10 +46,27 @@ function bit for bit, with the same clocks, modes, ports, macros, three
 lanes and targets, in fewer cells and an outline derived again from its own
 area. State:
 
-- The tree holds release 1.3's design; CI passes on it. No layout of it has
-  been built from RTL yet.
-- Open: the analysis of where the cells go, the changes and their review,
-  the RTL, the new outline and floorplan, the layout and its sign-off.
+- Closed: the tree holds release 1.3's design, and CI passes on it (9 of 9
+  at c0a8606 and at 1dba251). The floorplan takes the frozen core from
+  `flow/config.tcl` until release 2.0's RTL freeze.
+- Closed: where the cells go (`runs/016_area.rst`). Most of release 1.3's
+  excess was in the mapping. The synthesis now maps full adders to the
+  kit's `FAx1` cell, leaves buffering to placement's repair and maps every
+  unit but the divider in one pass, which takes release 1.3's RTL from
+  72,777 to 52,605 cells and from 8,853 to 6,944 um2 of standard cells
+  (trial 016e, placed at +0.05 ps with 55,397 cells). Trial 016c of the
+  first two changes was routed with 0 violations.
+- Closed: the changes are in the specification (`doc/specification.rst`,
+  Release 2.0 sizes): three RTL changes without latency changes (register
+  file read select in the operand cycle, a clock gate per configuration
+  register, the lane's first 4:2 row ahead of the Booth-stage registers).
+  With them trial 016f has 49,622 cells and 6,594 um2, and the outline is
+  estimated at a core of 197.9 x 123.7 um. The plan's size is held to
+  52,000 cells.
+- Open: the review of the changes, their RTL and tests, the new outline
+  and floorplan, the layout, its sign-off and the closing run. Figures
+  above are from synthesis and placement trials in scratch copies, not
+  from a closing run.
 
 The rest of this file describes release 1.3 as signed off in run 015, unless
 a paragraph names release 2.0.
