@@ -93,6 +93,12 @@ to = ["u_config_crossing.response_data[*]_reg", "u_config_crossing.response_erro
 reason = """read data and error are loaded in clk_core before the acknowledge rises and held until the request \
 falls; clk_cfg takes them only on response_take, which follows from the synchronized acknowledge"""
 
+# SIZE
+# Release 2.0's planned size, the estimate of trial synthesis 016f with about 5% to spare (doc/specification.rst)
+[[goal]]
+figure = "synth_cells"
+max = 52000
+
 # FAULTS
 # Each patch takes one fix of the design review out of the RTL, and the named run must fail on it
 
