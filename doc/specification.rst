@@ -329,10 +329,12 @@ Clock gates (``clock_gate``, around the kit's ``ICGx1_ASAP7_75t_R``) stop the
 idle lanes, the divider, the interpolator's corner registers and every
 configuration register. The synchronized reset of the domain is ORed into
 every enable, so every flop behind a gate sees its reset, and ``scan_en`` is
-the test enable. The configuration unit has 55 gates, one for each of the 48
-plane registers, the five geometry registers, CHI2_CUT and GRID_SHIFT with
-PLANE_COUNT. Each register loads the access data, or its reset value in
-reset, whenever its gate is open, so it needs no hold multiplexer.
+the test enable. The configuration unit has a gate for each of its 48 plane
+registers and for PLANE_COUNT, Z_REFERENCE, GRID_ORIGIN_X, GRID_ORIGIN_Y,
+GRID_ORIGIN_Z, GRID_SHIFT and CHI2_CUT, 55 in all, beside the gates of its
+control and staging registers (57 in the unit). Each register loads the
+access data, or its reset value in reset, whenever its gate is open, so it
+needs no hold multiplexer.
 
 There are two modes.
 

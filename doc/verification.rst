@@ -67,8 +67,9 @@ Each runner builds its benches with Verilator and compares every result with
    * - ``tests/unit/run_memory_units.py``
      - ``field_interpolator`` (1,800 components), ``register_file``,
        ``context_store``
-     - a rounding constant off by one, the bypass removed, a read register
-       that does not hold
+     - a rounding constant off by one, a register file that selects the
+       entry before a write of the read cycle lands (fails at cycle 2), a
+       read register that does not hold
    * - ``tests/unit/run_periphery_units.py``
      - AXI slave, crossing and registers (CHI2_CUT included) with resets of
        each domain at 24 offsets; the track parser against a reference parser

@@ -80,6 +80,8 @@ module config_registers
   localparam logic [2:0] PLANE_STEPS_RESET = 3'd1;
   localparam logic [23:0] CHI2_CUT_RESET = 24'h7F_FFFF;
 
+  localparam int GEOMETRY_REGISTERS = 7;    // PLANE_COUNT to GRID_SHIFT, CHI2_CUT
+
   localparam logic [31:0] CAPABILITY = {16'd0, 8'(VERSION), 4'(CONTEXTS), 4'(LANES)};
 
   // address fields
@@ -143,8 +145,10 @@ module config_registers
   logic        stopped_and_empty;
 
   logic        control_clock;
-  logic        geometry_clock;
+  logic [GEOMETRY_REGISTERS-1:0] geometry_clock;    // in geometry_select order
   logic        staging_clock;
+  logic [GEOMETRY_REGISTERS-1:0] geometry_select;
+  logic [23:0] load_data;         // access data, or zero in reset
 
   // ADDRESS DECODE
   assign global_page = (access_address[15:6] == 10'd0) && (access_address[5:2] <= REG_CHI2_CUT);
@@ -242,57 +246,61 @@ module config_registers
     end
   end
 
-  // GEOMETRY GROUP
-  clock_gate u_geometry_gate (
-    .clk         (clk_core),
-    .enable      (geometry_write || reset_core),
-    .test_enable (scan_en),
-    .gated_clock (geometry_clock)
-  );
+  // GEOMETRY REGISTERS
+  // Every register below has its own clock gate, which the reset also opens, and loads the access
+  // data or its reset value. No register then needs a hold multiplexer.
+  assign load_data = reset_core ? 24'd0 : access_data[23:0];
 
-  always_ff @(posedge geometry_clock) begin
-    if (reset_core) begin
-      plane_count_q <= PLANE_COUNT_RESET;
-      z_reference_q <= 24'd0;
-      grid_origin_x_q <= 24'd0;
-      grid_origin_y_q <= 24'd0;
-      grid_origin_z_q <= 24'd0;
-      grid_shift_x_q <= GRID_SHIFT_RESET;
-      grid_shift_y_q <= GRID_SHIFT_RESET;
-      grid_shift_z_q <= GRID_SHIFT_RESET;
-      chi2_cut_q <= CHI2_CUT_RESET;
-    end else begin
-      case (global_index)
-        REG_PLANE_COUNT: begin
-          plane_count_q <= access_data[3:0];
-        end
-        REG_Z_REFERENCE: begin
-          z_reference_q <= access_data[23:0];
-        end
-        REG_GRID_ORIGIN_X: begin
-          grid_origin_x_q <= access_data[23:0];
-        end
-        REG_GRID_ORIGIN_Y: begin
-          grid_origin_y_q <= access_data[23:0];
-        end
-        REG_GRID_ORIGIN_Z: begin
-          grid_origin_z_q <= access_data[23:0];
-        end
-        REG_CHI2_CUT: begin
-          chi2_cut_q <= access_data[23:0];
-        end
-        default: begin
-          grid_shift_x_q <= access_data[4:0];
-          grid_shift_y_q <= access_data[12:8];
-          grid_shift_z_q <= access_data[20:16];
-        end
-      endcase
-    end
+  assign geometry_select[0] = global_index == REG_PLANE_COUNT;
+  assign geometry_select[1] = global_index == REG_Z_REFERENCE;
+  assign geometry_select[2] = global_index == REG_GRID_ORIGIN_X;
+  assign geometry_select[3] = global_index == REG_GRID_ORIGIN_Y;
+  assign geometry_select[4] = global_index == REG_GRID_ORIGIN_Z;
+  assign geometry_select[5] = global_index == REG_GRID_SHIFT;
+  assign geometry_select[6] = global_index == REG_CHI2_CUT;
+
+  for (genvar r = 0; r < GEOMETRY_REGISTERS; r++) begin : gen_geometry
+    clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      ((geometry_write && geometry_select[r]) || reset_core),
+      .test_enable (scan_en),
+      .gated_clock (geometry_clock[r])
+    );
   end
 
-  // PLANE TABLE, ONE GROUP PER PLANE
+  always_ff @(posedge geometry_clock[0]) begin
+    plane_count_q <= reset_core ? PLANE_COUNT_RESET : access_data[3:0];
+  end
+
+  always_ff @(posedge geometry_clock[1]) begin
+    z_reference_q <= load_data;
+  end
+
+  always_ff @(posedge geometry_clock[2]) begin
+    grid_origin_x_q <= load_data;
+  end
+
+  always_ff @(posedge geometry_clock[3]) begin
+    grid_origin_y_q <= load_data;
+  end
+
+  always_ff @(posedge geometry_clock[4]) begin
+    grid_origin_z_q <= load_data;
+  end
+
+  always_ff @(posedge geometry_clock[5]) begin
+    grid_shift_x_q <= reset_core ? GRID_SHIFT_RESET : access_data[4:0];
+    grid_shift_y_q <= reset_core ? GRID_SHIFT_RESET : access_data[12:8];
+    grid_shift_z_q <= reset_core ? GRID_SHIFT_RESET : access_data[20:16];
+  end
+
+  always_ff @(posedge geometry_clock[6]) begin
+    chi2_cut_q <= reset_core ? CHI2_CUT_RESET : access_data[23:0];
+  end
+
+  // PLANE TABLE, ONE GATE PER REGISTER
   for (genvar p = 0; p < 8; p++) begin : gen_plane
-    logic        plane_clock;
+    logic [5:0]  plane_clock;    // indexed by plane offset
     logic [23:0] z_q;
     logic [23:0] step_q;
     logic [23:0] half_q;
@@ -303,45 +311,38 @@ module config_registers
 
     assign plane_write[p] = commit_q && plane_page && (plane_index == 3'(p));
 
-    clock_gate u_gate (
-      .clk         (clk_core),
-      .enable      (plane_write[p] || reset_core),
-      .test_enable (scan_en),
-      .gated_clock (plane_clock)
-    );
+    for (genvar r = 0; r < 6; r++) begin : gen_register
+      clock_gate u_gate (
+        .clk         (clk_core),
+        .enable      ((plane_write[p] && (plane_offset == 3'(r))) || reset_core),
+        .test_enable (scan_en),
+        .gated_clock (plane_clock[r])
+      );
+    end
 
-    always_ff @(posedge plane_clock) begin
-      if (reset_core) begin
-        z_q <= 24'd0;
-        step_q <= 24'd0;
-        half_q <= 24'd0;
-        sixth_q <= 24'd0;
-        variance_q <= 24'd0;
-        steps_q <= PLANE_STEPS_RESET;
-        axis_q <= 1'b0;
-      end else begin
-        case (plane_offset)
-          PLANE_Z: begin
-            z_q <= access_data[23:0];
-          end
-          PLANE_STEP: begin
-            step_q <= access_data[23:0];
-          end
-          PLANE_HALF: begin
-            half_q <= access_data[23:0];
-          end
-          PLANE_SIXTH: begin
-            sixth_q <= access_data[23:0];
-          end
-          PLANE_VARIANCE: begin
-            variance_q <= access_data[23:0];
-          end
-          default: begin
-            steps_q <= access_data[2:0];
-            axis_q <= access_data[4];
-          end
-        endcase
-      end
+    always_ff @(posedge plane_clock[PLANE_Z]) begin
+      z_q <= load_data;
+    end
+
+    always_ff @(posedge plane_clock[PLANE_STEP]) begin
+      step_q <= load_data;
+    end
+
+    always_ff @(posedge plane_clock[PLANE_HALF]) begin
+      half_q <= load_data;
+    end
+
+    always_ff @(posedge plane_clock[PLANE_SIXTH]) begin
+      sixth_q <= load_data;
+    end
+
+    always_ff @(posedge plane_clock[PLANE_VARIANCE]) begin
+      variance_q <= load_data;
+    end
+
+    always_ff @(posedge plane_clock[PLANE_CONTROL]) begin
+      steps_q <= reset_core ? PLANE_STEPS_RESET : access_data[2:0];
+      axis_q <= reset_core ? 1'b0 : access_data[4];
     end
 
     assign plane_z_q[p] = z_q;

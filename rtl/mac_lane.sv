@@ -39,8 +39,10 @@ module mac_lane (
   logic        operand_live_q;
 
   // BOOTH STAGE REGISTERS
-  logic [2:0][47:0] group_sum_q;
-  logic [2:0][47:0] group_carry_q;
+  logic [47:0] low_sum_q;
+  logic [47:0] low_carry_q;
+  logic [47:0] high_sum_q;
+  logic [47:0] high_carry_q;
   logic        top_correction_q;
   logic        booth_product_negative_q;
   logic        booth_valid_q;
@@ -132,7 +134,7 @@ module mac_lane (
   // PARTIAL PRODUCT ROWS
   // Sign extension uses the inverted-sign prefix (~s s s on row 0, 1 ~s above), and the +1 of a
   // negative digit sits in the free low bits of the next row. The last +1 has no free slot and
-  // joins the second compression level.
+  // is added to the high group after the Booth-stage registers.
   assign row[0] = {21'd0, sign_inverted[0], partial[0][24], partial[0][24], partial[0][23:0]};
 
   for (genvar i = 1; i < 12; i++) begin : gen_row
@@ -159,6 +161,21 @@ module mac_lane (
     );
   end
 
+  // SECOND COMPRESSION LEVEL, LOW HALF
+  // The low two groups are merged ahead of the Booth-stage registers, so that they hold four rows
+  // instead of six.
+  logic [47:0] low_sum;
+  logic [47:0] low_carry;
+
+  compressor_4to2 #(.WIDTH(48)) u_compressor_low (
+    .in_0  (group_sum[0]),
+    .in_1  (group_carry[0]),
+    .in_2  (group_sum[1]),
+    .in_3  (group_carry[1]),
+    .sum   (low_sum),
+    .carry (low_carry)
+  );
+
   // PRODUCT SIGN
   // The carry-save product is modulo 2^48, so its sign for overflow detection is kept apart.
   logic product_negative;
@@ -166,8 +183,10 @@ module mac_lane (
   assign product_negative = (operand_a_q[23] ^ operand_b_q[23] ^ operand_negate_q) & (|operand_a_q) & (|operand_b_q);
 
   always_ff @(posedge gated_clock) begin
-    group_sum_q <= group_sum;
-    group_carry_q <= group_carry;
+    low_sum_q <= low_sum;
+    low_carry_q <= low_carry;
+    high_sum_q <= group_sum[2];
+    high_carry_q <= group_carry[2];
     top_correction_q <= digit_negative[11];
     booth_product_negative_q <= product_negative;
     booth_first_q <= operand_first_q;
@@ -185,33 +204,24 @@ module mac_lane (
     end
   end
 
-  // SECOND COMPRESSION LEVEL
-  logic [1:0][47:0] level_sum;
-  logic [1:0][47:0] level_carry;
-  logic [46:0] upper_carry;
+  // HIGH GROUP CORRECTION
+  logic [47:0] high_sum;
+  logic [47:0] high_carry;
+  logic [46:0] high_majority;
 
-  compressor_4to2 #(.WIDTH(48)) u_compressor_low (
-    .in_0  (group_sum_q[0]),
-    .in_1  (group_carry_q[0]),
-    .in_2  (group_sum_q[1]),
-    .in_3  (group_carry_q[1]),
-    .sum   (level_sum[0]),
-    .carry (level_carry[0])
-  );
-
-  assign level_sum[1] = group_sum_q[2] ^ group_carry_q[2] ^ top_correction_row;
-  assign upper_carry = (group_sum_q[2][46:0] & group_carry_q[2][46:0]) | (group_sum_q[2][46:0] & top_correction_row[46:0]) | (group_carry_q[2][46:0] & top_correction_row[46:0]);
-  assign level_carry[1] = {upper_carry, 1'b0};
+  assign high_sum = high_sum_q ^ high_carry_q ^ top_correction_row;
+  assign high_majority = (high_sum_q[46:0] & high_carry_q[46:0]) | (high_sum_q[46:0] & top_correction_row[46:0]) | (high_carry_q[46:0] & top_correction_row[46:0]);
+  assign high_carry = {high_majority, 1'b0};
 
   // FINAL COMPRESSION LEVEL
   logic [47:0] product_sum;
   logic [47:0] product_carry;
 
   compressor_4to2 #(.WIDTH(48)) u_compressor_final (
-    .in_0  (level_sum[0]),
-    .in_1  (level_carry[0]),
-    .in_2  (level_sum[1]),
-    .in_3  (level_carry[1]),
+    .in_0  (low_sum_q),
+    .in_1  (low_carry_q),
+    .in_2  (high_sum),
+    .in_3  (high_carry),
     .sum   (product_sum),
     .carry (product_carry)
   );

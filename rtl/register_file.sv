@@ -1,4 +1,4 @@
-// Operand register file of 16 words, eight registered read ports and four write ports.
+// Operand register file of 16 words, eight read ports and four write ports.
 module register_file
   import tfe_pkg::*;
 (
@@ -49,46 +49,27 @@ module register_file
     end
   end
 
-  // READ PORTS WITH WRITE BYPASS
-  logic [RF_READ_PORTS-1:0] bypassed;
-  logic [RF_READ_PORTS-1:0][WORD_BITS-1:0] forwarded;
-  logic [RF_READ_PORTS-1:0][WORD_BITS-1:0] stored;
-
+  // READ PORTS
+  // The entry is selected after the address register, in the operand cycle. The entries then
+  // already hold every write of the read cycle, so no write-to-read bypass is needed.
   for (genvar port = 0; port < RF_READ_PORTS; port++) begin : gen_read
-    logic [RF_WRITE_PORTS-1:0] match;
-    logic [WORD_BITS-1:0] merged;
+    logic [RF_ENTRIES-1:0] select_q;    // read address, one-hot
     logic [WORD_BITS-1:0] selected;
 
-    always_comb begin
-      merged = '0;
-      for (int writer = 0; writer < RF_WRITE_PORTS; writer++) begin
-        match[writer] = write_enable[writer] && write_address[writer] == read_address[port];
-        merged = merged | (write_data[writer] & {WORD_BITS{match[writer]}});
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < RF_ENTRIES; entry++) begin
+        select_q[entry] <= read_address[port] == 4'(entry);
       end
     end
 
-    assign bypassed[port] = |match;
-    assign forwarded[port] = merged;
-
-    // One-hot selection keeps the read path an AND-OR per bit
     always_comb begin
       selected = '0;
       for (int entry = 0; entry < RF_ENTRIES; entry++) begin
-        selected = selected | (entries_q[entry] & {WORD_BITS{read_address[port] == 4'(entry)}});
+        selected = selected | (entries_q[entry] & {WORD_BITS{select_q[entry]}});
       end
     end
 
-    assign stored[port] = selected;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < RF_READ_PORTS; port++) begin
-      if (bypassed[port]) begin
-        read_data[port] <= forwarded[port];
-      end else begin
-        read_data[port] <= stored[port];
-      end
-    end
+    assign read_data[port] = selected;
   end
 
 endmodule

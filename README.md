@@ -63,8 +63,16 @@ area. State:
   With them trial 016f has 49,622 cells and 6,594 um2, and the outline is
   estimated at a core of 197.9 x 123.7 um. The plan's size is held to
   52,000 cells.
-- Open: the review of the changes, their RTL and tests, the new outline
-  and floorplan, the layout, its sign-off and the closing run. Figures
+- Closed in RTL: the three changes are in `rtl/`, and the tree synthesizes
+  to 49,589 cells and 6,588 um2 of standard cells (6,162 flops), under the
+  52,000-cell goal. Bench 15 of 15, coverage 99.78% of lines and 99.35% of
+  branches, mutants 29 of 30 and 19 of 20 (the two listed survivors),
+  faults 23 of 23 with eight patches rewritten against the new RTL, unit
+  benches and reset X pass. The register file and the lane are proved
+  equivalent to release 1.3's with Yosys, and the configuration registers
+  compared over 900,000 random cycles with no difference.
+- Open: the review of the changes, the new outline and floorplan, the
+  layout, its sign-off and the closing run. Figures
   above are from synthesis and placement trials in scratch copies, not
   from a closing run.
 
