@@ -219,3 +219,98 @@ expects the named run to fail (``signoff/tfe.toml``).
        returns CHI2_CUT to 0x7F_FFFF, at which no track is flagged.
      - bench ``chi2_cut`` (core reset with a flagged beat 0 held at the
        output, then the same tracks at the reset cut)
+
+Release 2.0
+===========
+
+Release 2.0's changes (``specification.rst``, Release 2.0 sizes) were
+reviewed from the requirements, the specification with the changes and the
+model alone. Timing figures are from OpenSTA on small hand-built paths with
+the kit's SS Liberty files, ideal clocks and the kit's wire RC. Checked and
+found sound: register-file writes and reads of one entry in the same and in
+adjacent cycles from each write port, and a read in the cycle of a
+store-to-register move; the lane's results and overflow flag with the
+compressor level moved (corner cases and 20,000 random pairs); writes to the
+configuration registers as a reset ends, read-back with a gate closed,
+reset values and scan; the lanes' operand cycle (368 ps at LVT); the clock
+tree with the new gates near the root; the outline's arithmetic, the bank
+places and the pins per edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20-1
+     - The specification's gate list put PLANE_COUNT and GRID_SHIFT behind
+       one gate. A register loads whenever its gate is open, so a write of
+       PLANE_COUNT = 3 would set GRID_SHIFT to 0x3 (a shift of -9), and a
+       write of GRID_SHIFT = 0x000C0C0C would set PLANE_COUNT to 12.
+     - high
+     - Each of the 55 RW* registers has its own gate, listed by name;
+       CONTROL and BATCH_IDLE keep the control gate with a hold
+       multiplexer. The RTL had separate gates already.
+     - not yet shown: a fault that puts the two registers behind one gate
+       is to be planted, and the ``axi`` run, which writes and reads back
+       its list of registers, is expected to catch it
+   * - R20-2
+     - The divider's setup stage and the interpolator's address stage run
+       in the operand cycle, which now also holds the register-file entry
+       select (143 ps at LVT, 197 ps at RVT). The interpolator's 250 ps of
+       one-pass slack could fall to 53 to 107 ps, and the divider's operand
+       paths closed at 21 ps after routing in release 1.3.
+     - medium
+     - None in the plan yet. The divider keeps the restructuring rounds.
+       If the routed timing misses, the fallback is an operand register in
+       front of the divider, one more cycle of latency and the generator
+       run again.
+     - placed and routed timing of release 2.0 (not yet run)
+   * - R20-3
+     - Four rows at the Booth-stage registers need a second level of 4:2
+       compressors ahead of them, not the first row as the specification
+       said. With full-adder cells at RVT the stage arrives at 969 ps, 134
+       ps before the end of the cycle, without wires and skew.
+     - medium
+     - The specification names the level. The stage is timed in placement;
+       LVT leaves 415 ps.
+     - lane unit bench and equivalence proof against release 1.3's lane;
+       placed timing of release 2.0 (not yet run)
+   * - R20-4
+     - The width of the rounding add is not stated. Terms (M, M), (M, M),
+       (M, 4) with M = 2^23 - 1 sum to 2^47 - 2 without overflow, and at a
+       shift of 23 a 48-bit rounding add would wrap to -8,388,608 where the
+       model saturates to +8,388,607. The case predates release 2.0.
+     - medium
+     - The lane shifts first and adds the round bit to the 24 kept bits,
+       and saturates from the bits above them and the round bit, so no
+       48-bit rounding add exists. The specification does not say so yet.
+     - the case is not yet in the lane unit bench
+   * - R20-5
+     - The size is counted after synthesis, and without ABC's buffers more
+       buffering moves into placement, so the placed count rises above the
+       synthesized one by more than before.
+     - medium
+     - None: the plan's size is the synthesized count, as the requirements'
+       planned cells and sign-off's ``size`` check count it. The placed
+       count is reported beside it (55,397 placed against 52,605
+       synthesized in trial 016e).
+     - ``size`` and goal ``synth_cells``; README targets table
+   * - R20-6
+     - The specification still freezes release 1.3's outline, at which
+       release 2.0's cells would start at 46% instead of 54%.
+     - medium
+     - Release 1.3's core stays until release 2.0's RTL freeze, where the
+       flow derives the outline once and the new figures replace it.
+     - ``scripts/check_floorplan.py`` and goal ``die_area_um2`` at the
+       freeze (not yet)
+   * - R20-7
+     - The region table is written for a 200 x 126 um frame. At 197.9 x
+       123.7 um several regions end outside the core, and the track input
+       overlaps the lower context bank by 1.6 um.
+     - low
+     - The table is restated at the freeze for the derived core.
+     - floorplan of release 2.0 (not yet run)

@@ -331,8 +331,9 @@ configuration register. The synchronized reset of the domain is ORed into
 every enable, so every flop behind a gate sees its reset, and ``scan_en`` is
 the test enable. The configuration unit has a gate for each of its 48 plane
 registers and for PLANE_COUNT, Z_REFERENCE, GRID_ORIGIN_X, GRID_ORIGIN_Y,
-GRID_ORIGIN_Z, GRID_SHIFT and CHI2_CUT, 55 in all, beside the gates of its
-control and staging registers (57 in the unit). Each register loads the
+GRID_ORIGIN_Z, GRID_SHIFT and CHI2_CUT, 55 in all. CONTROL and BATCH_IDLE
+share the control gate with a hold multiplexer, and the field-map staging
+has its own gate, so the unit has 57. Each register loads the
 access data, or its reset value in reset, whenever its gate is open, so it
 needs no hold multiplexer.
 
@@ -439,9 +440,9 @@ changes a latency:
      - one clock gate per register, as above, in place of one per group
        with a hold multiplexer on every bit
    * - MAC lane
-     - The first row of 4:2 compressors moves ahead of the Booth-stage
-       registers, which then hold 4 rows instead of 6. The stage boundaries
-       of the multiply stay where they are.
+     - The second level of 4:2 compressors, for the low eight rows, moves
+       ahead of the Booth-stage registers, which then hold 4 rows instead of
+       6. The stage boundaries of the multiply stay where they are.
 
 The trial synthesis 016f of these changes has 49,622 cells and 6,594 um2 of
 standard cells, 32% and 26% below release 1.3. The plan's size for
@@ -453,8 +454,11 @@ substitution and the 6,180 um2 of macros, at 54% and 1.6:1. With the trial's
 area and its 6,162 flops at 0.073 um2 more each as scan flops, that is about
 (7,043 + 6,180) / 0.54 = 24,490 um2, a core of about 197.9 x 123.7 um and a
 die of about 200.1 x 125.9 um, 14% below release 1.3's. The figures are
-estimates until RTL freeze, where the flow derives the outline once and
-``frozen_core`` fixes it.
+estimates until release 2.0's RTL freeze. Until then the flow keeps release
+1.3's frozen core, at which release 2.0's cells use about 46% instead of 54%.
+At the freeze the flow derives the outline once from the synthesized area,
+``frozen_core`` and ``scripts/check_floorplan.py`` take the new figures, and
+the region table below is restated for them.
 
 The floorplan keeps its regions relative to the core's edges. At a core
 height of 123.7 um the two rows of field banks (42.0 um each with 2 um

@@ -97,13 +97,30 @@ $(PRE_ECO_OUT)/parasitics/SS.spef: $(BACKEND)/$(ROUTED).odb
 # routing, and finishes under its own name
 eco: $(BACKEND)/eco_final.odb
 
-$(BACKEND)/eco.stamp: $(BACKEND)/$(ROUTED).odb $(PRE_ECO_OUT)/parasitics/SS.spef constraints/func.sdc $(SETUP) \
+# The ECO's buffer can land in a class (orientation and M1 track offset) that no routed cell holds, and the
+# router then has no access points for it (release 2.0's first build). Pin access in a scratch session gives
+# every such class of the masters in flow/eco_masters.txt its points, added to a copy of the routed database.
+$(BACKEND)/eco_access.stamp: $(BACKEND)/$(ROUTED).odb flow/eco_masters.txt eco/access_points.tcl eco/access_classes.py \
+		$(SETUP) FORCE
+	$(digest)
+
+$(BACKEND)/eco_access.odb: $(BACKEND)/eco_access.stamp
+	@echo "== access points of the ECO's masters"
+	@ACCESS_DB=$(BACKEND)/$(ROUTED).odb ACCESS_MASTERS=flow/eco_masters.txt ACCESS_OUT=$(BACKEND)/eco_access_points.txt \
+		$(OPENROAD) eco/access_points.tcl > $(BACKEND)/eco_access.log 2>&1 || (tail -30 $(BACKEND)/eco_access.log; exit 1)
+	@openroad -python -no_init -no_splash -exit eco/access_classes.py $(BACKEND)/$(ROUTED).odb \
+		$(BACKEND)/eco_access_points.txt --out $@ --table $(BACKEND)/eco_access_table.txt >> $(BACKEND)/eco_access.log 2>&1 \
+		|| (tail -30 $(BACKEND)/eco_access.log; exit 1)
+	@grep -E "^(Classes|Scratch)" $(BACKEND)/eco_access.log
+
+$(BACKEND)/eco.stamp: $(BACKEND)/eco_access.odb $(PRE_ECO_OUT)/parasitics/SS.spef constraints/func.sdc $(SETUP) \
 		flow/eco.tcl eco/eco_route.tcl eco/eco_place.tcl FORCE
 	$(digest)
 
 $(BACKEND)/eco.odb: $(BACKEND)/eco.stamp
 	@echo "== eco"
-	@ECO_FROM=$(ROUTED) SIGNOFF_OUT=$(PRE_ECO_OUT) $(OPENROAD) flow/eco.tcl > $(BACKEND)/eco.log 2>&1 || (tail -30 $(BACKEND)/eco.log; exit 1)
+	@ECO_FROM=eco_access ACCESS_TABLE=$(BACKEND)/eco_access_table.txt SIGNOFF_OUT=$(PRE_ECO_OUT) $(OPENROAD) flow/eco.tcl \
+		> $(BACKEND)/eco.log 2>&1 || (tail -30 $(BACKEND)/eco.log; exit 1)
 
 $(BACKEND)/eco_final.stamp: $(BACKEND)/eco.odb $(SETUP) flow/finish.tcl flow/def_to_gds.py flow/layout_picture.py FORCE
 	$(digest)

@@ -17,6 +17,7 @@ STAGES = [
     ("route", ["backend/route.odb"]),
     ("finish", ["backend/final.odb", "backend/final.def", "backend/final.v", "backend/final.gds"]),
     ("pre_eco_extraction", ["signoff/pre_eco/parasitics/SS.spef", "signoff/pre_eco/parasitics/FF.spef"]),
+    ("eco_access", ["backend/eco_access.odb", "backend/eco_access_table.txt"]),
     ("eco", ["backend/eco.odb"]),
     ("eco_finish", ["backend/eco_final.odb", "backend/eco_final.def", "backend/eco_final.v",
                     "backend/eco_final.gds"]),

@@ -59,7 +59,7 @@ area. State:
 - Closed: the changes are in the specification (`doc/specification.rst`,
   Release 2.0 sizes): three RTL changes without latency changes (register
   file read select in the operand cycle, a clock gate per configuration
-  register, the lane's first 4:2 row ahead of the Booth-stage registers).
+  register, the lane's second 4:2 level for the low rows ahead of the Booth-stage registers).
   With them trial 016f has 49,622 cells and 6,594 um2, and the outline is
   estimated at a core of 197.9 x 123.7 um. The plan's size is held to
   52,000 cells.
