@@ -71,8 +71,21 @@ area. State:
   benches and reset X pass. The register file and the lane are proved
   equivalent to release 1.3's with Yosys, and the configuration registers
   compared over 900,000 random cycles with no difference.
-- Open: the review of the changes, the new outline and floorplan, the
-  layout, its sign-off and the closing run. Figures
+- Closed: the review of the changes (`doc/design_review.rst`, R20-1 to
+  R20-7). Its fixes to the specification are in; the open ones are a fault
+  for R20-1, the lane bench case of R20-4, and the timing of R20-2 and
+  R20-3, which the layout answers.
+- First layout of release 2.0's RTL (trial 016h, a clone at 0a3e584 with
+  the outline derived): a die of 200.016 x 125.820 um (25,166 um2, 14%
+  below release 1.3's), 56% of the core used, placed at +0.18 ps with
+  52,105 cells; the bit slices and every floorplan item but the frozen
+  outline pass.
+- The timing ECO stopped on the new synthesis (016g): its buffer landed in
+  a cell class that no routed cell holds. A stage now gives the buffer's
+  classes their access points first, as release 1.3's patch did.
+- Open: the outline's freeze, the clock tree, the route and the ECO of
+  release 2.0, its sign-off, the checks that only a final database gives
+  (gate simulation, equivalence, DRC, LVS), and the closing run. Figures
   above are from synthesis and placement trials in scratch copies, not
   from a closing run.
 
@@ -277,7 +290,7 @@ Other targets:
 | `make model` | regenerates the kernel ROM and its report |
 | `make test` | model, unit and reset tests |
 | `make signoff` | every stage to the ECO's final database, the sign-off run on `signoff/tfe.toml` in `build/signoff/tfe`, the own checks and the views in `build/views` |
-| `make eco` | sign-off timing on the final database, then the ECO on its parasitics (Vt swaps for slew, port-register clock arrival, setup and hold, and a buffer where a swap cannot mend a slew or capacitance miss, routed in a window around the changed nets with each swapped cell routed as its original master), finished as `eco_final`; it writes its worst paths to `build/backend/eco_paths.tsv`, which `make signoff` sets beside sign-off's |
+| `make eco` | sign-off timing on the final database, access points for the classes of the ECO's buffer that no routed cell holds (`flow/eco_masters.txt`), then the ECO on its parasitics (Vt swaps for slew, port-register clock arrival, setup and hold, and a buffer where a swap cannot mend a slew or capacitance miss, routed in a window around the changed nets with each swapped cell routed as its original master), finished as `eco_final`; it writes its worst paths to `build/backend/eco_paths.tsv`, which `make signoff` sets beside sign-off's |
 | `make load-estimates` | compares the loads that repair saw on global routes with sign-off's extracted loads, net by net |
 | `make check-clock-tree` | insertion delay and skew of the clock tree on the flow's estimate (the clock-tree stage writes the same to `clock_tree_estimate.txt`, and `make signoff` measures them on sign-off's parasitics and sets the two side by side) |
 | `make views` | hand-off views of the ECO's final database in `build/views/`: LEF, SS and FF timing models (one session each), SPEF, netlist, SDC of both modes and GDS; the slice placement script is `flow/bitslice.tcl` itself |
