@@ -254,9 +254,8 @@ places and the pins per edge.
      - Each of the 55 RW* registers has its own gate, listed by name;
        CONTROL and BATCH_IDLE keep the control gate with a hold
        multiplexer. The RTL had separate gates already.
-     - not yet shown: a fault that puts the two registers behind one gate
-       is to be planted, and the ``axi`` run, which writes and reads back
-       its list of registers, is expected to catch it
+     - bench ``axi`` and seven other runs (PLANE_COUNT reads 2 where 3 was
+       written); fault ``plane_count_and_grid_shift_one_gate``
    * - R20-2
      - The divider's setup stage and the interpolator's address stage run
        in the operand cycle, which now also holds the register-file entry

@@ -606,7 +606,7 @@ Faults
 
 Sign-off's ``faults`` check plants each patch of ``tests/faults/`` in a copy
 of the design, builds the bench again and expects the named run to fail
-where the unchanged copy passes (``signoff/tfe.toml``, 23 faults).
+where the unchanged copy passes (``signoff/tfe.toml``, 24 faults).
 Each patch takes one
 fix of the design review (``design_review.rst``) out of the RTL in the
 smallest way, and its first line says what it breaks. We applied every patch
@@ -719,6 +719,10 @@ divider bench is named for the two divider faults.
      - R3-2
      - ``chi2_cut``
      - cut write during a batch answered OKAY (also fails ``axi``)
+   * - ``plane_count_and_grid_shift_one_gate``
+     - R20-1
+     - ``axi``
+     - PLANE_COUNT reads 2 where 3 was written (fails eight runs)
 
 ``crossing_without_armed`` passes all eleven top-level runs and the four runs of
 the crossing bench, for the reason given under unit benches, and the bench's

@@ -232,3 +232,9 @@ fails = "bench:run/test=chi2_cut"
 name = "chi2_cut_writable_while_running"
 patch = "tests/faults/chi2_cut_writable_while_running.patch"
 fails = "bench:run/test=chi2_cut"
+
+# configuration clock gates
+[[fault]]
+name = "plane_count_and_grid_shift_one_gate"
+patch = "tests/faults/plane_count_and_grid_shift_one_gate.patch"
+fails = "bench:run/test=axi"
