@@ -284,10 +284,11 @@ places and the pins per edge.
        shift of 23 a 48-bit rounding add would wrap to -8,388,608 where the
        model saturates to +8,388,607. The case predates release 2.0.
      - medium
-     - The lane shifts first and adds the round bit to the 24 kept bits,
-       and saturates from the bits above them and the round bit, so no
-       48-bit rounding add exists. The specification does not say so yet.
-     - the case is not yet in the lane unit bench
+     - The lane shifts first, adds the round bit to the 24 kept bits and
+       saturates from the bits above them and the round bit, so no 48-bit
+       rounding add exists. The specification now says so.
+     - lane unit bench, the case and its negation at every shift (131,632
+       results)
    * - R20-5
      - The size is counted after synthesis, and without ABC's buffers more
        buffering moves into placement, so the placed count rises above the

@@ -179,7 +179,9 @@ Arithmetic
 Values are 24-bit two's complement with a binary point fixed per quantity
 (``algorithm.rst``). A lane multiplies exactly, accumulates 48-bit products in
 order and rounds once, half-up, at the shift that the operation names, then
-saturates to 24 bits. When a partial sum leaves the 48-bit range, the first
+saturates to 24 bits. The round bit is added to the 24 bits kept after the
+shift, and the saturation is decided from the bits above them, so no
+rounding add spans the 48 bits. When a partial sum leaves the 48-bit range, the first
 such overflow fixes the saturation direction, and the result saturates in that
 direction even if later terms bring the sum back into range. The flag stays
 until the next accumulator load. The order of the terms is therefore part of

@@ -172,6 +172,9 @@ def lane_corners(stream):
         [(WORD_MIN, WORD_MIN, 1), (WORD_MIN, WORD_MIN, 1), (1, 1, 0)],
         [(WORD_MIN, WORD_MIN, 0), (WORD_MIN, WORD_MIN, 0), (WORD_MIN, WORD_MIN, 1), (WORD_MIN, WORD_MIN, 1)],
         [(WORD_MIN, WORD_MIN, 1), (WORD_MIN, WORD_MIN, 1), (WORD_MIN, WORD_MIN, 1), (WORD_MIN, WORD_MIN, 0), (-1, 1, 0)],
+        # 2^47 - 2 without overflow, where a 48-bit rounding add would wrap
+        [(WORD_MAX, WORD_MAX, 0), (WORD_MAX, WORD_MAX, 0), (WORD_MAX, 4, 0)],
+        [(WORD_MAX, WORD_MAX, 1), (WORD_MAX, WORD_MAX, 1), (WORD_MAX, 4, 1)],
     ]
     assert sum(a * b for a, b, _ in limits[1]) == 2 * half
     for shift in range(48):

@@ -73,9 +73,9 @@ area. State:
   compared over 900,000 random cycles with no difference.
 - Closed: the review of the changes (`doc/design_review.rst`, R20-1 to
   R20-7). Its fixes to the specification are in, and R20-1 has a fault
-  (`plane_count_and_grid_shift_one_gate`, caught by `axi`). Open: the lane
-  bench case of R20-4, and the timing of R20-2 and R20-3, which the layout
-  answers.
+  (`plane_count_and_grid_shift_one_gate`, caught by `axi`). R20-4's case is in
+  the lane unit bench. Open: the timing of R20-2 and R20-3, which the
+  layout answers.
 - First layout of release 2.0's RTL (trial 016h, a clone at 0a3e584 with
   the outline derived): a die of 200.016 x 125.820 um (25,166 um2, 14%
   below release 1.3's), 56% of the core used, placed at +0.18 ps with
