@@ -55,5 +55,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 016d,c0a8606,full-adder cells through the kit's adder map (trial): synthesis,,,,,,,,62657 cells after synthesis; the inverted-input map gave 1954 fewer
 016e,1dba251,synthesis mapped in one pass for every unit but the divider (trial of the flow now committed): placement,0.05,0,,,,55397,,52605 cells after synthesis and 6944 um2 of standard cells; repair inserted 2339 buffers; 50% of release 1.3's frozen core
 016f,1dba251,016e with the trial RTL of the register file; configuration registers and MAC lane: synthesis,,,,,,,,49622 cells after synthesis; 6594 um2 of standard cells; 6162 flops (the specification's estimate for release 2.0)
-016g,1dba251,release 1.3's RTL on the synthesis of 1dba251 in a clone: synthesis to sign-off timing before the ECO,7.5,,-1.8,0,0,,,detailed route 0 violations; the timing ECO stopped: its BUFx4 buffer landed in a class (R0; M1 offset 27) that no routed cell holds; run again with the ECO's access-point stage of 518c597 (016g continued)
+016g,1dba251,release 1.3's RTL on the synthesis of 1dba251 in a clone: make signoff (ECO stage of 518c597),7.5,0,3.6,0,0,,9510.5,60672 cells after synthesis; detailed route 0 violations; the timing ECO first stopped on a BUFx4 class without access points and ran with the access-point stage; SIGNOFF FAIL with 27 passed: clocks (clock slew 84.3 ps at 14 interpolator pins at TT) and record; wire 448660 um (runs/016_first_layouts.rst)
 016h,0a3e584,release 2.0's RTL in a clone with the outline derived (frozen_core empty): synthesis to placement,0.18,0,,,,52105,,49589 cells after synthesis; derived core 197.856 x 123.660 um and die 200.016 x 125.820 um (25166 um2); 56% used; bit slices pass; check_floorplan passes but the frozen outline

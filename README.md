@@ -81,9 +81,16 @@ area. State:
   below release 1.3's), 56% of the core used, placed at +0.18 ps with
   52,105 cells; the bit slices and every floorplan item but the frozen
   outline pass.
-- The timing ECO stopped on the new synthesis (016g): its buffer landed in
-  a cell class that no routed cell holds. A stage now gives the buffer's
-  classes their access points first, as release 1.3's patch did.
+- Release 1.3's RTL on the new synthesis was built through sign-off (016g,
+  `runs/016_first_layouts.rst`): 27 checks pass, `equiv`, `rtl`,
+  `gatesim`, `drc` and `lvs` on the `FAx1` cells among them, with +7.5 ps
+  setup and +3.6 ps hold and 27% less wire. It fails `clocks` (clock slew
+  84.3 ps at 14 interpolator pins at TT, limit 60) and `record`. Its timing
+  ECO first stopped on a buffer in a cell class that no routed cell holds;
+  a stage now gives the buffer's classes their access points first.
+- Release 2.0's clock tree estimate at 016h's placement misses the
+  insertion delay at SS (387.4 ps against 350), the latest sinks being the
+  field banks' clock pins; release 1.3's estimate was 338.4 ps.
 - Open: the outline's freeze, the clock tree, the route and the ECO of
   release 2.0, its sign-off, the checks that only a final database gives
   (gate simulation, equivalence, DRC, LVS), and the closing run. Figures
