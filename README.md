@@ -20,7 +20,7 @@ unit, the supply straps on M8 and M9 on top (`flow/layout_picture.py`).*
 
 | release | commit | state | how it is rebuilt |
 |---|---|---|---|
-| 2.0 | this branch, in development | open: release 1.3's function in fewer cells and a smaller outline, laid out and signed off from RTL; not yet built (below) | `make signoff` in this checkout |
+| 2.0 | this branch, in development | open: release 1.3's function in fewer cells and a smaller outline; RTL and review in, first layout trials 016g and 016h, not signed off (below) | `make signoff` in this checkout |
 | 1.3 | 4775867 (flow of 2ad59b2), with run 015 | **the signed-off release**, but for the clock layers: SIGNOFF PASS on `signoff/tfe_chi2_cut.toml` in the closing run and in the release run (run 015) | at 4775867, `make signoff`: release 1.2 from RTL, then release 1.3 as a functional ECO on its final database in a patched copy of the checkout |
 | 1.2 | 94be157 | signed off but for the clock layers (runs 010, 011, 011r; rebuilt in runs 013 and 015) | at 94be157, `make signoff` |
 
