@@ -36,12 +36,14 @@ endef
 # SYNTHESIS
 synth: $(FLOW)/synth.v
 
-$(FLOW)/synthesis.stamp: design.json $(RTL) flow/config.tcl flow/synthesis.tcl flow/adder_map.v FORCE
+$(FLOW)/synthesis.stamp: design.json $(RTL) flow/config.tcl flow/synthesis.tcl flow/mapping.tcl flow/adder_map.v FORCE
 	$(digest)
 
+# Elaboration and mapping run in two processes, so that the mapping starts from a sorted netlist read afresh
 $(FLOW)/synth.v: $(FLOW)/synthesis.stamp
 	@echo "== synthesis"
 	@$(YOSYS) -l $(FLOW)/synthesis.log -c flow/synthesis.tcl || (tail -30 $(FLOW)/synthesis.log; exit 1)
+	@$(YOSYS) -l $(FLOW)/mapping.log -c flow/mapping.tcl || (tail -30 $(FLOW)/mapping.log; exit 1)
 
 # FLOORPLAN
 floorplan: $(FLOW)/floorplan.odb
