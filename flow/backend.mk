@@ -29,11 +29,19 @@ $(BACKEND)/stitched.odb: $(BACKEND)/stitch.stamp
 # CLOCK TREE AND REPAIR
 clock_tree: $(BACKEND)/clock_tree.odb
 
-$(BACKEND)/clock_tree.stamp: $(BACKEND)/stitched.odb constraints/func.sdc $(SETUP) flow/clock_tree.tcl FORCE
+# The tree as the tree builder leaves it, then the macros hung on it, its root and leaves mended and the timing
+# repaired
+$(BACKEND)/clock_tree_built.stamp: $(BACKEND)/stitched.odb constraints/func.sdc $(SETUP) flow/clock_tree.tcl FORCE
+	$(digest)
+
+$(BACKEND)/clock_tree_built.odb: $(BACKEND)/clock_tree_built.stamp
+	$(call backend_stage,clock_tree)
+
+$(BACKEND)/clock_tree.stamp: $(BACKEND)/clock_tree_built.odb constraints/func.sdc $(SETUP) flow/clock_repair.tcl FORCE
 	$(digest)
 
 $(BACKEND)/clock_tree.odb: $(BACKEND)/clock_tree.stamp
-	$(call backend_stage,clock_tree)
+	$(call backend_stage,clock_repair)
 
 # Insertion delay, skew and group means on the tree builder's own estimate, set beside sign-off's figures later
 $(BACKEND)/clock_tree_estimate.txt: $(BACKEND)/clock_tree.odb scripts/check_clock_tree.py
