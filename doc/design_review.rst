@@ -305,12 +305,16 @@ places and the pins per edge.
      - medium
      - Release 1.3's core stays until release 2.0's RTL freeze, where the
        flow derives the outline once and the new figures replace it.
-     - ``scripts/check_floorplan.py`` and goal ``die_area_um2`` at the
-       freeze (not yet)
+     - at the freeze (run 017): ``frozen_core`` 197.856 x 123.660 um,
+       ``scripts/check_floorplan.py`` (frozen die and core pass at 017's
+       placement, 56.4% used) and goal ``die_area_um2`` at most 25,167 um2
+       in ``signoff/tfe.toml``
    * - R20-7
      - The region table is written for a 200 x 126 um frame. At 197.9 x
        123.7 um several regions end outside the core, and the track input
        overlaps the lower context bank by 1.6 um.
      - low
-     - The table is restated at the freeze for the derived core.
-     - floorplan of release 2.0 (not yet run)
+     - The table is restated at the freeze for the derived core, with the
+       track input between the context banks (y 73.6 to 88).
+     - the specification's region table; ``scripts/check_floorplan.py`` at
+       017's placement (pins, macros, halos pass)

@@ -383,27 +383,9 @@ an estimate, and the plan's first count of 52,000 undercounted three units
 * the configuration registers, because the eight-plane table holds 8 x 6
   registers.
 
-The outline is frozen at RTL freeze (``runs/006_first_full_pass.rst``):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - item
-     - frozen value
-   * - die
-     - 215.946 x 135.810 um, 29,327.6 um2, origin at (0, 0)
-   * - core
-     - 213.786 x 133.650 um, 28,572.5 um2, from (1.080, 1.080) to
-       (214.866, 134.730)
-   * - ratio and starting utilization
-     - 1.600; 54% of the core for the synthesized cells after scan
-       substitution and the ten macros
-
-The floorplan stage takes this core from ``frozen_core`` in
-``flow/config.tcl`` rather than from the synthesized area, so release 1.3's
-24 added flops leave it unchanged, and ``scripts/check_floorplan.py`` holds
-every database to it.
+Release 1.3's outline was frozen at its RTL freeze (``runs/006_first_full_pass.rst``):
+a die of 215.946 x 135.810 um (29,327.6 um2) and a core of 213.786 x 133.650
+um. Release 2.0's outline replaces it (below).
 
 Release 2.0 sizes
 -----------------
@@ -422,6 +404,13 @@ mapping, not in the structure, so most of the saving comes from synthesis:
 * every unit but the divider is mapped in one pass. In unit trials the five
   restructuring rounds took the interpolator's worst path from 250 to 94 ps of slack and
   added 18% to its cells, while the divider's operand paths need them.
+
+The mapping runs in a Yosys process of its own, from the elaborated netlist
+sorted by name and written to a file. In one process the full-adder
+extraction found the same 3,067 adders in every run but gave them their
+inputs in a different order each time, and the netlist varied between
+49,378 and 49,687 cells; read afresh from the sorted file it repeats byte for
+byte, in any folder (``runs/017_first_full_pass.rst``).
 
 Three RTL changes remove logic that the structure does not need, and none
 changes a latency:
@@ -451,28 +440,46 @@ standard cells, 32% and 26% below release 1.3. The plan's size for
 release 2.0 is its synthesized count at RTL freeze, and ``signoff/tfe.toml``
 holds it to at most 52,000 cells.
 
-The outline is derived as before, from the standard-cell area after scan
-substitution and the 6,180 um2 of macros, at 54% and 1.6:1. With the trial's
-area and its 6,162 flops at 0.073 um2 more each as scan flops, that is about
-(7,043 + 6,180) / 0.54 = 24,490 um2, a core of about 197.9 x 123.7 um and a
-die of about 200.1 x 125.9 um, 14% below release 1.3's. The figures are
-estimates until release 2.0's RTL freeze. Until then the flow keeps release
-1.3's frozen core, at which release 2.0's cells use about 46% instead of 54%.
-At the freeze the flow derives the outline once from the synthesized area,
-``frozen_core`` and ``scripts/check_floorplan.py`` take the new figures, and
-the region table below is restated for them.
+Release 2.0's outline is derived as before, from the standard-cell area after
+scan substitution and the 6,180 um2 of macros, at 54% and 1.6:1, and frozen at
+its RTL freeze (commit of ``runs/017_first_full_pass.rst``). The synthesis of
+the frozen RTL gives 7,030 um2 of cells with their scan flops (7,029 um2 in
+016h, before the synthesis was made repeatable), so:
 
-The floorplan keeps its regions relative to the core's edges. At a core
-height of 123.7 um the two rows of field banks (42.0 um each with 2 um
-halos) leave about 35 um between them for the interpolator, against 45 um
-now, and the east edge keeps the result pins between the two rows (y 50 to
-76 of the core, with 44 to 79 free). The context banks (33.6 um) stay at y
-40 and 88 on the west edge with the track pins between them.
+* core area (7,030 + 6,180) / 0.54 = 24,463 um2;
+* core width sqrt(24,463 x 1.6) = 197.84 um, rounded up to the 0.054 um site:
+  197.856 um;
+* core height 197.856 / 1.6 = 123.66 um, rounded up to the 0.27 um row:
+  123.660 um;
+* die: the core with 1.08 um on every side.
 
-The regions below are the plan's, at the estimated outline. The flow places
-them relative to the core's edges, so the field cluster stays flush with the
-east edge (x 119 to 214 at the present outline) and the other regions stretch
-with the core.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - frozen value (release 2.0)
+   * - die
+     - 200.016 x 125.820 um, 25,166.0 um2, origin at (0, 0); 14% below
+       release 1.3's 29,327.6 um2
+   * - core
+     - 197.856 x 123.660 um, 24,466.9 um2, from (1.080, 1.080) to
+       (198.936, 124.740)
+   * - ratio and starting utilization
+     - 1.600; 54% of the core for the synthesized cells after scan
+       substitution and the ten macros
+
+The floorplan stage takes this core from ``frozen_core`` in
+``flow/config.tcl`` rather than from the synthesized area, so later changes
+to the cell count leave it unchanged, ``scripts/check_floorplan.py`` holds
+every database to it, and ``signoff/tfe.toml`` bounds the die area at
+25,167 um2. Release 1.3's locked limit of 29,328 um2 stays in force beside it
+until the locked limits take release 2.0's outline.
+
+The floorplan keeps its regions relative to the core's edges. The two rows of
+field banks (42.0 um each) leave 39.66 um between them for the interpolator,
+35.66 um inside the 2 um halos. The regions below are given in um from the
+core's southwest corner for the frozen core of 197.856 x 123.660 um:
 
 .. list-table::
    :header-rows: 1
@@ -482,33 +489,34 @@ with the core.
      - place (x, y in um from the core's southwest corner)
      - contents
    * - datapath
-     - x 20 to 105, y 36 to 126
+     - x 20 to 103, y 36 to 123.7
      - register file in the middle, the first half of the lanes to its west
        (lane 0 at ``LANES`` = 3) and the rest to its east, in bit-slice rows;
        the divider beside the register file
    * - context store
-     - x 6 to 15, macros at y 40 and y 88
+     - x 6 to 14.4, macros at y 40 to 73.6 and y 88 to 121.6
      - two macros, mirrored so that their pins face the register file
    * - track input
-     - west edge, y 72 to 88
+     - west edge, y 73.6 to 88 (pins at y 74 to 86)
      - parser and packet buffer, between the context macros
    * - configuration
      - x 0 to 45, y 0 to 36
      - AXI slave, crossing, configuration registers
    * - control
-     - x 45 to 105, y 0 to 36
+     - x 45 to 103, y 0 to 36
      - sequencer and kernel ROM
    * - field cluster, north
-     - x 105 to 200, y 84 to 126
+     - x 103.0 to 197.9, y 81.7 to 123.7
      - four banks as two facing pairs with a 14 um channel
    * - field cluster, south
-     - x 105 to 200, y 0 to 42
+     - x 103.0 to 197.9, y 0 to 42.0
      - four banks as two facing pairs
    * - interpolator
-     - x 105 to 185, y 42 to 84
-     - corner capture, weights, products and sum
+     - x 103 to 190, y 42.0 to 81.7
+     - corner capture, weights, products and sum; the corner registers also
+       fill the channels beside the banks' pins
    * - result output
-     - east edge, y 50 to 76
+     - east edge, y 50 to 76 (44 to 79.7 free between the bank rows)
      - packet builder and output buffer
 
 Macros are placed by script on the manufacturing grid, in R0 or MY only, with

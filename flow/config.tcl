@@ -73,7 +73,7 @@ set aspect_ratio 1.6
 set die_margin 1.08
 # Core width and height in um, fixed at RTL freeze (doc/specification.rst, Floorplan); empty derives them from the
 # synthesized area
-set frozen_core {213.786 133.650}
+set frozen_core {197.856 123.660}
 set row_height 0.27
 set site_width 0.054
 set macro_halo 2.0

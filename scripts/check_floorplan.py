@@ -16,8 +16,8 @@ MAX_PLACED_UTILIZATION = 0.70
 MACRO_HALO = 2.0
 CORNER_REACH = 15.0
 # Outline frozen at RTL freeze (doc/specification.rst, Floorplan): die and core in um
-FROZEN_DIE = (0.0, 0.0, 215.946, 135.810)
-FROZEN_CORE = (1.080, 1.080, 214.866, 134.730)
+FROZEN_DIE = (0.0, 0.0, 200.016, 125.820)
+FROZEN_CORE = (1.080, 1.080, 198.936, 124.740)
 CHAINS = 8
 CHAIN_BALANCE = 0.10
 

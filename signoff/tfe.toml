@@ -99,6 +99,12 @@ falls; clk_cfg takes them only on response_take, which follows from the synchron
 figure = "synth_cells"
 max = 52000
 
+# Release 2.0's outline, frozen at its RTL freeze: the die of 200.016 x 125.820 um derived at 54% and 1.6:1 from
+# the synthesized area (doc/specification.rst, Floorplan). The locked limit holds release 1.3's 29,328 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 25167
+
 # FAULTS
 # Each patch takes one fix of the design review out of the RTL, and the named run must fail on it
 
