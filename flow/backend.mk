@@ -59,6 +59,15 @@ $(BACKEND)/global_route.stamp: $(BACKEND)/clock_tree.odb $(BACKEND)/clock_tree_e
 $(BACKEND)/global_route.odb: $(BACKEND)/global_route.stamp
 	$(call backend_stage,global_route)
 
+# ROUTING DEMAND
+# The global route's guides on M2 to M4 in 5 um bins, drawn over the macros
+.PHONY: route-demand
+route-demand: $(BACKEND)/route_demand.png
+
+$(BACKEND)/route_demand.png: $(BACKEND)/global_route.odb flow/route_demand.tcl flow/route_demand.py
+	$(call backend_stage,route_demand)
+	@grep -E "^(M[0-9]|levels)" $(BACKEND)/route_demand.log
+
 # CLOCK GUIDES
 # Detailed routing starts only with every clock net routed near its pin box and the trunk on its own layers
 $(BACKEND)/clock_guides.txt: $(BACKEND)/global_route.odb scripts/check_clock_guides.py

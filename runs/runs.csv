@@ -57,3 +57,7 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 016f,1dba251,016e with the trial RTL of the register file; configuration registers and MAC lane: synthesis,,,,,,,,49622 cells after synthesis; 6594 um2 of standard cells; 6162 flops (the specification's estimate for release 2.0)
 016g,1dba251,release 1.3's RTL on the synthesis of 1dba251 in a clone: make signoff (ECO stage of 518c597),7.5,0,3.6,0,0,,9510.5,60672 cells after synthesis; detailed route 0 violations; the timing ECO first stopped on a BUFx4 class without access points and ran with the access-point stage; SIGNOFF FAIL with 27 passed: clocks (clock slew 84.3 ps at 14 interpolator pins at TT) and record; wire 448660 um (runs/016_first_layouts.rst)
 016h,0a3e584,release 2.0's RTL in a clone with the outline derived (frozen_core empty): synthesis to placement,0.18,0,,,,52105,,49589 cells after synthesis; derived core 197.856 x 123.660 um and die 200.016 x 125.820 um (25166 um2); 56% used; bit slices pass; check_floorplan passes but the frozen outline
+017a,8d7b441,release 2.0's RTL at the derived outline (frozen_core set to it; committed in ee73a3f); the tree of the committed flow read level by level: clock tree,,,,,,,,49378 cells after synthesis (one of six different netlists of one script); clock tree estimate at SS 385.7 ps (lower context bank's read clock); registers' mean 347.0 ps; skew 64.0 ps (runs/017_first_full_pass.rst)
+017b,8d7b441,with the first form of a8080b5's clock changes: root buffers at the clock ports; leaf buffers moved to their flops; macro leaves chosen by a delay model (first rule): clock tree (stopped),,,,,,,,registers' mean 322.1 ps at the macro step; macro pins 270 to 351 ps against it; stopped by a script error after the tree report
+017c,16809d7,with a8080b5's clock changes before the stage split: 017b from the repeatable synthesis (49646 cells) with the macro rule's trials limited to nets within 60 um: global route,0.06,0,15.0,0,,,,clock tree estimate at SS 345.3 ps and skew 70.1 ps with the north field banks 47 to 56 ps after the registers' mean; global route 0 overflow after 9 extra iterations
+017d,ee73a3f,the clock tree's build and its mending in two stages (a8080b5); macro trials also beyond 60 um; make signoff from the routed database on: global route,0.90,0,15.0,0,,,,clock tree estimate at SS 334.1 ps and skew 58.8 ps; FF 215.5 ps and 43.9 ps; placed at -1.6 ps with 56.4% of the frozen core; global route 0 overflow after 3 extra iterations; 477407 um

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Worst setup paths at SS through the stages that review rows R20-2 and R20-3 name.
+"""Worst setup paths at SS through the stages that review rows R20-2 and R20-3 name, or the worst hold paths.
 
 R20-2: from the register file's registered read selects through the operand network into the divider's setup
 stage and into the field interpolator's registers. R20-3: into the MAC lanes' Booth-stage registers, from
 anywhere. The session reads the database and sign-off's SS parasitics, with the clocks propagated and the SDC
-read after the tree, as sign-off times them. Registers are found by their names in the database.
+read after the tree, as sign-off times them. Registers are found by their names in the database. With --hold the
+session reads the FF corner and its parasitics instead and lists the five worst hold endpoints of the design in
+the functional mode.
 """
 import argparse
 import os
@@ -26,7 +28,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach lib [corner_libs SS] {
+foreach lib [corner_libs {corner}] {
     read_liberty $lib
 }
 read_db {design}
@@ -88,6 +90,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("design")
     parser.add_argument("--spef", help="sign-off's SS parasitics of the database; without it the placement estimate")
+    parser.add_argument("--hold", action="store_true", help="worst hold paths at FF; --spef is then FF's")
     parser.add_argument("--workdir", default="build/backend/review_paths")
     args = parser.parse_args()
     for path in [args.design, "flow/config.tcl", "constraints/func.sdc"] + ([args.spef] if args.spef else []):
@@ -96,10 +99,14 @@ def main():
             return 1
     os.makedirs(args.workdir, exist_ok=True)
     groups = ""
-    for name, source, target in GROUPS:
+    selected = [("hold at FF", "*", "*")] if args.hold else GROUPS
+    for name, source, target in selected:
         groups += GROUP.replace("{from}", " ".join(expand(source))).replace("{to}", " ".join(expand(target))) \
             .replace("{name}", name)
-    script = SESSION.replace("{design}", args.design).replace("{spef}", args.spef or "").replace("{groups}", groups)
+    if args.hold:
+        groups = groups.replace("-path_delay max", "-path_delay min")
+    script = SESSION.replace("{design}", args.design).replace("{spef}", args.spef or "").replace("{groups}", groups) \
+        .replace("{corner}", "FF" if args.hold else "SS")
     path = os.path.join(args.workdir, "review_paths.tcl")
     with open(path, "w") as handle:
         handle.write(script)
@@ -111,9 +118,10 @@ def main():
     if code != 0 or "\nDONE" not in text:
         print(f"review_paths: FAIL: the timing session did not finish (exit {code}), see {log}")
         return 1
-    print("parasitics: " + ("sign-off's SPEF " + args.spef if args.spef else "placement estimate"))
+    print(("FF, " if args.hold else "SS, ") + "parasitics: "
+          + ("sign-off's SPEF " + args.spef if args.spef else "placement estimate"))
     failures = 0
-    for name, _, _ in GROUPS:
+    for name, _, _ in selected:
         block = re.search(r"GROUP " + re.escape(name) + r" from (\d+) to (\d+)\n(.*?)END " + re.escape(name),
                           text, re.S)
         if not block or block.group(1) == "0" or block.group(2) == "0":
@@ -127,7 +135,7 @@ def main():
             print(f"FAIL  {name}: no path between {block.group(1)} and {block.group(2)} registers")
             failures += 1
             continue
-        print(f"{name}: {block.group(1)} start and {block.group(2)} end registers; worst endpoints at SS:")
+        print(f"{name}: {block.group(1)} start and {block.group(2)} end registers; worst endpoints:")
         for endpoint, required, arrival, slack, state in ends:
             print(f"    {float(slack):7.1f} ps  arrival {float(arrival):7.1f}  {endpoint}")
         print(f"    worst path from {start.group(1) if start else '?'} (full path in {log})")
