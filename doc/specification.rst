@@ -560,6 +560,22 @@ are ``ICGx1`` cells, and the flow sizes them to ``ICGx4`` before the tree is
 built, because behind the small gate the gated branches start late and the
 tree builder pads every ungated branch to match them (runs 004 and 005).
 
+The tree builder's tree is then mended in three ways (run 017):
+
+* each clock port drives one root buffer beside it, which drives the long
+  wire to the tree, since at sign-off the port is driven by a ``BUFx2``;
+* a leaf buffer stands at the median of its flops, and flops far from the
+  rest get a leaf buffer of their own, so that no leaf wire crosses a macro
+  row to reach the flops in the channels beside the field banks' pins;
+* each SRAM gets a leaf buffer at its clock pin, fed from the net of the
+  ungated tree whose arrival at the pin comes nearest the registers' mean
+  arrival at SS.
+
+Release 2.0 has 64 clock gates, 57 of them in the configuration registers,
+against 18 in release 1.3. The tree builder gives the gates a tree of their own
+with one more level, and balances the ungated registers to it, which costs
+about 45 ps of insertion delay; the root buffer wins it back.
+
 Power
 =====
 
