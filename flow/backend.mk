@@ -37,7 +37,8 @@ $(BACKEND)/clock_tree_built.stamp: $(BACKEND)/stitched.odb constraints/func.sdc 
 $(BACKEND)/clock_tree_built.odb: $(BACKEND)/clock_tree_built.stamp
 	$(call backend_stage,clock_tree)
 
-$(BACKEND)/clock_tree.stamp: $(BACKEND)/clock_tree_built.odb constraints/func.sdc $(SETUP) flow/clock_repair.tcl FORCE
+$(BACKEND)/clock_tree.stamp: $(BACKEND)/clock_tree_built.odb $(FLOW)/bitslice_sites.tsv constraints/func.sdc $(SETUP) \
+		flow/clock_repair.tcl FORCE
 	$(digest)
 
 $(BACKEND)/clock_tree.odb: $(BACKEND)/clock_tree.stamp

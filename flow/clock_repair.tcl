@@ -39,6 +39,24 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins to hang on the tree: [llength $macro_clock_pins]"
 
+# BIT-SLICE FLOPS
+# The leaf buffers below move into the slice rows, and in 017d the legalization around them moved one lane's
+# accumulator flop a row off its slice, which broke the bit order across the lanes. The slice flops that
+# flow/bitslice.tcl placed stay fixed through this stage and are released at its end, as placement left them.
+set slice_flops {}
+set sites [open build/flow/bitslice_sites.tsv]
+gets $sites
+while {[gets $sites line] >= 0} {
+    set inst [$block findInst [lindex [split $line "\t"] 0]]
+    if {$inst eq "NULL"} {
+        error "bit-slice flop [lindex [split $line "\t"] 0] is not in the database"
+    }
+    $inst setPlacementStatus FIRM
+    lappend slice_flops $inst
+}
+close $sites
+puts "Bit-slice flops held in place: [llength $slice_flops]"
+
 # ROOT BUFFERS
 # Sign-off drives each clock port with a BUFx2 (RVT). The tree builder puts its first buffers at the centres of
 # their sinks, so in 016h that driver saw 113 um of wire and two tree buffers, and the clock reached them 86 to 99
@@ -309,6 +327,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+foreach inst $slice_flops {
+    $inst setPlacementStatus PLACED
+}
 write_db $build_dir/clock_tree.odb
 
 # REPORTS
