@@ -273,3 +273,182 @@ there, against means of 23 to 27%. The field cluster, its channels and the
 configuration region are light. No overflow was left to fix at its cause;
 the datapath's middle is where the detailed router's violations would
 gather if any remain.
+
+Route, timing ECO and GDS (017d)
+================================
+
+``make signoff`` ran from the global route on, in the build folder of the
+session (not a closing run: the folder held the earlier stages of this
+session, and the flow changed between them, as the runs above say). It took
+1 h 50 min, 23:07 to 00:57.
+
+* Detailed routing at 14 threads: 19,353 violations after the first
+  iteration, then 4,075, 3,277, 162, 35, 1 and 1; the seventh iteration
+  ("stubborn tiles") cleared the last M2 short. 0 violations in 1 h 16 min,
+  peak 26.5 GB; 370,124 um of wire (release 1.3: 612,211) and 652,886 vias.
+* Sign-off's timing before the ECO: +31.6 ps of setup at SS and +0.4 ps of
+  hold at FF, the worst at the lower context bank's address and write data.
+* The timing ECO swapped 11 launch registers of the context bank's inputs
+  from LVT to RVT for hold and inserted no buffer; its access-point stage gave
+  4 classes their points. Hold at FF rose to +3.76 ps; setup stayed at
+  +31.6 ps.
+* GDS and the final views were written from the ECO's database.
+
+Sign-off
+========
+
+``signoff run signoff/tfe.toml`` on the ECO's final database, both modes
+(``func`` and ``shift``), gave **SIGNOFF FAIL: 29 checks passed, ``record``
+failed**; ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` not
+applicable. ``clocks`` passes: the clock slew is 27.6 ps at most (limit 60;
+016g 84.3 ps). ``record`` fails because release 2.0 moves the figures that
+``runs/signoff.csv`` holds for release 1.3, which is the point of the
+release; the rows are renewed by release 2.0's closing run, and until then
+the item stands in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - recorded (release 1.3)
+     - 017d
+   * - cells after synthesis
+     - 71,855
+     - 49,636
+   * - cell area
+     - 10,142 um2
+     - 8,295.9 um2
+   * - core and die
+     - 28,572 and 29,328 um2
+     - 24,467 and 25,166 um2
+   * - power at TT, workload (estimate)
+     - 65.86 mW
+     - 62.62 mW
+   * - timed endpoints
+     - 27,320
+     - 26,648
+   * - wire length
+     - 607,440 um
+     - 370,126 um
+
+Other figures of the run: setup +31.6 ps at SS in ``func`` (+441.8 ps in
+``shift``), hold +3.76 ps at FF and +22.4 ps at SS; 59,648 placed cells;
+utilization 59.6%; port skew 17.5 ps; static drop 1.54% (10.8 mV), an
+estimate on the typical-only SRAM views; 0 router violations; DRC 0
+violations in the judged rules on 55 of the die's 273 windows; LVS 7 of 7;
+gate simulation 22 of 22; faults 24 of 24; mutants 29 of 30 and 19 of 20
+(the two listed survivors).
+
+Own checks of ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/check_clock_tree.py`` on sign-off's parasitics
+     - pass: SS 315.5 ps insertion delay and 57.1 ps skew, FF 203.8 and
+       43.8 ps (limits 350 and 80); 18.6 ps below the estimate at SS
+   * - ``scripts/check_clock_layers.py``
+     - **fail**: 28 trunk and branch segments below M5 over 2 um (release
+       1.3: 25), the longest 6.1 um on M4; 92.7% of the trunk wire on M5 to
+       M7, 3.6% on M4; 17 of the 28 on the first nets behind the
+       configuration unit's clock gates
+   * - ``scripts/check_bitslice.py``
+     - **fail**: ``gen_lane[0].u_lane.accumulator_q[40]`` one row (0.27 um)
+       below its bit in the other lanes; every flop within 0.27 um of its
+       site
+   * - ``scripts/check_floorplan.py``
+     - pass, the frozen outline included
+   * - ``scripts/check_vt.py``
+     - pass: SLVT 1.66% of 59,648 cells
+   * - ``scripts/report_crossing.py``
+     - pass: request and echo arrive at most 88.1 ps apart at SS and 50.4
+       ps at FF (bound 1,176 ps)
+   * - ``tests/scan/run_scan_shift.py``
+     - pass: 8 chains (262 on ``clk_cfg``, 842 to 843 on ``clk_core``),
+       6,162 flops shifted, spread 0.1%
+   * - ``scripts/check_reset_x.py``
+     - pass: 11,527 checks, 0 unknown
+   * - ``make check-views``
+     - pass: LEF, Liberty at SS and FF (a session each), netlist, SPEF, SDC,
+       GDS
+   * - ``scripts/compare_eco_timing.py``
+     - the ECO's timing and sign-off's agree within 0.19 ps on every
+       endpoint that both list
+
+The bit-slice miss comes from the clock stage: the flop was on its site
+after placement and after the tree's build, and one row off in
+``clock_tree.odb``, after the legalization around the leaf buffers that
+the stage moves into the slice rows. Placement releases the slice flops to
+later legalization, and release 1.3's clock stage moved none of them.
+``flow/clock_repair.tcl`` now holds the slice flops in place through the
+stage; that stage alone was run again on 017d's built tree (017e, below).
+
+Hold at FF
+----------
+
+The five worst hold endpoints at FF after the ECO, as the ECO's timing on
+sign-off's parasitics reads them (sign-off's report lists the same five to
+its 0.1 ps), all at the lower context bank's write data, launched by the
+track input's packet registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - hold slack at FF
+   * - ``u_context_store.u_bank_0.u_ram/wdata_in[54]``
+     - +3.76 ps
+   * - ``u_context_store.u_bank_0.u_ram/wdata_in[38]``
+     - +3.76 ps
+   * - ``u_context_store.u_bank_0.u_ram/wdata_in[53]``
+     - +3.84 ps
+   * - ``u_context_store.u_bank_0.u_ram/wdata_in[46]``
+     - +3.95 ps
+   * - ``u_context_store.u_bank_0.u_ram/wdata_in[61]``
+     - +4.24 ps
+
+Release 1.3's was +4.2 ps (run 015). These paths end at an SRAM pin, whose
+view is typical only, so the figures are estimates.
+
+Review rows R20-2 and R20-3
+---------------------------
+
+``scripts/review_paths.py`` on the final database with sign-off's SS
+parasitics, clocks propagated:
+
+* R20-2, the register-file select into the divider's setup stage: worst
+  +54.7 ps, from ``u_register_file.gen_read[6].select_q[0]`` to
+  ``u_divide_sqrt.b_zeros_q[0]`` (then +88.9 ps to ``a_zeros_q[0]``). Into
+  the interpolator's registers: worst +411.7 ps (``gen_offset[1]``'s
+  subtractor input). Both meet; the fallback operand register is not needed.
+* R20-3, into the lanes' Booth-stage registers: worst +299.1 ps
+  (``gen_lane[0].u_lane.low_sum_q[6]``, from ``operand_b_q[2]``).
+
+The design's worst setup path is elsewhere: +31.6 ps at the divider's
+``divide_double[23]``.
+
+017e: the slice flops held through the clock stage
+--------------------------------------------------
+
+``flow/clock_repair.tcl`` with the slice flops of
+``build/flow/bitslice_sites.tsv`` held fixed, run alone in a scratch folder
+on 017d's ``clock_tree_built.odb``: ``scripts/check_bitslice.py`` passes on
+its ``clock_tree.odb`` (672 sites, worst distance 0.000 um, bit order equal
+in every lane), and the tree and timing are 017d's to the 0.1 ps: SS 334.1
+ps insertion delay and 58.8 ps skew on the estimate, FF 215.5 and 43.9 ps,
+-1.34 ps of setup and +9.96 ps of hold after the stage's repair. The global
+route, route, ECO and sign-off were not run again on it.
+
+What was not run
+================
+
+* No closing run: every figure here comes from the session's build folder,
+  with stages from several flow states (see the table at the top and
+  ``runs/017_stage_digests.txt``, the digests of 017d's stages as built).
+* No release run (``--release``) and no run with the locked limits of
+  release 2.0's outline, which the locked files do not hold yet.
+* 017e's flow (the slice flops held) was not taken through a route.
+* The ECO and sign-off ran once; ``make signoff`` was not repeated to show
+  that the routed stages repeat at the same thread counts.

@@ -60,4 +60,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 017a,8d7b441,release 2.0's RTL at the derived outline (frozen_core set to it; committed in ee73a3f); the tree of the committed flow read level by level: clock tree,,,,,,,,49378 cells after synthesis (one of six different netlists of one script); clock tree estimate at SS 385.7 ps (lower context bank's read clock); registers' mean 347.0 ps; skew 64.0 ps (runs/017_first_full_pass.rst)
 017b,8d7b441,with the first form of a8080b5's clock changes: root buffers at the clock ports; leaf buffers moved to their flops; macro leaves chosen by a delay model (first rule): clock tree (stopped),,,,,,,,registers' mean 322.1 ps at the macro step; macro pins 270 to 351 ps against it; stopped by a script error after the tree report
 017c,16809d7,with a8080b5's clock changes before the stage split: 017b from the repeatable synthesis (49646 cells) with the macro rule's trials limited to nets within 60 um: global route,0.06,0,15.0,0,,,,clock tree estimate at SS 345.3 ps and skew 70.1 ps with the north field banks 47 to 56 ps after the registers' mean; global route 0 overflow after 9 extra iterations
-017d,ee73a3f,the clock tree's build and its mending in two stages (a8080b5); macro trials also beyond 60 um; make signoff from the routed database on: global route,0.90,0,15.0,0,,,,clock tree estimate at SS 334.1 ps and skew 58.8 ps; FF 215.5 ps and 43.9 ps; placed at -1.6 ps with 56.4% of the frozen core; global route 0 overflow after 3 extra iterations; 477407 um
+017d,ee73a3f,the clock tree's build and its mending in two stages (a8080b5); macro trials also beyond 60 um; make signoff from the global route on (flow of 3faec62): make signoff,31.6,0,3.76,0,0,59648,8295.9,SIGNOFF FAIL with 29 passed and record failed (moved figures; pending); clock tree on sign-off's parasitics SS 315.5/57.1 ps and FF 203.8/43.8 ps; clock slew 27.6 ps; detailed route 0 violations in 1 h 16 min and 26.5 GB; wire 370126 um; ECO swapped 11 registers to RVT for hold; own checks: clock layers 28 segments and bit slices (1 flop one row off) fail; 49636 cells after synthesis; die 25166 um2 (runs/017_first_full_pass.rst)
+017e,(this record),017d's built tree through flow/clock_repair.tcl with the slice flops held (scratch folder): clock tree,-1.34,-2.79,9.96,,,,,check_bitslice passes (worst 0.000 um); tree estimate as 017d's (SS 334.1/58.8 ps; FF 215.5/43.9 ps); not routed

@@ -78,6 +78,15 @@ puts "END {name}"
 """
 
 
+HOLD = r"""
+puts "GROUP hold at FF from all to all"
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint -format end \
+    -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1
+puts "END hold at FF"
+"""
+
+
 def expand(pattern):
     match = re.search(r"\{([^}]*)\}", pattern)
     if not match:
@@ -104,7 +113,8 @@ def main():
         groups += GROUP.replace("{from}", " ".join(expand(source))).replace("{to}", " ".join(expand(target))) \
             .replace("{name}", name)
     if args.hold:
-        groups = groups.replace("-path_delay max", "-path_delay min")
+        # Every endpoint, the macros' pins among them, as sign-off's hold figure counts them
+        groups = HOLD
     script = SESSION.replace("{design}", args.design).replace("{spef}", args.spef or "").replace("{groups}", groups) \
         .replace("{corner}", "FF" if args.hold else "SS")
     path = os.path.join(args.workdir, "review_paths.tcl")
@@ -124,6 +134,8 @@ def main():
     for name, _, _ in selected:
         block = re.search(r"GROUP " + re.escape(name) + r" from (\d+) to (\d+)\n(.*?)END " + re.escape(name),
                           text, re.S)
+        block = block or re.search(r"GROUP " + re.escape(name) + r" from (all) to (all)\n(.*?)END " + re.escape(name),
+                                   text, re.S)
         if not block or block.group(1) == "0" or block.group(2) == "0":
             print(f"FAIL  {name}: no registers found")
             failures += 1

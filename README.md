@@ -20,7 +20,7 @@ unit, the supply straps on M8 and M9 on top (`flow/layout_picture.py`).*
 
 | release | commit | state | how it is rebuilt |
 |---|---|---|---|
-| 2.0 | this branch, in development | open: release 1.3's function in fewer cells and a smaller outline; RTL and review in, first layout trials 016g and 016h, not signed off (below) | `make signoff` in this checkout |
+| 2.0 | this branch, in development; RTL frozen at ee73a3f (RTL of 0a3e584) | open: release 1.3's function in 49,636 cells on a 14% smaller die; first full pass (run 017, a development build) gives SIGNOFF FAIL with 29 checks passed and `record` failed on the moved figures; the clock layers and the bit slices miss (below) | `make signoff` in this checkout |
 | 1.3 | 4775867 (flow of 2ad59b2), with run 015 | **the signed-off release**, but for the clock layers: SIGNOFF PASS on `signoff/tfe_chi2_cut.toml` in the closing run and in the release run (run 015) | at 4775867, `make signoff`: release 1.2 from RTL, then release 1.3 as a functional ECO on its final database in a patched copy of the checkout |
 | 1.2 | 94be157 | signed off but for the clock layers (runs 010, 011, 011r; rebuilt in runs 013 and 015) | at 94be157, `make signoff` |
 
@@ -44,58 +44,76 @@ bench equals the locked one.
 Release 2.0 is an area-recovery derivative of release 1.3: the same
 function bit for bit, with the same clocks, modes, ports, macros, three
 lanes and targets, in fewer cells and an outline derived again from its own
-area. State:
+area.
 
-- Closed: the tree holds release 1.3's design, and CI passes on it (9 of 9
-  at c0a8606 and at 1dba251). The floorplan takes the frozen core from
-  `flow/config.tcl` until release 2.0's RTL freeze.
-- Closed: where the cells go (`runs/016_area.rst`). Most of release 1.3's
-  excess was in the mapping. The synthesis now maps full adders to the
-  kit's `FAx1` cell, leaves buffering to placement's repair and maps every
-  unit but the divider in one pass, which takes release 1.3's RTL from
-  72,777 to 52,605 cells and from 8,853 to 6,944 um2 of standard cells
-  (trial 016e, placed at +0.05 ps with 55,397 cells). Trial 016c of the
-  first two changes was routed with 0 violations.
-- Closed: the changes are in the specification (`doc/specification.rst`,
-  Release 2.0 sizes): three RTL changes without latency changes (register
-  file read select in the operand cycle, a clock gate per configuration
-  register, the lane's second 4:2 level for the low rows ahead of the Booth-stage registers).
-  With them trial 016f has 49,622 cells and 6,594 um2, and the outline is
-  estimated at a core of 197.9 x 123.7 um. The plan's size is held to
-  52,000 cells.
-- Closed in RTL: the three changes are in `rtl/`, and the tree synthesizes
-  to 49,589 cells and 6,588 um2 of standard cells (6,162 flops), under the
-  52,000-cell goal. Bench 15 of 15, coverage 99.78% of lines and 99.35% of
-  branches, mutants 29 of 30 and 19 of 20 (the two listed survivors),
-  faults 23 of 23 with eight patches rewritten against the new RTL, unit
-  benches and reset X pass. The register file and the lane are proved
-  equivalent to release 1.3's with Yosys, and the configuration registers
-  compared over 900,000 random cycles with no difference.
-- Closed: the review of the changes (`doc/design_review.rst`, R20-1 to
-  R20-7). Its fixes to the specification are in, and R20-1 has a fault
-  (`plane_count_and_grid_shift_one_gate`, caught by `axi`). R20-4's case is in
-  the lane unit bench. Open: the timing of R20-2 and R20-3, which the
-  layout answers.
-- First layout of release 2.0's RTL (trial 016h, a clone at 0a3e584 with
-  the outline derived): a die of 200.016 x 125.820 um (25,166 um2, 14%
-  below release 1.3's), 56% of the core used, placed at +0.18 ps with
-  52,105 cells; the bit slices and every floorplan item but the frozen
-  outline pass.
-- Release 1.3's RTL on the new synthesis was built through sign-off (016g,
-  `runs/016_first_layouts.rst`): 27 checks pass, `equiv`, `rtl`,
-  `gatesim`, `drc` and `lvs` on the `FAx1` cells among them, with +7.5 ps
-  setup and +3.6 ps hold and 27% less wire. It fails `clocks` (clock slew
-  84.3 ps at 14 interpolator pins at TT, limit 60) and `record`. Its timing
-  ECO first stopped on a buffer in a cell class that no routed cell holds;
-  a stage now gives the buffer's classes their access points first.
-- Release 2.0's clock tree estimate at 016h's placement misses the
-  insertion delay at SS (387.4 ps against 350), the latest sinks being the
-  field banks' clock pins; release 1.3's estimate was 338.4 ps.
-- Open: the outline's freeze, the clock tree, the route and the ECO of
-  release 2.0, its sign-off, the checks that only a final database gives
-  (gate simulation, equivalence, DRC, LVS), and the closing run. Figures
-  above are from synthesis and placement trials in scratch copies, not
-  from a closing run.
+**RTL freeze** of release 2.0 is declared at commit ee73a3f: the RTL is
+0a3e584's, and the outline derived from its synthesized area is frozen, a
+core of 197.856 x 123.660 um and a die of 200.016 x 125.820 um (25,166.0
+um2, 14% below release 1.3's 29,327.6 um2), in `flow/config.tcl`,
+`scripts/check_floorplan.py` and a goal `die_area_um2` at most 25,167 um2 in
+`signoff/tfe.toml`; `doc/specification.rst` (Floorplan) gives the
+derivation and the regions. A later RTL change needs a reason from a report,
+a review or a failing test. The locked limit still holds release 1.3's
+29,328 um2.
+
+![release 2.0, run 017, development build: cells coloured by unit as above, the field banks east, the context banks west, M8 and M9 straps on top](runs/layout_017.png)
+
+*Release 2.0's final database of run 017 (development build at commit
+3faec62 for the flow, RTL of 0a3e584): die 200.016 x 125.820 um, 59,648
+placed cells (`flow/layout_picture.py`). Not a closing run.*
+
+State of release 2.0, from run 017 (`runs/017_first_full_pass.rst`) unless
+a line says otherwise:
+
+- Closed: where the cells go (`runs/016_area.rst`) and the synthesis changes
+  (full adders on `FAx1`, no ABC buffering, one mapping pass for every unit
+  but the divider), the three RTL changes of the specification (Release 2.0
+  sizes), their review (`doc/design_review.rst`, R20-1 to R20-7) and the
+  benches: bench 15 of 15, coverage 99.78% of lines and 99.35% of branches,
+  mutants 29 of 30 and 19 of 20 (the two listed survivors), faults 24 of 24.
+- Closed: the synthesis repeats. In one process the full-adder extraction
+  gave a different netlist on every run (49,378 to 49,687 cells); the
+  mapping now runs in a process of its own from a sorted netlist, and gives
+  byte-equal netlists in any folder: 49,636 cells at sign-off's count.
+- Closed: the clock tree. Run 017 read the tree level by level beside
+  release 1.2's: the 64 clock gates (18 before) need one more level of the
+  gates' tree, to which the register tree is balanced, the clock port drove
+  113 um of unbuffered wire, and the SRAMs hung on heavy leaf nets far
+  away. The flow now puts a root buffer at each clock port, moves leaf
+  buffers to their flops and hangs each SRAM on the tree net whose arrival
+  meets the registers' mean. On sign-off's parasitics: 315.5 ps of insertion
+  delay and 57.1 ps of skew at SS, 203.8 and 43.8 ps at FF (limits 350 and
+  80; the estimate before the fix was 385.7 ps at SS). The clock slew that
+  failed `clocks` in 016g (84.3 ps) is 27.6 ps at most.
+- Closed: the placed and routed design at the frozen outline: placed at
+  -1.6 ps at SS with 56.4% of the core; global route with no overflow;
+  detailed route with 0 violations; setup +31.6 ps at SS, hold +3.76 ps at
+  FF after the timing ECO (release 1.3: +13.0 and +4.2 ps), in both modes.
+  Review rows R20-2 and R20-3 are answered from the routed timing: the
+  operand cycle into the divider's setup stage has +54.7 ps, into the
+  interpolator +411.7 ps, and the lanes' Booth stage +299.1 ps.
+- Sign-off (run 017, a development build): SIGNOFF FAIL with 29 checks
+  passed, `equiv`, `rtl`, `gatesim`, `drc`, `lvs`, `clocks`, `slack` and
+  `faults` among them; **`record` fails**, as it must until release 2.0's
+  closing run renews the rows: cell area 8,295.9 um2 (release 1.3 10,142),
+  die 25,166 um2 (29,328), wire 370,126 um (607,440), power 62.62 mW (65.86,
+  an estimate). Listed in `signoff/pending`.
+- Open: **the clock layers** miss as in release 1.3, and by more: 28
+  segments of trunk below M5 over 2 um (release 1.3: 25), 17 of them on the
+  first nets behind the configuration unit's gates. Listed in
+  `signoff/pending`.
+- Open: **the bit slices**: one accumulator flop of lane 0 lies one row
+  (0.27 um) off its bit in the other lanes in run 017, moved by the clock
+  stage's legalization. The flow now holds the slice flops through that
+  stage, which was checked at the clock stage only; listed in
+  `signoff/pending` until a routed build passes.
+- Own checks that pass on run 017's final database: floorplan and frozen
+  outline, SLVT share (1.66%), crossing arrivals (88.1 ps apart at SS, bound
+  1,176), scan shift through the 8 chains, reset X, hand-off views.
+- Open: release 2.0's closing run from a depth-1 clone and its release run,
+  the locked limits' outline (release 1.3's 29,328 um2 there), the README's
+  targets table (still release 1.3's below) and the integration notes' pin
+  table for the new outline.
 
 The rest of this file describes release 1.3 as signed off in run 015, unless
 a paragraph names release 2.0.
@@ -134,8 +152,9 @@ missed the clock tree's targets.
 
 ## Targets and measured results
 
-The table is release 1.3's, the signed-off release. Release 2.0 has no
-figures yet. Figures are from run 015, one `make signoff
+The table is release 1.3's, the signed-off release. Release 2.0's figures
+of its development build are in the state list above and in
+`runs/017_first_full_pass.rst`. Figures are from run 015, one `make signoff
 SIGNOFF_FLAGS=--record` of a depth-1 clone with an empty `build/` at commit
 4775867 (`runs/015_release_1_3.rst`, `runs/signoff.csv` rows
 `tfe_chi2_cut`), on release 1.3's final database, unless the row says
