@@ -267,7 +267,10 @@ places and the pins per edge.
        If the routed timing misses, the fallback is an operand register in
        front of the divider, one more cycle of latency and the generator
        run again.
-     - placed and routed timing of release 2.0 (not yet run)
+     - routed timing of release 2.0 (run 017, sign-off's SS parasitics,
+       ``scripts/review_paths.py``): select into the divider's setup stage
+       +54.7 ps (``b_zeros_q[0]``), into the interpolator +411.7 ps; both
+       meet, and the fallback is not needed
    * - R20-3
      - Four rows at the Booth-stage registers need a second level of 4:2
        compressors ahead of them, not the first row as the specification
@@ -277,7 +280,8 @@ places and the pins per edge.
      - The specification names the level. The stage is timed in placement;
        LVT leaves 415 ps.
      - lane unit bench and equivalence proof against release 1.3's lane;
-       placed timing of release 2.0 (not yet run)
+       routed timing of release 2.0 (run 017, sign-off's SS parasitics):
+       +299.1 ps into the Booth-stage registers (``low_sum_q[6]`` of lane 0)
    * - R20-4
      - The width of the rounding add is not stated. Terms (M, M), (M, M),
        (M, 4) with M = 2^23 - 1 sum to 2^47 - 2 without overflow, and at a
