@@ -5,26 +5,13 @@ import subprocess
 import sys
 import tempfile
 
+from sta_session import prologue
+
 CORNERS = ("SS", "FF")
 
 # One session for each corner, as sign-off times them. Every register clock pin of the clock and every macro clock
 # pin on it is a sink. The latency of a sink is midway between its early and late arrival.
 SESSION = r"""
-source flow/config.tcl
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-foreach lib [corner_libs {corner}] {
-    read_liberty $lib
-}
-read_db {design}
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-
 set spef {{spef}}
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -96,8 +83,7 @@ puts "DONE"
 
 
 def measure(design, corner, clock, spef, workdir):
-    script = SESSION.replace("{corner}", corner).replace("{design}", design) \
-        .replace("{clock}", clock).replace("{spef}", spef or "")
+    script = prologue(corner, design) + SESSION.replace("{clock}", clock).replace("{spef}", spef or "")
     path = os.path.join(workdir, f"clock_tree_{corner}.tcl")
     with open(path, "w") as handle:
         handle.write(script)

@@ -12,20 +12,9 @@ import os
 import subprocess
 import sys
 
+from sta_session import prologue
+
 SESSION = r"""
-source flow/config.tcl
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-foreach lib [corner_libs {corner}] {
-    read_liberty $lib
-}
-read_db {design}
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 set spef {{spef}}
 if {$spef ne ""} {
     read_spef $spef
@@ -161,8 +150,8 @@ def main():
             return 1
     os.makedirs(args.workdir, exist_ok=True)
     sinks = " ".join("{" + sink + "}" for sink in args.sinks)
-    script = SESSION.replace("{corner}", args.corner).replace("{design}", args.design) \
-        .replace("{spef}", args.spef or "").replace("{sinks}", sinks)
+    script = prologue(args.corner, args.design) + SESSION.replace("{spef}", args.spef or "") \
+        .replace("{sinks}", sinks)
     path = os.path.join(args.workdir, f"clock_path_{args.corner}.tcl")
     with open(path, "w") as handle:
         handle.write(script)

@@ -14,6 +14,8 @@ import re
 import subprocess
 import sys
 
+from sta_session import prologue
+
 GROUPS = [
     ("R20-2 divider setup", "u_register_file.gen_read*.select_q*",
      "u_divide_sqrt.{sqrt_q,context_q,live_q,a_negative_q,negative_q,exception_q,zero_q,dividend_q,a_zeros_q,"
@@ -23,25 +25,12 @@ GROUPS = [
 ]
 
 SESSION = r"""
-source flow/config.tcl
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-foreach lib [corner_libs {corner}] {
-    read_liberty $lib
-}
-read_db {design}
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set spef {{spef}}
 if {$spef ne ""} {
     read_spef $spef
     puts "PARASITICS spef"
 } else {
-    source $platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     puts "PARASITICS placement"
 }
@@ -115,8 +104,8 @@ def main():
     if args.hold:
         # Every endpoint, the macros' pins among them, as sign-off's hold figure counts them
         groups = HOLD
-    script = SESSION.replace("{design}", args.design).replace("{spef}", args.spef or "").replace("{groups}", groups) \
-        .replace("{corner}", "FF" if args.hold else "SS")
+    script = prologue("FF" if args.hold else "SS", args.design) \
+        + SESSION.replace("{spef}", args.spef or "").replace("{groups}", groups)
     path = os.path.join(args.workdir, "review_paths.tcl")
     with open(path, "w") as handle:
         handle.write(script)
