@@ -1,8 +1,10 @@
-import pya
+import sys
+
+sys.path.insert(0, "flow")
+from bin_map import save_bin_map  # noqa: E402
 
 BIN = 5.0
 LEVELS = [0.2, 0.4, 0.5, 0.6, 0.7, 0.8, 0.9]
-COLOURS = [0xf7fbff, 0xc6dbef, 0x9ecae1, 0x6baed6, 0xfdae6b, 0xf16913, 0xd94801, 0x7f2704]
 
 # REGIONS OF THE PLAN
 # Fractions of the core's width and height, from the plan's table at its 200 x 126 um outline
@@ -49,45 +51,15 @@ for box in macros:
             square = (column * BIN, row * BIN, (column + 1) * BIN, (row + 1) * BIN)
             blocked[row][column] += overlap(box, square)
 
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("density")
-layers = [layout.layer(level + 1, 0) for level in range(len(COLOURS))]
-macro_layer = layout.layer(20, 0)
+bins = []
 for row in range(rows):
     for column in range(columns):
         free = BIN * BIN - blocked[row][column]
         if free < 0.25 * BIN * BIN:
             continue
         density = used[row][column] / free
-        level = sum(density > limit for limit in LEVELS)
-        square = pya.DBox(column * BIN, row * BIN, (column + 1) * BIN, (row + 1) * BIN)
-        top.shapes(layers[level]).insert(square)
-for box in macros:
-    top.shapes(macro_layer).insert(pya.DBox(*box))
-
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.show_layout(layout, False)
-view.clear_layers()
-for level, colour in enumerate(COLOURS):
-    node = pya.LayerPropertiesNode()
-    node.source = f"{level + 1}/0@1"
-    node.fill_color = colour
-    node.frame_color = colour
-    node.dither_pattern = 0
-    view.insert_layer(view.end_layers(), node)
-node = pya.LayerPropertiesNode()
-node.source = "20/0@1"
-node.fill_color = 0x5a5a5a
-node.frame_color = 0x000000
-node.dither_pattern = 0
-view.insert_layer(view.end_layers(), node)
-view.max_hier()
-view.zoom_fit()
-width = int(width)
-view.save_image(image, width, int(width * die[3] / die[2]))
+        bins.append((column, row, sum(density > limit for limit in LEVELS)))
+save_bin_map(bins, BIN, macros, die, image, width)
 
 # DENSITY PER REGION
 print("region          cells um2   free um2  density")

@@ -1,4 +1,7 @@
-import pya
+import sys
+
+sys.path.insert(0, "flow")
+from bin_map import save_bin_map  # noqa: E402
 
 # Routing demand of the global route on M2 to M4, where pin access and local wires compete: in each 5 um bin,
 # the guides' wire length on a layer over the length of its tracks there (bin size / pitch tracks of bin size).
@@ -7,7 +10,6 @@ import pya
 BIN = 5.0
 LAYERS = ["M2", "M3", "M4"]
 LEVELS = [0.1, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7]
-COLOURS = [0xf7fbff, 0xc6dbef, 0x9ecae1, 0x6baed6, 0xfdae6b, 0xf16913, 0xd94801, 0x7f2704]
 
 pitch = {}
 direction = {}
@@ -47,40 +49,8 @@ capacity = {layer: (BIN / pitch[layer]) * BIN for layer in LAYERS}
 share = [[max(length[layer][row][column] / capacity[layer] for layer in LAYERS) for column in range(columns)]
          for row in range(rows)]
 
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("demand")
-layers = [layout.layer(level + 1, 0) for level in range(len(COLOURS))]
-macro_layer = layout.layer(20, 0)
-for row in range(rows):
-    for column in range(columns):
-        level = sum(share[row][column] > limit for limit in LEVELS)
-        top.shapes(layers[level]).insert(pya.DBox(column * BIN, row * BIN, (column + 1) * BIN, (row + 1) * BIN))
-for box in macros:
-    top.shapes(macro_layer).insert(pya.DBox(*box))
-
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.show_layout(layout, False)
-view.clear_layers()
-for level, colour in enumerate(COLOURS):
-    node = pya.LayerPropertiesNode()
-    node.source = f"{level + 1}/0@1"
-    node.fill_color = colour
-    node.frame_color = colour
-    node.dither_pattern = 0
-    view.insert_layer(view.end_layers(), node)
-node = pya.LayerPropertiesNode()
-node.source = "20/0@1"
-node.fill_color = 0x5a5a5a
-node.frame_color = 0x000000
-node.dither_pattern = 0
-view.insert_layer(view.end_layers(), node)
-view.max_hier()
-view.zoom_fit()
-width = int(width)
-view.save_image(image, width, int(width * die[3] / die[2]))
+save_bin_map([(column, row, sum(share[row][column] > limit for limit in LEVELS))
+              for row in range(rows) for column in range(columns)], BIN, macros, die, image, width)
 
 # THE FULLEST BINS
 for layer in LAYERS:
