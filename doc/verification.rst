@@ -505,6 +505,22 @@ Own scripts
        buffers and clock gates) routed on M5 and above, apart from pin stubs
        of 2 um or less, in the final DEF
      - run 007's final database, whose trunk ran on M4 (454 segments)
+   * - ``scripts/clock_path.py``
+     - a sink's clock path level by level at one corner: driver, place,
+       fanout and half perimeter of each net, arrivals and wire delays (a
+       reading, not a pass or fail)
+     - a sink name that matches no pin; the pin names with the netlist's
+       escapes doubled
+   * - ``scripts/review_paths.py``
+     - the worst setup paths at SS of review rows R20-2 and R20-3, or with
+       ``--hold`` the worst hold endpoints at FF, on sign-off's parasitics (a
+       reading; it fails only when a group finds no registers or no path)
+     - register patterns that matched no flop (the divider's setup stage
+       named without ``_reg``)
+   * - ``flow/route_demand.tcl``
+     - the global route's guide length on M2 to M4 in 5 um bins, drawn
+       (a reading, not a pass or fail)
+     - a placed database, which holds no guides
    * - ``scripts/clock_wire_rc.py``
      - clock wire resistance and capacitance per um by layer and per via,
        fitted to sign-off's extraction (a measurement, not a pass or fail)

@@ -281,11 +281,11 @@ since run 002). The frozen outline is stated in `doc/specification.rst`.
 | `tests/` | model tests (pytest), unit benches, the four-state reset simulation, the bench cases in `tests/cases/` with their generator `tests/make_cases.py`, the faults that sign-off plants (`tests/faults/`), the crossing's formal proof (`tests/formal/`) and the inputs that the clock layer and endpoint slack checks were seen to fail on |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the project's Tcl flow on Yosys and OpenROAD, one script per stage; `bitslice.tcl` is also the slice placement script handed to the top level (`doc/integration.rst`); `load_estimates.py` compares global-route and extracted loads; `layout_picture.py` draws the picture above |
-| `scripts/` | the project's own checks (floorplan and scan targets, bit-slice placement, SLVT share, reset X, clock insertion delay and skew with the estimate beside sign-off, clock guides at global route, clock layers, hand-off views), the crossing's arrival report, the clock wire measurement, the ECO's paths beside sign-off's, the stage digests and the pin table generator |
+| `scripts/` | the project's own checks (floorplan and scan targets, bit-slice placement, SLVT share, reset X, clock insertion delay and skew with the estimate beside sign-off, clock guides at global route, clock layers, hand-off views), the crossing's arrival report, the clock wire measurement, a sink's clock path level by level (`clock_path.py`), the review rows' paths (`review_paths.py`), the ECO's paths beside sign-off's, the stage digests and the pin table generator |
 | `signoff/` | the sign-off configuration `tfe.toml` with the faults, the locked limits and `pending`, which lists what is not met yet |
 | `doc/` | specification (`specification.rst`, `interface.rst`, `algorithm.rst`, `schedule.rst`), the design review, `verification.rst`, which lists every check and the input it was seen to fail on, and `integration.rst`, the notes for the top level that places 32 copies, with its pin table in `generated/pins.rst` (written by `scripts/pin_table.py`) |
 | `eco/` | the incremental route and legalization of the timing ECO (`eco_route.tcl`, `eco_place.tcl`), which can also route every signal net again after a functional patch, and the tools that release 1.3's patch used and a later functional ECO can use: the held-wire check, access points for new masters, the synthesis comparison and the router's marker table |
-| `runs/` | the runs table, a record of each run that decided something, and the stage digests of run 010 (release 1.2) and run 014 (release 1.3's patch) |
+| `runs/` | the runs table, a record of each run that decided something, and the stage digests of run 010 (release 1.2), run 014 (release 1.3's patch) and run 017 (release 2.0's development build) |
 
 ## Tools
 
