@@ -64,7 +64,7 @@ value = "bench_track_cycles * bench_lanes"
 max = 4800
 
 # FROZEN OUTLINE
-# Die of the outline frozen at RTL freeze: 54% utilization at 1.6:1, 215.946 x 135.810 um
+# Die of the outline frozen at release 2.0's RTL freeze: 54% utilization at 1.6:1, 200.016 x 125.820 um
 [[goal]]
 figure = "die_area_um2"
-max = 29328
+max = 25167
