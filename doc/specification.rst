@@ -576,6 +576,13 @@ against 18 in release 1.3. The tree builder gives the gates a tree of their own
 with one more level, and balances the ungated registers to it, which costs
 about 45 ps of insertion delay; the root buffer wins it back.
 
+The trunk and branch nets are routed globally on their own after timing
+repair. Horizontal trunk wire has only M6, whose straps leave at most 4 free
+tracks in the two gcell rows that a strap pair covers and none in some. That
+route therefore holds back half of M6's tracks, and a trunk run in a row or
+column with fewer than two free tracks moves beside it, or the detailed router
+runs it on M4 under the straps (run 018).
+
 Power
 =====
 

@@ -57,8 +57,15 @@ global_route: $(BACKEND)/global_route.odb
 $(BACKEND)/global_route.stamp: $(BACKEND)/clock_tree.odb $(BACKEND)/clock_tree_estimate.txt constraints/func.sdc $(SETUP) flow/global_route.tcl FORCE
 	$(digest)
 
-$(BACKEND)/global_route.odb: $(BACKEND)/global_route.stamp
+$(BACKEND)/global_route_repaired.odb: $(BACKEND)/global_route.stamp
 	$(call backend_stage,global_route)
+
+# The trunk and branch nets routed again on their own, in a stage of its own so that it reruns alone
+$(BACKEND)/trunk_route.stamp: $(BACKEND)/global_route_repaired.odb $(SETUP) flow/trunk_route.tcl FORCE
+	$(digest)
+
+$(BACKEND)/global_route.odb: $(BACKEND)/trunk_route.stamp
+	$(call backend_stage,trunk_route)
 
 # ROUTING DEMAND
 # The global route's guides on M2 to M4 in 5 um bins, drawn over the macros

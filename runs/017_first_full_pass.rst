@@ -302,21 +302,21 @@ Sign-off
 failed**; ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` not
 applicable. ``clocks`` passes: the clock slew is 27.6 ps at most (limit 60;
 016g 84.3 ps). ``record`` fails because release 2.0 moves the figures that
-``runs/signoff.csv`` holds for release 1.3, which is the point of the
-release; the rows are renewed by release 2.0's closing run, and until then
+``runs/signoff.csv`` holds from release 1.2's run 010 (its ``tfe`` rows),
+which is the point of the release; the rows are renewed by release 2.0's closing run, and until then
 the item stands in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - recorded (release 1.3)
+     - recorded (run 010)
      - 017d
    * - cells after synthesis
      - 71,855
      - 49,636
    * - cell area
-     - 10,142 um2
+     - 10,142.5 um2
      - 8,295.9 um2
    * - core and die
      - 28,572 and 29,328 um2
@@ -328,7 +328,7 @@ the item stands in ``signoff/pending``:
      - 27,320
      - 26,648
    * - wire length
-     - 607,440 um
+     - 607,438 um
      - 370,126 um
 
 Other figures of the run: setup +31.6 ps at SS in ``func`` (+441.8 ps in

@@ -100,7 +100,7 @@ figure = "synth_cells"
 max = 52000
 
 # Release 2.0's outline, frozen at its RTL freeze: the die of 200.016 x 125.820 um derived at 54% and 1.6:1 from
-# the synthesized area (doc/specification.rst, Floorplan). The locked limit holds release 1.3's 29,328 um2.
+# the synthesized area (doc/specification.rst, Floorplan). The locked limit holds the same bound.
 [[goal]]
 figure = "die_area_um2"
 max = 25167
