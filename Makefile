@@ -48,7 +48,7 @@ $(FLOW)/synth.v: $(FLOW)/synthesis.stamp
 # FLOORPLAN
 floorplan: $(FLOW)/floorplan.odb
 
-$(FLOW)/floorplan.stamp: $(FLOW)/synth.v constraints/func.sdc $(SETUP) flow/floorplan.tcl FORCE
+$(FLOW)/floorplan.stamp: $(FLOW)/synth.v constraints/func.sdc $(SETUP) flow/floorplan.tcl flow/pin_positions.tsv FORCE
 	$(digest)
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.stamp

@@ -531,6 +531,15 @@ recognition abuts there), the results on the east edge, AXI on the south edge
 in its west half, and the clocks, resets and scan ports at the southwest
 corner, where the chip's clock spine ends.
 
+Release 2.0 keeps every signal pin at release 1.3's place along its edge,
+measured from the die's southwest corner, so only the east edge's pins move,
+with the edge, by 15.930 um in x. The positions are in
+``flow/pin_positions.tsv``, written by ``scripts/pin_positions.py`` from
+release 1.2's floorplan, whose pins release 1.3 kept (``make floorplan`` at
+94be157, then the script on ``build/flow/floorplan.odb``). The pin placer,
+left to the regions above on the smaller die, reordered the east edge (run
+017).
+
 Port budgets
 ------------
 
@@ -560,13 +569,16 @@ are ``ICGx1`` cells, and the flow sizes them to ``ICGx4`` before the tree is
 built, because behind the small gate the gated branches start late and the
 tree builder pads every ungated branch to match them (runs 004 and 005).
 
-The tree builder's tree is then mended in three ways (run 017):
+The tree builder's tree is then mended in four ways (runs 017 and 019):
 
 * each clock port drives one root buffer beside it, which drives the long
   wire to the tree, since at sign-off the port is driven by a ``BUFx2``;
 * a leaf buffer stands at the median of its flops, and flops far from the
   rest get a leaf buffer of their own, so that no leaf wire crosses a macro
   row to reach the flops in the channels beside the field banks' pins;
+* a branch buffer with more than 12 loads on the path of the latest register
+  is split in two, each half of its loads driven from their middle, while
+  that lowers the latest arrival;
 * each SRAM gets a leaf buffer at its clock pin, fed from the net of the
   ungated tree whose arrival at the pin comes nearest the registers' mean
   arrival at SS.

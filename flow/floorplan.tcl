@@ -112,25 +112,41 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-proc pin_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] {
-        lappend names [get_full_name $port]
+# Every signal pin keeps release 1.3's place along its edge, so the top's wiring to the 32 copies keeps its order.
+# The pin placer, given the regions of flow/config.tcl, reordered the east edge on release 2.0's smaller die.
+set pin_file [open flow/pin_positions.tsv]
+set placed_pins 0
+foreach line [split [read $pin_file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] name edge layer position width depth
+    switch $edge {
+        west {
+            set location [list [expr {$depth / 2}] $position]
+        }
+        east {
+            set location [list [expr {$die_width - $depth / 2}] $position]
+        }
+        south {
+            set location [list $position [expr {$depth / 2}]]
+        }
+        north {
+            set location [list $position [expr {$die_height - $depth / 2}]]
+        }
     }
-    return $names
+    set size [expr {$edge in {west east} ? [list $depth $width] : [list $width $depth]}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr placed_pins
 }
-proc die_range {low high offset} {
-    return [format "%.3f-%.3f" [expr {$low + $offset}] [expr {$high + $offset}]]
+close $pin_file
+set signal_ports [llength [get_ports *]]
+foreach supply {VDD VSS} {
+    if {[llength [get_ports -quiet $supply]]} {
+        incr signal_ports -1
+    }
 }
-set_io_pin_constraint -pin_names [pin_names {trk_*}] \
-    -region left:[die_range {*}$track_pins_y $core_y]
-set_io_pin_constraint -pin_names [pin_names {res_*}] \
-    -region right:[die_range {*}$result_pins_y $core_y]
-set_io_pin_constraint -pin_names [pin_names {axi_*}] \
-    -region bottom:[die_range {*}$axi_pins_x $core_x]
-set_io_pin_constraint -pin_names [pin_names {clk_* rst_* scan_*}] \
-    -region bottom:[die_range {*}$corner_pins_x $core_x]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$placed_pins != $signal_ports} {
+    error "flow/pin_positions.tsv places $placed_pins pins, the design has $signal_ports signal ports"
+}
 
 write_db $build_dir/floorplan.odb
 report_design_area
