@@ -176,12 +176,7 @@ foreach net [$block getNets] {
 puts "Leaf buffers moved to their flops: $leaves_moved, split: $leaves_split"
 detailed_placement
 
-# MACRO LEAVES
-# Each macro gets a leaf buffer of its own beside its clock pin. A macro hung straight on a leaf net came 60 ps
-# after the flops, with four banks on one leaf (run 004). The buffer's input is the net of the ungated clk_core tree
-# whose arrival, with the wire to the pin and the buffer, best meets the registers' mean arrival at SS. In 016h the
-# buffer took the parent net of the nearest register leaf, which for the north field banks lay 44 to 52 um away
-# and made the banks the latest sinks of the tree, 20 to 40 ps after the registers' mean.
+# CLOCK ARRIVALS
 proc ungated_root {net} {
     while 1 {
         foreach bterm [$net getBTerms] {
@@ -209,19 +204,136 @@ proc late_arrival {inst pin} {
     return $arrival
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set arrivals {}
-foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-        lappend arrivals $arrival
+# Late arrival of every clk_core register clock pin, as {pin arrival ungated}
+proc register_arrivals {} {
+    estimate_parasitics -placement
+    set result {}
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend result [list $iterm $arrival [expr {[ungated_root [$iterm getNet]] eq "clk_core"}]]
     }
+    if {![llength $result]} {
+        error "no register clock arrivals on clk_core"
+    }
+    return $result
 }
-if {![llength $arrivals]} {
-    error "no register clock arrivals on clk_core"
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
-set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Instances that drive a clock pin's net, from the pin up to the clock port
+proc clock_path {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        lappend path $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $path
+}
+
+set_propagated_clock [all_clocks]
+
+# LATE BRANCHES
+# A branch buffer (one that drives only clock buffers) with many loads is slow: in run 019's first build the latest
+# registers sat behind one with 17 leaf buffers and 52.6 ps of cell delay. On the path of the latest register, such
+# a buffer is split in two along the wider spread of its loads, each at the middle of its half, and the split is
+# kept while the latest arrival falls.
+set split_fanout 12
+set branches_split 0
+for {set round 0} {$round < 3} {incr round} {
+    set arrivals [lsort -real -decreasing -index 1 [register_arrivals]]
+    lassign [lindex $arrivals 0] latest_pin latest
+    set branch ""
+    foreach inst [clock_path $latest_pin] {
+        set loads {}
+        set buffers_only 1
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set buffers_only 0
+            }
+            lappend loads $iterm
+        }
+        if {$buffers_only && [llength $loads] > $split_fanout} {
+            set branch $inst
+            break
+        }
+    }
+    if {$branch eq ""} break
+
+    set points {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set halves [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+    set centres {}
+    foreach group $halves {
+        set group_xs [lsort -integer [lmap point $group {lindex $point 0}]]
+        set group_ys [lsort -integer [lmap point $group {lindex $point 1}]]
+        lappend centres [list [lindex $group_xs [expr {[llength $group_xs] / 2}]] \
+            [lindex $group_ys [expr {[llength $group_ys] / 2}]]]
+    }
+
+    set old_location [$branch getLocation]
+    set branch_net [[$branch findITerm Y] getNet]
+    set twin_net [odb::dbNet_create $block [$branch_net getName]_half]
+    $twin_net setSigType CLOCK
+    set twin [odb::dbInst_create $block [$branch getMaster] [$branch getName]_half]
+    [$twin findITerm A] connect [[$branch findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach point [lindex $halves 1] {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $twin_net
+    }
+    $branch setLocation {*}[lindex $centres 0]
+    $twin setLocation {*}[lindex $centres 1]
+    $twin setPlacementStatus PLACED
+
+    set after [lindex [lsort -real -decreasing -index 1 [register_arrivals]] 0 1]
+    if {$after < $latest} {
+        puts [format "Branch %s split: %d and %d loads, latest register %.1f to %.1f ps" [$branch getName] \
+            $half [expr {[llength $points] - $half}] $latest $after]
+        incr branches_split
+        continue
+    }
+    foreach point [lindex $halves 1] {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $branch_net
+    }
+    $branch setLocation {*}$old_location
+    odb::dbInst_destroy $twin
+    odb::dbNet_destroy $twin_net
+    puts [format "Branch %s not split: latest register %.1f ps, %.1f ps split" [$branch getName] $latest $after]
+    break
+}
+puts "Branches split: $branches_split"
+detailed_placement
+
+# MACRO LEAVES
+# Each macro gets a leaf buffer of its own beside its clock pin. A macro hung straight on a leaf net came 60 ps
+# after the flops, with four banks on one leaf (run 004). The buffer's input is the net of the ungated clk_core tree
+# whose arrival, with the wire to the pin and the buffer, best meets the registers' mean arrival at SS. In 016h the
+# buffer took the parent net of the nearest register leaf, which for the north field banks lay 44 to 52 um away
+# and made the banks the latest sinks of the tree, 20 to 40 ps after the registers' mean.
+set arrivals [lmap entry [register_arrivals] {lindex $entry 1}]
+set target [mean $arrivals]
 puts [format "Registers' mean clock arrival at SS: %.1f ps over %d pins" $target [llength $arrivals]]
 
 # A macro's leaf buffer and its wire came 66 to 92 ps after the driving net's output at SS in the first trial of
