@@ -534,6 +534,16 @@ Own scripts
        signal pin on one die edge with a port shape
      - a missing LEF; a pin without a port; an unparsed line; a pin moved
        1 um inside the east edge
+   * - ``scripts/compare_pins.py``
+     - two releases' pins from their LEFs or generated tables: the same rows
+       and bus widths, each on the same edge and layer with the same kind
+       of bit order, and the same order of rows along every edge, and
+       between two LEFs of every pin. Moved positions are listed, not
+       failed. Between tables the order of bits inside a bus is not compared
+     - a missing table; a table with a line that it does not parse; a copy
+       of run 017's LEF with ``trk_valid`` moved to the south edge on M5
+       (edge, layer and order); run 010's table against run 017's
+       (``res_valid`` and ``res_ready`` in the other order)
    * - ``scripts/check_views.py``
      - the hand-off views: every view present and not empty, pins of the
        LEF, both timing models and the netlist agree, pin sides and layers
