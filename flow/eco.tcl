@@ -336,13 +336,20 @@ for {set round 1} {$round <= 4} {incr round} {
 # Each endpoint under the setup target has its worst path's slowest cell without the fastest Vt swapped, one
 # at a time. Sign-off's timing of the final database is what the stage reads, so the margin is small.
 set setup_target [expr {3.0 + [dict get $reference_offsets slow]}]
+# As for hold below, each endpoint's worst path is found again after a swap. In run 019 a second path of a stale
+# list crashed the stage in getProperty.
 for {set round 1} {$round <= 40} {incr round} {
-    set paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $setup_target]
-    if {[llength $paths] == 0} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $setup_target] {
+        lappend endpoints [get_property $path endpoint]
+    }
+    if {[llength $endpoints] == 0} {
         break
     }
     set changed 0
-    foreach path $paths {
+    foreach endpoint $endpoints {
+        set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+        if {$path eq "" || [get_property $path slack] >= $setup_target} continue
         set best {}
         set best_delay -1
         set previous {}
