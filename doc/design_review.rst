@@ -11,7 +11,7 @@ chi-square cut (CHI2_CUT and result flag 4), which came with version 2 of the
 register map.
 
 Whether each covering test passes on the design as it stands is in the
-README's table of open items.
+README's list of what is closed and open.
 
 Where the fix is RTL that a bench run covers, the last column also names one
 or more faults. Each is a patch in ``tests/faults/`` that takes the fix out

@@ -2,56 +2,41 @@
 Integration of tfe
 ===================
 
-``tfe`` is a flat hard block of 215.946 x 135.810 um with its origin at the
+``tfe`` is a flat hard block of 200.016 x 125.820 um with its origin at the
 southwest corner. The trigger processor places 32 copies, one for each
 pattern-recognition output slice. The pin edges assume that every copy is
 placed in R0. Each copy needs two clocks, two resets, the scan ports, the two
 supply nets on M9 and its three interfaces.
 
-Figures are from run 010 (the ``make signoff`` of a fresh clone at release
-1.2, ECO included; ``runs/010_rebuild.rst``) unless a row says otherwise.
-Power, static drop and every path through the SRAMs are estimates, because
-the SRAM views are typical only. The ``signoff`` command passes the block,
-and its clock tree meets the specification's insertion delay and skew. Part
-of the trunk still runs on M4 near its pins (``README.md``).
+These notes are for release 2.0, which keeps release 1.3's function bit for
+bit, with the same ports, registers, clocks, modes and port budgets, in fewer
+cells and a smaller outline. Figures are from run 019
+(``runs/018_clock_layers.rst``), a development build of release 2.0 at the
+flow of 9e4cd26 and not its closing run, unless a row says otherwise. Run 019
+gave SIGNOFF OPEN: 28 checks passed, and ``record`` failed only on the
+figures that the release moves. One of the project's own checks misses:
+detailed routing leaves 5 runs of the clock trunk and branches below M5
+longer than 2 um (release 1.3 left 25). Release 2.0 is therefore not signed
+off yet, and its closing run replaces every run 019 figure here. Power, static drop and every path
+through the SRAMs are estimates, because the SRAM views are typical only.
 
-Release 1.3
-===========
+Outline
+=======
 
-Release 1.3 adds the register CHI2_CUT at 0x0034 (RW*, reset 0x007F_FFFF)
-and result flag 4 in beat 0, bit [20], which is set when a track's
-chi-square is greater than CHI2_CUT as signed values, so the merge can drop
-poor fits on one bit. CAPABILITY reads version 2. The result stream's timing
-and the track rate are unchanged, and at the reset value no track is
-flagged, so a top that never writes CHI2_CUT sees release 1.2's results.
-Software writes the cut while the engine is stopped and empty, as for every
-RW* register.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
-The change is made on release 1.2's final database: ports, pins, outline,
-placement and clock tree stay as they are, and 278 cells go on free sites in
-the configuration registers and the result output, 24 of them scan flops on
-the geometry group's clock leaves. Every signal net is routed again from
-its guides, and so are 63 clock nets (the tree's trunk and branches with
-their non-default rule, and six leaves at new flops); the other 970 clock
-nets keep release 1.2's wires, and the tree's cells, places and sinks are
-unchanged. Release 1.3 is signed off, but for the clock layers that release
-1.2 misses too, by run 015 (``runs/015_release_1_3.rst``,
-the closing run of commit 4775867 and its release run). There the clock tree
-read 317.5 ps of insertion and 59.6 ps of skew at SS and 196.1 ps and 38.7
-ps at FF on sign-off's parasitics (release 1.2: 315.4/59.6 and 196.7/40.6
-ps), the crossing's request and echo 91.4 ps and 49.3 ps apart, and the pin
-table equals release 1.2's. The top therefore needs no change to placement,
-pins, supplies or the clock budget of release 1.2.
+   * - item
+     - frozen value
+   * - die
+     - 200.016 x 125.820 um (25,166.0 um2), origin at (0, 0)
+   * - core
+     - 197.856 x 123.660 um, from (1.080, 1.080) to (198.936, 124.740)
 
-Release 1.3's views replace release 1.2's whole: the LEF, netlist, GDS,
-SPEF and both timing models. Since every signal net was routed again
-(56,681 nets' wires differ from release 1.2's), the top takes the new SPEF
-and timing models, not a delta on release 1.2's, and runs its own timing
-again. The LEF is byte-identical to release 1.2's (run 015). The views
-handed off come from the closing run of commit 4775867, where ``make
-signoff`` built release 1.3 in a patched copy of the checkout and wrote its
-views to ``build/release-1.3/src/build/views/``. The figures in the sections below are release 1.2's (run
-010) unless a row names run 015.
+The outline was frozen at release 2.0's RTL freeze and does not move with
+later builds. ``doc/specification.rst`` (Floorplan) derives it and gives the
+regions inside the core.
 
 Hand-off views
 ==============
@@ -99,22 +84,23 @@ from ``build/views/tfe.lef`` after ``make views``. Positions are pin centres
 in um from the die's southwest corner, x along the south edge and y along the
 west and east edges. Each bus takes one row with the centres of its first and
 last pins along the edge and the smallest spacing between neighbouring pins,
-with the largest gap where the spacing varies. A bus whose bits follow their index along the edge is marked ascending or
-descending. The bits of the wide buses do not, and their rows give the
-position of bit 0.
+with the largest gap where the spacing varies. A bus whose bits follow their
+index along the edge is marked ascending or descending. The bits of the wide
+buses do not, and their rows give the position of bit 0.
 
 .. include:: generated/pins.rst
 
-The script writes no table when the LEF is missing, when it meets a line
-that it does not parse, or when a pin has no PORT shape or a signal pin does
-not touch exactly one die edge. It was seen to fail on a missing file and on
-three edited copies of run 008's LEF: ``trk_valid`` without its PORT, a
-``PROPERTY`` line in ``trk_ready``, and ``res_valid`` moved 1 um in from the
-east edge.
+The pins are placed at the floorplan stage, and later stages leave them
+alone, so the table changes only with the floorplan. The script writes no
+table when the LEF is missing, when it meets a line that it does not parse,
+or when a pin has no PORT shape or a signal pin does not touch exactly one
+die edge.
 
 The clocks, resets and scan ports sit at the southwest corner, where the
 chip's clock spine ends. The AXI pins take the west half of the south edge.
 The north edge has no pins. Every data and scan port is buffered at its pin.
+Every pin keeps release 1.3's place along its edge, and the east pins move
+with the east edge (Changes from release 1.3, below).
 
 Clocks
 ======
@@ -125,52 +111,44 @@ east are its longest branches. The top balances the registers of the
 neighbouring engines and of the pattern-recognition and merge logic to the
 block's insertion delay.
 
-.. list-table:: ``clk_core`` insertion delay from the port (run 010, extracted)
+.. closing-run figures replace run 019's
+
+.. list-table:: ``clk_core`` from the port on sign-off's parasitics (run 019, development build)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
-   * - measure
-     - earliest sink
-     - latest sink
+   * - corner
+     - insertion delay (latest sink)
      - skew
-   * - SS, block constraints, mean 286.7 ps
-     - 255.9 ps
-     - 315.4 ps
-     - 59.6 ps
-   * - FF, block constraints, mean 175.9 ps
-     - 156.0 ps
-     - 196.7 ps
-     - 40.6 ps
-   * - SS timing model (``min`` and ``max_clock_tree_path``, rise)
-     - 230.8 ps
-     - 305.1 ps
-     - 74.3 ps
-   * - FF timing model
-     - 144.8 ps
-     - 193.5 ps
-     - 48.7 ps
+   * - SS, 0.63 V, 100 C
+     - 328.8 ps
+     - 69.7 ps
+   * - FF
+     - 206.3 ps
+     - 44.7 ps
 
-The first two rows are ``scripts/check_clock_tree.py`` on run 010's
-``eco_final.odb`` with sign-off's SPEF, as ``make signoff`` runs it. They read
-``constraints/func.sdc`` with its input driver and derates, and take each
-sink midway between its early and late arrival. The earliest sink is a flop
-of the interpolator's products. The latest is context bank 1's clock pin at
-SS and a flop of lane 1 at FF, and the twelve macro pins arrive at 293.0 to
-315.4 ps at SS. The model rows take each sink's rise arrival without
-a driving cell or derate, so the top's own clock driver and on-chip
-variation are added by the top's timing. The port budgets below count from
-the mean arrival, which sign-off reads at 286.6 ps at SS and 175.9 ps at FF.
-The specification's limits are 350 ps of insertion delay and 80 ps of skew.
+The figures are ``scripts/check_clock_tree.py`` on run 019's
+``eco_final.odb`` with sign-off's SPEF, as ``make signoff`` runs it. It reads
+``constraints/func.sdc`` with its input driver and derates and takes each
+sink midway between its early and late arrival. The limits are 350 ps of
+insertion delay and 80 ps of skew. Sign-off's own mean clock arrival at the
+registers, from which the port budgets count, is 290.7 ps at SS and 181.0 ps
+at FF on ``clk_core``, and 114.3 ps and 68.7 ps on ``clk_cfg`` (run 019).
+The timing models' clock-tree figures (``min`` and ``max_clock_tree_path``)
+were not read for run 019, and the closing run adds them here. The models take each sink's rise arrival without a driving
+cell or derate, so the top's own clock driver and on-chip variation are
+added by the top's timing.
 
-``clk_cfg`` reaches its sinks in 72.2 to 89.3 ps at SS and 46.5 to 57.2 ps at
-FF (timing models, rise). Its sinks are the AXI slave, its half of the crossing and
-scan chain 0, all in the southwest.
+``clk_cfg`` clocks the AXI slave, its half of the crossing and scan chain 0,
+all in the southwest.
 
 Power
 =====
 
 The block's supply pins are its M9 straps, 1.6 um wide and vertical, which
-run from y 1.071 to 134.739 (VDD) and 134.880 um (VSS).
+run from y 1.071 to 124.749 um. The positions below are read from run 019's
+LEF (run 017's has the same). The grid follows the frozen core, so later builds of release 2.0 keep
+them.
 
 .. list-table::
    :header-rows: 1
@@ -182,57 +160,57 @@ run from y 1.071 to 134.739 (VDD) and 134.880 um (VSS).
      - centres (um)
    * - VDD
      - M9
-     - 19
-     - x 9.88 + 10.8 k, k = 0 to 18 (to 204.28)
+     - 18
+     - x 9.88 + 10.8 k, k = 0 to 17 (to 193.48)
    * - VSS
      - M9
-     - 20
-     - x 4.48 + 10.8 k, k = 0 to 19 (to 209.68)
+     - 19
+     - x 4.48 + 10.8 k, k = 0 to 18 (to 198.88)
    * - VDD
      - M8
-     - 12
-     - y 9.88 + 10.8 k, from x 3.608 to 209.352
+     - 11
+     - y 9.88 + 10.8 k, k = 0 to 10, from x 3.608 to 198.552
    * - VSS
      - M8
-     - 13
-     - y 4.48 + 10.8 k, from x 2.808 to 210.480
+     - 12
+     - y 4.48 + 10.8 k, k = 0 to 11, from x 2.808 to 199.680
 
 The M8 straps join M9 through the block's own vias and are obstructions in
 the LEF, not pins. The chip's grid must land on every M9 pin along its
-length. The block's drop was measured with each M9 pin shape held at the
-supply, so a pin that the top leaves unfed raises the drop beyond the figures
+length. The block's drop is measured with each M9 pin shape held at the
+supply, so a pin that the top leaves unfed raises the drop beyond the figure
 below.
 
 The static drop limit of 3% per rail covers the path from the bumps to every
 cell, and the drops of the chip grid and of the block add. At the TT supply
 of 0.7 V, 3% is 21.0 mV.
 
-.. list-table:: Static drop (run 010, ``signoff run``, estimates)
+.. closing-run figures replace run 019's
+
+.. list-table:: Power and static drop (run 019, development build, ``signoff run``, estimates)
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 40 30 30
 
-   * - rail
-     - block's drop
+   * - figure
+     - block
      - left for the top
-     - worst point
-   * - VDD
-     - 1.49% (10.4 mV)
-     - 1.51% (10.6 mV)
-     - context bank 0
-   * - VSS
-     - 1.30% (9.1 mV)
-     - 1.70% (11.9 mV)
-     - context bank 0
+   * - power at TT, workload run
+     - 62.65 mW
+     -
+   * - static drop
+     - 1.54% (10.8 mV)
+     - 1.46% (10.2 mV)
 
-The drop rests on the workload run's power at TT, 65.86 mW per copy, of which
-19 mW is the macros' assumed power (2.0 mW for each field bank and 1.5 mW for
-each context bank). Both are estimates. The 32 copies draw about 2.1 W.
+Sign-off gives one drop figure for the block and does not split it between
+VDD and VSS, so we take 1.54% for both.
+The power includes 19 mW of assumed macro power (2.0 mW for each field bank
+and 1.5 mW for each context bank). The 32 copies draw about 2.0 W.
 
 Keep-outs and routing
 =====================
 
 - The top routes no signal over the block. M1 to M7 are obstructed over the
-  whole die, and M8 over the 25 straps.
+  whole die, and M8 over the 23 straps.
 - The top's M8 and M9 power may cross the block, and its M9 straps should
   continue the block's M9 pins at the same x and width.
 - The core is inset 1.08 um from the die on every side. No cell of the block
@@ -322,13 +300,19 @@ SRAMs. Arcs through the SRAMs rest on typical-only views, so they are
 estimates at SS and FF.
 
 ``shift`` is timed inside the block at sign-off with ``tfe_shift.sdc``
-(100 MHz on both clocks), where setup has +443 ps of slack. The top times
-the scan ports of ``shift`` on the netlist and SPEF of the block, or with its
-own budget of 5,000 ps on each port.
+(100 MHz on both clocks). The top times the scan ports of ``shift`` on the
+netlist and SPEF of the block, or with its own budget of 5,000 ps on each
+port.
 
-Block timing at sign-off (run 010): setup +12.8 ps at SS in ``func`` and
-hold +3.7 ps at FF, with extracted parasitics; no pin is over its slew or
-capacitance limit.
+.. closing-run figures replace run 019's
+
+Block timing at sign-off (run 019, development build), with extracted
+parasitics:
+
+- setup +5.5 ps at SS in ``func`` and +441.2 ps in ``shift``;
+- hold +4.02 ps at FF and +31.8 ps at SS;
+- port skew 16.2 ps and clock slew at most 40.8 ps, and no pin over its slew
+  or capacitance limit.
 
 Resets
 ======
@@ -368,6 +352,8 @@ The block has eight scan chains of SDFH flops. In ``shift``, ``scan_en`` is 1
 and both clocks run at 100 MHz. Each chain starts and ends on the west side
 near the scan ports, and each port has a buffer next to its pin.
 
+.. closing-run figures replace run 019's
+
 .. list-table::
    :header-rows: 1
    :widths: 12 26 18 14 30
@@ -385,19 +371,20 @@ near the scan ports, and each port has a buffer next to its pin.
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk_core``
-     - 867
-     - inverted
+     - 842
+     - as shifted in
    * - 2 to 7
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk_core``
-     - 868 each
-     - as shifted in
+     - 843 each
+     - inverted
 
-The chains hold 6,337 flops (``build/backend/scan_chains.tsv``). SDFH has
+The chains hold 6,162 flops (``build/backend/scan_chains.tsv``). SDFH has
 only an inverted output, so a chain inverts its data once for every flop,
-and only the chain of odd length returns it inverted. ``scan_en`` is held at
-0 in ``func``. ``tests/scan/run_scan_shift.py`` shifts a pattern through
-every chain of the final netlist (run 010).
+and a chain of odd length returns it inverted. ``flow/stitch.tcl`` cuts the
+``clk_core`` flops into seven chains by height, and the shorter chain is
+chain 1. ``scan_en`` is held at 0 in ``func``. ``tests/scan/run_scan_shift.py``
+shifted a pattern through every chain of run 019's final netlist.
 
 Slice placement script
 ======================
@@ -416,11 +403,15 @@ It places and fixes the flops, writes their sites to ``tfe_slices_sites.tsv``
 database is placed and a flop has moved, and releases the flops. It then
 reports every flop more than 2 um from its site and stops with an error if
 there is one. A database without exactly the expected flops (96 for each
-lane and 384 in the register file) stops it before anything moves.
-``scripts/check_bitslice.py`` checks the same sites and the bit order.
+of the three lanes and 384 in the register file, 672 in all) stops it
+before anything moves. ``scripts/check_bitslice.py`` checks the same sites
+and the bit order.
 
-Run alone on copies of run 007's ``placed.odb`` and ``eco_final.odb``, it
-wrote the same 672 sites as the placement stage and moved no flop.
+In run 019's final database every slice flop lies on its site with the bit
+order equal in every lane. The clock stage holds the slice flops, since in
+run 017 its legalization moved one a row off its bit. The script was last
+run on its own on run 007's databases (release 1.0), where it wrote the same
+672 sites as the placement stage.
 
 Rebuilding the block
 ====================
@@ -431,18 +422,69 @@ and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``::
     ln -s /path/to/scratch build
     make signoff
 
-``make signoff`` signs off both releases. For release 1.2 it runs every stage
-from synthesis to the final database, the ECO and its finish, the sign-off
-run, the project's own checks and ``make check-views``. Release 1.3 follows
-in its copy of the checkout, from release 1.2's final database
-(``README.md``). ``make views`` alone rebuilds the views from an existing
-``build/backend/eco_final.odb``. Run 010 took 1 h 29 min in all: global
-routing with its repair 9 min at 4 threads, detailed routing 34 min at 14
-threads and 30 GB, the sign-off run with its faults about 15 min at 12 jobs.
-Runs 010 and 011, builds of release 1.2 on two machines of the same kind,
-and a second build on the second machine (run 011i) gave byte-identical
-outputs at every stage (``build/backend/stage_digests.txt``;
-``make compare-digests OTHER=...`` names the first stage that differs).
+``make signoff`` builds release 2.0 from RTL: every stage from synthesis to
+the final database, the timing ECO and its finish, the sign-off run, the
+project's own checks and ``make check-views``. ``make views`` alone rebuilds
+the views from an existing ``build/backend/eco_final.odb``. In run 019 the
+detailed routing took 51 min at 14 threads and 26.5 GB. ``make signoff`` writes the
+SHA-256 of every stage's output to ``build/backend/stage_digests.txt``, and
+``make compare-digests OTHER=...`` names the first stage that differs from
+another build's table.
+
+Changes from release 1.3
+========================
+
+Release 1.3's notes are ``doc/integration.rst`` at commit 4775867, and
+``doc/releases.rst`` keeps its record. A top that has release 1.3 in place
+must change the following.
+
+- **Outline.** The die shrinks from 215.946 x 135.810 um to 200.016 x
+  125.820 um, and the core from 213.786 x 133.650 um to 197.856 x 123.660
+  um, still inset 1.08 um. Copies are still placed in R0.
+- **Views.** Release 2.0's views replace release 1.3's whole: GDS, LEF,
+  netlist, SPEF, SDC and both timing models. The netlist is a new
+  synthesis, so no release 1.3 view can be reused or patched, and the top's
+  timing and physical checks run again on the new views.
+- **Pins.** Every signal pin keeps its name, edge, layer and place along
+  its edge, measured from the die's southwest corner. The east pins move
+  west with the edge, from x 215.946 to 200.016 um, and keep their y. The
+  track pins still span y 75.084 to 86.988 um for the pattern-recognition
+  neighbour.
+- **Supplies.** The M9 pins keep release 1.3's x positions and pitch, but
+  there are 18 VDD and 19 VSS pins (release 1.3: 19 and 20), and they end
+  at y 124.749 um. The LEF has 23 M8 strap obstructions (25).
+- **Clock balance.** The insertion delay that the top balances its
+  neighbours to is 328.8 ps at SS and 206.3 ps at FF in run 019 (release
+  1.3 in run 015: 317.5 and 196.1 ps), with 69.7 and 44.7 ps of skew (59.6
+  and 38.7 ps). Both rise, by 11.3 ps at SS and 10.2 ps at FF. The top
+  takes the closing run's figures and its timing models' clock-tree values
+  for balance.
+- **Scan.** The chains hold 6,162 flops (6,361), in chains of 262, 842 and
+  843 flops (release 1.3: 262 and 867 to 892). Chains 2 to 7 now return
+  their data inverted and chain 1 returns it as shifted in, the opposite of
+  release 1.3. The chains are stitched on release 2.0's placement, so test
+  patterns are made again from the new netlist.
+- **Power and drop.** A copy draws 62.65 mW at TT in run 019 (release 1.3:
+  65.84 mW). The block's drop is 1.54% (release 1.3: 1.49% on VDD and
+  1.30% on VSS), so the top has 1.46% (10.2 mV) of each rail left, against
+  1.51% and 1.70% before. Both are estimates.
+- **Unchanged.** The registers, the result format, CAPABILITY (version 2),
+  the port budgets, drivers and loads, the resets, the modes and the slice
+  placement script's flop names. Release 2.0's three RTL changes change no
+  latency (``doc/specification.rst``, Release 2.0 sizes).
+
+``flow/pin_positions.tsv`` holds the places, written by
+``scripts/pin_positions.py`` from release 1.2's floorplan, whose pins release
+1.3 kept (its LEF was byte-identical to release 1.2's in run 015). Left to the
+pin placer, the smaller die had reordered the east edge (run 017: the
+``res_data`` bits in another order and ``res_valid`` below ``res_ready``).
+
+``scripts/compare_pins.py`` sets two releases' LEFs or generated tables side
+by side and fails when a name, the order along an edge, an edge or a layer
+differs. Between the abstract of release 1.2's floorplan and run 019's
+hand-off LEF it passes pin by pin, with no pin moved along its edge, and
+run 019's pin table has the same rows as release 1.3's. Against run 017's
+abstract it fails on the east edge's order.
 
 Not covered here
 ================
@@ -452,3 +494,7 @@ Not covered here
 - The SRAM views are typical only, so every figure through the macros, the
   power and the drop are estimates.
 - No model exists for ``shift`` or for TT.
+- Every release 2.0 figure comes from run 019, a development build. The
+  closing run may move the clock, timing, power and drop figures, and it
+  adds the timing models' clock-tree values. Sign-off gives no drop for each
+  rail.

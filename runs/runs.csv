@@ -62,3 +62,6 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 017c,16809d7,with a8080b5's clock changes before the stage split: 017b from the repeatable synthesis (49646 cells) with the macro rule's trials limited to nets within 60 um: global route,0.06,0,15.0,0,,,,clock tree estimate at SS 345.3 ps and skew 70.1 ps with the north field banks 47 to 56 ps after the registers' mean; global route 0 overflow after 9 extra iterations
 017d,ee73a3f,the clock tree's build and its mending in two stages (a8080b5); macro trials also beyond 60 um; make signoff from the global route on (flow of 3faec62): make signoff,31.6,0,3.76,0,0,59648,8295.9,SIGNOFF FAIL with 29 passed and record failed (moved figures; pending); clock tree on sign-off's parasitics SS 315.5/57.1 ps and FF 203.8/43.8 ps; clock slew 27.6 ps; detailed route 0 violations in 1 h 16 min and 26.5 GB; wire 370126 um; ECO swapped 11 registers to RVT for hold; own checks: clock layers 28 segments and bit slices (1 flop one row off) fail; 49636 cells after synthesis; die 25166 um2 (runs/017_first_full_pass.rst)
 017e,(this record),017d's built tree through flow/clock_repair.tcl with the slice flops held (scratch folder): clock tree,-1.34,-2.79,9.96,,,,,check_bitslice passes (worst 0.000 um); tree estimate as 017d's (SS 334.1/58.8 ps; FF 215.5/43.9 ps); not routed
+018,6381c95,017d's placement and tree with the slice flops held; trunk routed alone with half of M6 held back and runs moved out of strap rows (flow/trunk_route.tcl); make signoff (views not built): make signoff,23.7,0,3.69,0,0,59654,8297.1,SIGNOFF OPEN with 29 passed and record open (pending); clock layers 4 segments (017d: 28) longest 3.2 um; bit slices pass on the routed database; detailed route 0 violations in 1 h 4 min and 27.1 GB; wire 370250 um; clock tree SS 315.9/58.0 ps and FF 196.7/37.4 ps on sign-off's parasitics; ECO 4 Vt swaps (runs/018_clock_layers.rst)
+019a,cff6528,pins at release 1.3's places along their edges (flow/pin_positions.tsv) from the floorplan on: global route,0.47,,15.0,0,,,,placement +0.43 ps; clock tree estimate at SS 365.2 ps and skew 91.0 ps (limits 350 and 80) behind a branch buffer of 17 leaf buffers; stopped before detailed routing
+019,9e4cd26,019a with the latest register's heavy branch buffer split in the clock stage (e667329) and the ECO's setup step reading paths after each swap (9e4cd26); built in parts from the floorplan on: make signoff,5.5,0,4.02,0,0,59286,8279.3,SIGNOFF OPEN with 28 passed and record open (pending); clock tree estimate SS 346.7/72.5 ps and on sign-off's parasitics SS 328.8/69.7 ps and FF 206.3/44.7 ps; clock layers 5 segments longest 3.8 um; bit slices and pins pass; detailed route 0 violations in 51 min and 26.5 GB; wire 372746 um; ECO 1 Vt swap for setup (-7.9 ps before); first ECO run crashed in getProperty (runs/018_clock_layers.rst)
