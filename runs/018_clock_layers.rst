@@ -21,10 +21,10 @@ configuration unit's clock gates (``clknet_0_u_config_registers.*``)::
     clknet_0_u_config_registers.gen_plane\[1\].gen_register\[2\].u_gate.gated_clock M4 5.18 (73.09,23.87)-(78.27,23.87)
     clknet_0_u_config_registers.gen_plane\[4\].gen_register\[2\].u_gate.gated_clock M4 4.37 (53.15,23.15)-(57.52,23.15)
 
-The configuration unit has 40 register gates (eight planes of five) and
-seven geometry gates. The tree builder gives each a root buffer beside the
-gate and two leaf buffers at the halves of its registers, which reach from
-x 35 to x 90 um. So the 40 first nets, each 20 to 35 um long, double-spaced
+The configuration unit has 57 of the design's 64 clock gates. The tree
+builder gives each of the 40 gates of the planes' wide registers (24 flops
+each) a root buffer beside the gate and two leaf buffers at the halves of
+its registers, which reach from x 35 to x 90 um. So their 40 first nets, each 20 to 35 um long, double-spaced
 by the tree's non-default rule and all horizontal, cross one band between
 y 18 and 25 um from a cluster of gates and root buffers at x 55 to 70 um.
 Horizontal trunk wire has only M6 there, and the M6 straps (a VSS and VDD
@@ -133,7 +133,8 @@ the other cells' pins, so it shows the trunk's own contention only:
      - 14
      - 1
      - 162 um
-   * - M6 adjusted by 0.5, runs moved beside the straps (018)
+   * - M6 adjusted by 0.5, runs moved beside the straps (the first form,
+       without the choice of the shortest joins)
      - 2
      - 1
      - 119 um
@@ -147,7 +148,8 @@ Route of run 018
 ================
 
 Run 018 routed the development build with the fix on run 017's placement
-and tree (the clock stage held the slice flops and changed nothing else):
+and tree (the clock stage held the slice flops, and its tree estimate equals
+017d's, 334.1 ps and 58.8 ps at SS):
 
 .. list-table::
    :header-rows: 1
