@@ -315,7 +315,11 @@ Run 019's five segments::
     clknet_4_2_0_clk_core_regs M4 2.88 um
     delaynet_15_clk_core M4 2.45 um
 
-They were not read one by one.
+Three of them run on M4 under or at the edge of an M6 strap pair (y 33.76,
+34.43 and 45.18 um against the pairs at 33.849 to 34.521 and 44.649 to
+45.321 um), in gcell rows that keep two or more free M6 tracks, which the
+move leaves alone. A bound of two tracks may be low for the double-spaced
+nets. The other two (y 22.38 and 27.56 um) were not read.
 
 Before the timing ECO, sign-off's timing read -7.9 ps of setup at SS at one
 endpoint (``u_core_reset.reset_reg/QN`` to ``u_sequencer.bundle[131]_reg/D``),

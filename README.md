@@ -106,8 +106,9 @@ Figures are from run 019 at 9e4cd26 unless an item names a run.
 - Open: **the clock layers**: 5 segments below M5 over 2 um, the longest
   3.8 um, against the specification's 0 (run 017: 28). The trunk is now
   routed alone with half of M6 held back, and its runs in rows that the
-  straps fill move beside them (runs 018 and 019). The five were not read
-  one by one. Listed in `signoff/pending`.
+  straps fill move beside them (runs 018 and 019). Three of the five lie
+  under or at the edge of a strap pair in rows that keep two free tracks.
+  Listed in `signoff/pending`.
 - Setup has only +5.5 ps at SS in run 019 (run 017: +31.6 ps), at
   `u_sequencer.bundle[131]_reg` after one Vt swap of the ECO, with the
   tree 13 ps later than run 017's at SS.
