@@ -79,7 +79,8 @@
       "+test=saturation",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=chi2_cut"
+      "+test=chi2_cut",
+      "+test=batch_fill"
     ]
   },
   "spec": "doc/specification.rst",

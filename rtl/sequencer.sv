@@ -22,7 +22,7 @@ module sequencer
   output logic batch_running,
 
   // TRACK INPUT
-  input  logic beat_accepted,
+  input  logic input_active,
   input  logic packet_valid,
   input  logic [15:0] packet_id,
   input  logic [23:0] packet_x,
@@ -337,9 +337,11 @@ module sequencer
 
   // IDLE COUNTER
   // The count restarts on every return to the load phase, because the input is held off while a
-  // batch runs and that wait must not count as an idle input.
+  // batch runs and that wait must not count as an idle input. In the load phase it restarts in every
+  // cycle in which the input is active: a beat is transferred, or one is offered while run is 1 and
+  // the packet buffer is full.
   always_ff @(posedge clk) begin
-    if (reset || beat_accepted || state_q != STATE_LOAD) begin
+    if (reset || input_active || state_q != STATE_LOAD) begin
       idle_count_q <= '0;
     end else begin
       idle_count_q <= idle_count_q + 16'd1;

@@ -232,15 +232,17 @@ module tfe
     .dropped_beats(dropped_beats)
   );
 
-  // A beat is taken at the pins when valid meets the registered ready. The flop mirrors the
-  // parser's own arrival flag for the idle rule of the batch start.
-  logic beat_accepted_q;
+  // The input is active in a cycle in which a beat is transferred, or in which the source offers one
+  // while CONTROL.run is 1: the input then refuses it only because its packet buffer is full. With run at
+  // 0 the input refuses every beat, and an offered beat counts as idle, so that loaded tracks start their
+  // batch. The flop feeds the idle rule of the batch start.
+  logic input_active_q;
 
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
-      beat_accepted_q <= 1'b0;
+      input_active_q <= 1'b0;
     end else begin
-      beat_accepted_q <= trk_valid && trk_ready;
+      input_active_q <= trk_valid && (trk_ready || run);
     end
   end
 
@@ -313,7 +315,7 @@ module tfe
     .result_pending(result_pending),
     .stopped_empty(stopped_empty),
     .batch_running(batch_running),
-    .beat_accepted(beat_accepted_q),
+    .input_active(input_active_q),
     .packet_valid(packet_ready),
     .packet_id(packet_id),
     .packet_x(packet_x),

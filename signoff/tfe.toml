@@ -239,6 +239,12 @@ name = "chi2_cut_writable_while_running"
 patch = "tests/faults/chi2_cut_writable_while_running.patch"
 fails = "bench:run/test=chi2_cut"
 
+# batch start
+[[fault]]
+name = "idle_counts_refused_beats"
+patch = "tests/faults/idle_counts_refused_beats.patch"
+fails = "bench:run/test=batch_fill"
+
 # configuration clock gates
 [[fault]]
 name = "plane_count_and_grid_shift_one_gate"

@@ -1106,6 +1106,49 @@ module tfe_tb;
     end
   endtask
 
+  // TEST: BATCH_FILL
+  // Eight packets offered back to back make one full batch at any BATCH_IDLE from 1 up. While the
+  // engine holds trk_ready low to load a packet, the source still offers a beat, so the input is not
+  // idle. The run uses the workload's reference tracks.
+  task automatic test_batch_fill();
+    int first;
+    int timed;
+    longint target;
+    longint start;
+    longint eighth_in;
+    int idle_values [3] = '{1, 5, 10};
+    watchdog_cycles = 400000;
+    reset_both();
+    configure_segment(0);
+    start_engine();
+    first = segment_track_first[0];
+    foreach (idle_values[v]) begin
+      write_expect(ADDRESS_BATCH_IDLE, 32'(idle_values[v]), OKAY);
+      timed = result_times.size();
+      target = packets_accepted + 8;
+      for (int t = 0; t < 8; t++) begin
+        queue_track(first + t);
+      end
+      start = core_cycle;
+      while (packets_accepted < target) begin
+        @(negedge clk_core);
+        if (core_cycle - start > 100000) begin
+          fail($sformatf("batch_fill: %0d of 8 packets taken after %0d cycles", packets_accepted - target + 8, core_cycle - start));
+          finish_bench();
+        end
+      end
+      eighth_in = core_cycle;
+      wait_results(64'd100000);
+      if (result_times.size() != timed + 8) begin
+        fail($sformatf("batch_fill: %0d result packets timed, expected 8", result_times.size() - timed));
+      end else if (result_times[timed] <= eighth_in) begin
+        fail($sformatf("BATCH_IDLE %0d: the first result of eight back-to-back packets came %0d core cycles before the eighth packet was complete",
+                       idle_values[v], eighth_in - result_times[timed]));
+      end
+    end
+    stop_and_check();
+  endtask
+
   // TEST: TRACKS
   task automatic test_tracks();
     watchdog_cycles = 200000;
@@ -1917,9 +1960,11 @@ module tfe_tb;
 
   // DISPATCH
   task automatic run_test();
-    load_cases($sformatf("tests/cases/%s.hex", test_name));
+    // batch_fill runs the workload's tracks
+    load_cases($sformatf("tests/cases/%s.hex", (test_name == "batch_fill") ? "workload" : test_name));
     case (test_name)
       "workload": test_workload();
+      "batch_fill": test_batch_fill();
       "tracks": test_tracks();
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();

@@ -44,7 +44,7 @@ module sequencer_tb;
   logic result_pending;
   logic stopped_empty;
   logic batch_running;
-  logic beat_accepted;
+  logic input_active;
   logic packet_valid;
   logic [15:0] packet_id;
   logic [23:0] packet_x;
@@ -110,7 +110,7 @@ module sequencer_tb;
     .result_pending(result_pending),
     .stopped_empty(stopped_empty),
     .batch_running(batch_running),
-    .beat_accepted(beat_accepted),
+    .input_active(input_active),
     .packet_valid(packet_valid),
     .packet_id(packet_id),
     .packet_x(packet_x),
@@ -356,9 +356,9 @@ module sequencer_tb;
     if (with_beats) begin
       repeat (8) begin
         @(negedge clk);
-        beat_accepted = 1'b1;
+        input_active = 1'b1;
         @(negedge clk);
-        beat_accepted = 1'b0;
+        input_active = 1'b0;
       end
     end
     packet_valid = 1'b1;
@@ -511,7 +511,7 @@ module sequencer_tb;
     injected = 1'b0;
     inject_q = '0;
     previous_valid = 1'b0;
-    beat_accepted = 1'b0;
+    input_active = 1'b0;
     packet_valid = 1'b0;
     result_pending = 1'b0;
     for (int b = 0; b < 2; b++) begin
