@@ -38,7 +38,7 @@ foreach {scene corner} {slow SS fast FF} {
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # REFERENCE REGISTERS
 # Sign-off loads one corner a session and picks the reference register of each clock at that corner, nearest the

@@ -18,10 +18,8 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-# Both modes share one set of repairs. scan_en is left free, so that the shift paths (each flop's output to the
-# next scan input) get hold repair at FF together with the functional ones; sign-off holds scan_en by case
-# analysis in each mode.
-unset_case_analysis [get_ports scan_en]
+# Both modes share one set of repairs, with scan_en free (free_scan_enable in flow/setup.tcl)
+free_scan_enable
 set_wire_rc -clock -layer M5
 
 # LAYER ADJUSTMENTS

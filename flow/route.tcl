@@ -18,7 +18,7 @@ read_stage global_route
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 # The closing reports time the routed design as global_route.tcl repaired it, with scan_en free
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_wire_rc -clock -layer M5
 
 # Detailed routing is most of the run and scales with threads. This stage runs alone at a fixed 14 of the

@@ -59,9 +59,14 @@ proc check_constraints {sdc} {
     }
 }
 
-# The flow lets scan_en switch so that repair_design buffers its tree, which a constant net never gets. It has
-# no input delay here: a one-core-period budget on a 6,000-pin net held timing repair for many minutes, and the
-# enable only switches in shift, where sign-off times it at 10 ns.
+# The flow lets scan_en switch so that repair_design buffers its tree, which a constant net never gets, and so
+# that the shift paths (each flop's output to the next scan input) get hold repair at FF with the functional ones.
+# The enable itself gets the -min half of its shift budget in constraints/shift.sdc, against each clock's mean
+# arrival, so that hold repair covers every SE and TE pin. Its -max half (5 ns) is left out: a one-core-period
+# budget on a 6,000-pin net held timing repair for many minutes, and sign-off times the enable's setup in shift,
+# at 10 ns.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_cfg] -min 0 -add_delay [get_ports scan_en]
 }
