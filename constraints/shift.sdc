@@ -4,10 +4,6 @@ create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# MODE
-# Scan enable is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -59,6 +55,20 @@ set_input_delay {*}$core_outside -max 5000 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 5000 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+# SCAN ENABLE
+# The enable switches between shift and capture. It is timed here with half a shift period from its port to
+# every SE and TE pin, as the scan data ports are, against each clock's mean arrival.
+set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$cfg_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
+# Each register takes the enable against its own clock's start above. The start against the other clock reaches
+# it only as a crossing, whose one-core-period bound below would count the 5 ns budget in, so that pairing is
+# not timed for setup; its hold is not timed either, by the crossing's own false paths.
+set_false_path -setup -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
+# Same for the enable's start against clk_cfg at the clk_core registers
+set_false_path -setup -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # RESETS
 # The raw resets get a start at their own clock's edge, so the bounds below have a path to time

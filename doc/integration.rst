@@ -264,6 +264,10 @@ setup and deliver at least 0 ps after that arrival for hold.
      - 5,000 ps
      - ``BUFx2_ASAP7_75t_R``
      - 4 fF
+   * - ``scan_en`` in ``shift`` (held at 0 in ``func``)
+     - 5,000 ps on each clock
+     - ``BUFx2_ASAP7_75t_R``
+     - none
 
 The raw resets are bounded to 500 ps from the port to their synchronizers
 and have no hold check. Every output comes from a flop. Every input enters a
@@ -349,7 +353,9 @@ Scan
 ====
 
 The block has eight scan chains of SDFH flops. In ``shift``, ``scan_en`` is 1
-and both clocks run at 100 MHz. Each chain starts and ends on the west side
+and both clocks run at 100 MHz. ``scan_en`` switches between shift and
+capture, and sign-off times it in ``shift`` from its port to every SE and TE
+pin, with the 5,000 ps budget above against each clock's mean arrival. Each chain starts and ends on the west side
 near the scan ports, and each port has a buffer next to its pin.
 
 .. closing-run figures replace run 019's

@@ -351,7 +351,8 @@ There are two modes.
      - ``scan_en`` = 0, both clocks at their periods above
    * - ``shift``
      - ``scan_en`` = 1, both clocks at 100 MHz, eight scan chains: chain 0
-       in ``clk_cfg``, chains 1 to 7 in ``clk_core``, balanced within 10%
+       in ``clk_cfg``, chains 1 to 7 in ``clk_core``, balanced within 10%;
+       ``scan_en`` reaches every SE and TE pin within half a shift period
 
 Timing is closed at the SS corner (0.63 V, 100 C) for setup and at SS and FF
 for hold, with 35 ps of setup and 8 ps of hold uncertainty and 5% on-chip
