@@ -328,10 +328,13 @@ clocks must run while a reset is held.
 
 - At power-up both resets are applied together and held low for at least
   4 ``clk_cfg`` cycles (9.4 ns) with both clocks running.
-- Either reset can be applied alone at any time.
-- The ports of a domain stop accepting transfers from the third rising edge
-  of its clock after its reset falls, and stay quiet until at least the third
-  rising edge after it rises.
+- Either reset can be applied alone at any time, held low for the same 4
+  ``clk_cfg`` cycles.
+- The ready and valid outputs of a domain fall at the third rising edge of
+  its clock after its reset input falls, or the fourth if the synchronizer
+  resolves late. A transfer at that edge is discarded with the rest of the
+  traffic in flight. The outputs stay low until at least the third rising
+  edge after the reset input rises.
 
 A core reset alone clears the configuration registers and counters (so
 ``trk_ready`` stays low until CONTROL.run is written 1 again), the track

@@ -124,6 +124,7 @@ Track stream
 
 A beat is transferred at a rising edge of ``clk_core`` at which both ``trk_valid`` and
 ``trk_ready`` are high. ``trk_ready`` does not depend on ``trk_valid`` in the same cycle.
+``trk_valid`` may fall before its beat is transferred.
 Every beat carries its index within the packet in bits [63:60]. Bits [59:48] and the fields
 marked unused below are ignored.
 
@@ -172,7 +173,7 @@ reset and after each complete packet, then 1, 2 and so on to 7.
 DROPPED_BEATS counts every transferred beat that does not end up in a complete packet: the
 dropped beats and the beats of each discarded partial packet. After a core reset, the number of
 beats transferred equals 8 x TRACKS_IN + DROPPED_BEATS + the beats of the partial packet in
-progress, if any.
+progress, if any, + a beat waiting in the skid register.
 
 The input holds one complete packet plus one beat in a skid register. ``trk_ready`` is low
 while a complete packet waits for the engine, while CONTROL.run is 0 and during a core reset.
@@ -254,12 +255,14 @@ response of the current transaction has been transferred. Addresses are byte add
 
 - A write needs its address and its data, in either order. ``axi_wready`` can be given before
   the address has arrived.
-- ``axi_awready``, ``axi_wready`` and ``axi_arready`` are single-cycle pulses, raised one cycle
-  after the slave has seen the matching valid. The master must hold valid until the transfer,
-  as AXI requires.
-- A write and a read that are both waiting are ordered as follows. The write goes first, unless
-  the previous transaction was a write that itself went ahead of the waiting read. A read
-  therefore waits behind at most one write.
+- ``axi_awready``, ``axi_wready`` and ``axi_arready`` are single-cycle pulses. An idle slave
+  transfers an address or data at the second or third ``clk_cfg`` edge after the first edge at
+  which its valid is high, and it is idle again within 3 ``clk_cfg`` cycles after a response
+  has been transferred. The master must hold valid until the transfer, as AXI requires.
+- A write and a read that are both waiting are ordered as follows. A write is waiting from the
+  first cycle in which its address or its data is valid. The write goes first, unless the
+  previous transaction was a write that itself went ahead of the waiting read. A read therefore
+  waits behind at most one write.
 - The latency of an access is not fixed, because the request crosses into ``clk_core`` and back.
 - Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). A read answered with SLVERR returns
   zero data.
@@ -293,12 +296,14 @@ sign extension (bits [31:24] read zero).
      - STATUS
      - RO
      - 0x0000_0001
-     - [0] stopped and empty, [1] batch running, [2] field low half staged
+     - [0] stopped and empty, [1] batch running (from the start of a batch until its last
+       result packet has entered the output buffer), [2] field low half staged
    * - 0x000C
      - BATCH_IDLE
      - RW
      - 64
-     - [15:0] idle cycles of the input before a partial batch starts
+     - [15:0] idle cycles of the input before a partial batch starts; a cycle is idle when no
+       beat is transferred and either ``trk_valid`` is low or CONTROL.run is 0
    * - 0x0010
      - PLANE_COUNT
      - RW*
@@ -452,11 +457,12 @@ Each raw reset passes a two-flop synchronizer in its own domain. It must be held
 least 4 ``clk_cfg`` cycles (9.4 ns), which is also long enough for ``clk_core``. Both resets are
 applied together at power-up, and either can also be applied alone at any time.
 
-The ports of a domain stop accepting transfers from the third rising edge of its clock after
-its reset input falls. They stay quiet until at least the third rising edge after the reset
-input rises: ``trk_ready``, ``res_valid``, ``axi_awready``, ``axi_wready``, ``axi_arready``,
-``axi_bvalid`` and ``axi_rvalid`` are low. A transfer made in the two cycles before the ports
-fall is discarded like the rest of the traffic in flight.
+The ready and valid outputs of a domain fall at the third rising edge of its clock after its
+reset input falls, or the fourth if the synchronizer resolves late. A transfer at that edge is
+discarded with the rest of the traffic in flight, as is a transfer made in the cycles before
+it. The outputs stay low until at least the third rising edge after the reset input rises:
+``trk_ready``, ``res_valid``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
+and ``axi_rvalid``.
 
 A core reset clears:
 
@@ -473,12 +479,13 @@ staging. Every configuration register keeps its value, and the engine keeps runn
 
 The crossing carries each domain's reset into the other domain and holds it there until the
 other side has acknowledged it. While either reset is pending, the slave accepts no new address
-(``axi_awready`` and ``axi_arready`` stay low). This begins at most seven ``clk_cfg`` cycles
-after ``rst_core_n`` falls and lasts until a few cycles after the later of the two resets has
-ended: the core reset leaves its synchronizer on the second or third ``clk_core`` edge, and the
-slave accepts no address from the fifth ``clk_cfg`` edge after that on, or the fourth where the
-two clock sources keep an exact 2:1 ratio (``make prove-crossing``, property
-``core_reset_blocks``; the proof refutes the third edge).
+(``axi_awready`` and ``axi_arready`` stay low). For a core reset, this block begins by the fifth
+``clk_cfg`` edge (the fourth where the two clock sources keep an exact 2:1 ratio) after the core
+reset appears at its synchronizer's output, which is at most seven ``clk_cfg`` cycles after
+``rst_core_n`` falls (``make prove-crossing``, property ``core_reset_blocks``; the proof refutes
+the third edge). It ends within 12 ``clk_cfg`` cycles after both resets have left their
+synchronizers and the response of any access in flight has been taken (property
+``link_bound``).
 
 Where requests meet
 -------------------
@@ -496,9 +503,10 @@ Where requests meet
      - SLVERR without effect, because the engine is not stopped and empty. The datapath never
        sees a configuration change during a batch.
    * - write of CONTROL or BATCH_IDLE at any time
-     - Accepted. A change of run reaches ``trk_ready`` within a few ``clk_core`` cycles of the
-       write response. A new BATCH_IDLE is used for the next decision to start a partial batch.
-   * - access in flight when ``rst_core_n`` falls
+     - Accepted. A change of run reaches ``trk_ready`` before the write response is given. A
+       new BATCH_IDLE is used for the next decision to start a partial batch.
+   * - access in flight when ``rst_core_n`` falls (a write is in flight from the transfer of
+       its address or its data, whichever comes first)
      - It ends with OKAY or SLVERR, and never runs after the reset. With OKAY, a read returns
        the value from before the reset and a write took effect before it, which the reset then
        clears, except a word written to the field map. With SLVERR, a read returns zero and a
@@ -508,7 +516,8 @@ Where requests meet
      - The address waits until both halves of the crossing are idle, then the access runs
        normally and sees the reset values. An address taken in the first cycles of the reset,
        before the slave has seen it (up to seven ``clk_cfg`` cycles, as above), ends with
-       SLVERR as above.
+       SLVERR as above. An address taken up to seven ``clk_cfg`` cycles after ``rst_core_n``
+       falls ends with SLVERR, even where the reset has already ended.
    * - access in flight when ``rst_cfg_n`` falls
      - No response is given. A write may or may not take effect, and a read has no effect. No
        other access is made in its place.

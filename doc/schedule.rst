@@ -61,7 +61,10 @@ The cycle count of a batch is built from these parts:
      - cycles
    * - load
      - 9 per context, one store word a cycle in word order 0 to 8, with the
-       packet taken from the track input in the cycle of word 8
+       packet taken from the track input in the cycle of word 8, where the
+       packet is waiting when its load starts (a back-to-back source: about
+       17, because the input holds one packet and completes the next about 8
+       cycles after the one before is taken)
    * - kernel run
      - ``(R * n + S - 1) * II``
    * - kernel change
@@ -69,7 +72,10 @@ The cycle count of a batch is built from these parts:
    * - drain after ``FINAL``
      - 20
    * - unload
-     - 4 beats per context
+     - 11 per context with ``res_ready`` high: the result output holds one
+       packet, and the next context's four words follow when beat 3 of the
+       packet before enters the output register, so 7 idle cycles follow each
+       packet's beat 3 and the 32 beats of a full batch span 81 cycles
 
 Fixed latencies
 ===============
@@ -361,21 +367,26 @@ tracks. The budget is 4,800 / LANES cycles per track.
      - cycles per track
      - budget
    * - 3
-     - 11,648
-     - 1,456
+     - 11,704
+     - 1,463
      - 1,600, met
    * - 4
-     - 9,356
-     - 1,170
+     - 9,412
+     - 1,177
      - 1,200, met
    * - 5
-     - 8,606
-     - 1,076
+     - 8,662
+     - 1,083
      - 960, missed
+
+The figures assume that each packet is waiting when its load starts. From a
+back-to-back source a context's load takes about 17 cycles, which is why the
+bench's sustained figure at 3 lanes, 1,470 cycles per track, lies above the
+table's.
 
 At 4 lanes the batch is 72 load cycles, 170 for ``SEED``, 6 x 1,044 for the
 two-step ``STEP`` runs, 6 x 460 for ``PLANE``, 24 for ``FINAL``, 14 kernel
-changes, 20 drain cycles and 32 unload cycles. ``STEP`` takes two thirds of
+changes, 20 drain cycles and 88 unload cycles. ``STEP`` takes two thirds of
 the batch.
 
 At 5 lanes the lanes are not the limit. ``STEP`` stays at II 50 against a

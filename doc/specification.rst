@@ -219,8 +219,11 @@ Batches and kernels
 Tracks run in batches of up to eight contexts. In the load phase the sequencer
 moves each complete packet from the track input into the next free context.
 A batch starts when eight contexts are loaded, or when the input has been idle
-for ``BATCH_IDLE`` cycles with at least one context loaded. The batch then
-runs the kernels in this order:
+for ``BATCH_IDLE`` cycles with at least one context loaded. A load-phase cycle
+is idle when no beat is transferred and either ``trk_valid`` is low or
+CONTROL.run is 0. Every transferred beat, kept or dropped, ends an idle
+stretch, so a source that sends only beats that the parser drops holds a
+partial batch back. The batch then runs the kernels in this order:
 
 #. ``SEED`` once;
 #. for each plane, ``STEP`` once for each step of the plane, then ``PLANE``;

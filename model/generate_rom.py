@@ -119,7 +119,7 @@ def track_cycles(schedules, planes=REFERENCE_PLANES, steps=REFERENCE_STEPS, load
     total += planes * kernel_cycles(schedules["STEP"], steps, loaded)
     total += planes * kernel_cycles(schedules["PLANE"], 1, loaded)
     total += kernel_cycles(schedules["FINAL"], 1, loaded)
-    total += runs * gap + rom_model.DRAIN_CYCLES + loaded * rom_model.UNLOAD_BEATS
+    total += runs * gap + rom_model.DRAIN_CYCLES + loaded * rom_model.UNLOAD_CYCLES
     return total, total / loaded
 
 

@@ -13,7 +13,9 @@ WORDS = 16
 REGISTERS = 16
 DRAIN_CYCLES = 20
 LOAD_CYCLES = 9
-UNLOAD_BEATS = 4
+# With res_ready high a context's result takes 11 cycles: its four words go to the result output, whose one
+# packet buffer is free again when beat 3 of the packet before enters the output register
+UNLOAD_CYCLES = 11
 
 LANE_LATENCY = 6
 DIVIDER_LATENCY = 16
@@ -331,7 +333,7 @@ class RomMachine:
 
     def unload(self, context):
         base = context * WORDS
-        self.cycle += UNLOAD_BEATS
+        self.cycle += UNLOAD_CYCLES
         return {
             "x": self.store[0][base + 14][0],
             "y": self.store[0][base + 14][1],
