@@ -367,11 +367,15 @@ Top-level bench
 compares every result word with the expected words that
 ``tests/make_cases.py`` computes with the model, and it checks the ports
 against ``doc/interface.rst`` in every cycle: no transfer accepted in reset,
-ready pulses, results held until taken, counters. It has eleven runs:
+ready pulses, results held until taken, counters. It has twelve runs:
 ``workload``, ``tracks``, ``backpressure``, ``reset_core``, ``reset_cfg``,
-``axi``, ``parity``, ``saturation``, ``random`` with two seeds and
-``chi2_cut``, which release 1.3 added. The ``workload`` run prints
-``FIGURE track_cycles`` and ``FIGURE lanes``.
+``axi``, ``parity``, ``saturation``, ``random`` with two seeds,
+``chi2_cut``, which release 1.3 added, and ``batch_fill``. The ``workload``
+run prints ``FIGURE track_cycles`` and ``FIGURE lanes``. ``batch_fill`` offers
+eight of the workload's reference packets back to back at ``BATCH_IDLE`` 1, 5
+and 10, checks every result, and fails when the first result comes before the
+eighth packet is complete, so the engine's own hold on ``trk_ready`` while it
+loads a packet must not count as idle input.
 
 A flipped bit in one expected word fails the run that reads it. Of the 30 and
 20 mutants that ``signoff`` draws, the bench catches 29 and 19 (the two
@@ -749,8 +753,14 @@ divider bench is named for the two divider faults.
      - R20-1
      - ``axi``
      - PLANE_COUNT reads 2 where 3 was written (fails eight runs)
+   * - ``idle_counts_refused_beats``
+     - idle rule (``specification.rst``, Batches and kernels)
+     - ``batch_fill``
+     - first result 26,927 core cycles before the eighth packet is complete,
+       at each of the three ``BATCH_IDLE`` values (the other eleven runs pass)
 
-``crossing_without_armed`` passes all eleven top-level runs and the four runs of
+``crossing_without_armed`` passed all eleven top-level runs that the bench had
+before ``batch_fill`` and the four runs of
 the crossing bench, for the reason given under unit benches, and the bench's
 fixed clocks cannot give the drift that its counterexample needs, so no bench
 case was written for it. Its entry runs ``tests/formal/prove_crossing.py
