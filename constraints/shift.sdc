@@ -64,11 +64,12 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$cfg_outside -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
 # Each register takes the enable against its own clock's start above. The start against the other clock reaches
-# it only as a crossing, whose one-core-period bound below would count the 5 ns budget in, so that pairing is
-# not timed for setup; its hold is not timed either, by the crossing's own false paths.
-set_false_path -setup -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
+# it only as a crossing, whose one-core-period bound below would count the 5 ns budget in: that pairing is bound
+# by one shift period instead, from the clock's edge without latency; its hold is not timed, by the crossing's own
+# false paths.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
 # Same for the enable's start against clk_cfg at the clk_core registers
-set_false_path -setup -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # RESETS
 # The raw resets get a start at their own clock's edge, so the bounds below have a path to time
