@@ -774,4 +774,6 @@ R3-3 is covered by the ``chi2_cut`` run alone. With ``-j 4`` the check took
 builds and runs of the top-level bench (the unchanged copy and 18 faults) and
 two runs of the divider bench. With the three entries of the cut,
 ``signoff run --only faults`` caught 23 of 23 in 353 s, on a machine that was
-running a layout flow at the same time. Its memory was not measured.
+running a layout flow at the same time. Its memory was not measured. With
+``idle_counts_refused_beats``, ``signoff run --only faults -j 4`` caught 25 of
+25 in 837 s, again beside a layout flow.
