@@ -69,4 +69,10 @@ proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival clk_cfg] -min 0 -add_delay [get_ports scan_en]
+    # Each register's hold is timed against its own clock's start. constraints/func.sdc has no hold relation from
+    # clk_core to clk_cfg, but keeps one from clk_cfg to clk_core for all but the crossing's held fields, so the
+    # enable's start against clk_cfg would be held against the clk_core registers' later clock (about 200 ps at
+    # the reset synchronizers); constraints/shift.sdc, where the enable is timed, has no hold relation between
+    # the clocks either way.
+    set_false_path -hold -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
