@@ -140,6 +140,7 @@ signoff: eco
 		--spef-fast build/signoff/tfe/parasitics/FF.spef | tee $(BACKEND)/clock_tree_signoff.txt || status=1; \
 	python3 scripts/compare_clock_tree.py $(BACKEND)/clock_tree_estimate.txt $(BACKEND)/clock_tree_signoff.txt \
 		|| status=1; \
+	python3 scripts/check_clock_guides.py $(BACKEND)/global_route.odb || status=1; \
 	python3 scripts/check_clock_layers.py $(BACKEND)/eco_final.def || status=1; \
 	python3 scripts/report_crossing.py --signoff build/signoff/tfe --design $(BACKEND)/eco_final.odb \
 		--workdir $(BACKEND)/report_crossing || status=1; \

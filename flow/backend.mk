@@ -77,11 +77,13 @@ $(BACKEND)/route_demand.png: $(BACKEND)/global_route.odb flow/route_demand.tcl f
 	@grep -E "^(M[0-9]|levels)" $(BACKEND)/route_demand.log
 
 # CLOCK GUIDES
-# Detailed routing starts only with every clock net routed near its pin box and the trunk on its own layers
+# Every clock net routed near its pin box and the trunk on its own layers. The report and the check's exit status
+# are kept, and detailed routing runs on a miss too; make signoff runs the check again among its own checks and
+# fails on a miss.
 $(BACKEND)/clock_guides.txt: $(BACKEND)/global_route.odb scripts/check_clock_guides.py
-	python3 scripts/check_clock_guides.py $(BACKEND)/global_route.odb > $@.new || (cat $@.new; exit 1)
+	@python3 scripts/check_clock_guides.py $(BACKEND)/global_route.odb > $@.new; echo "exit status $$?" >> $@.new
 	@mv $@.new $@
-	@tail -1 $@
+	@grep -E "^(FAIL|check_clock_guides|exit status)" $@
 
 # DETAILED ROUTING
 route: $(BACKEND)/route.odb
