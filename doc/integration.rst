@@ -306,7 +306,7 @@ estimates at SS and FF.
 ``shift`` is timed inside the block at sign-off with ``tfe_shift.sdc``
 (100 MHz on both clocks). The top times the scan ports of ``shift`` on the
 netlist and SPEF of the block, or with its own budget of 5,000 ps on each
-port.
+port, ``scan_en`` among them.
 
 .. closing-run figures replace run 019's
 
@@ -477,9 +477,17 @@ must change the following.
   65.84 mW). The block's drop is 1.54% (release 1.3: 1.49% on VDD and
   1.30% on VSS), so the top has 1.46% (10.2 mV) of each rail left, against
   1.51% and 1.70% before. Both are estimates.
+- **Batch start.** A cycle in which the source offers a beat while
+  CONTROL.run is 1 is not idle, even where the full packet buffer holds
+  ``trk_ready`` low (``doc/specification.rst``, Batches and kernels).
+  Release 1.3 counted such cycles as idle, so a back-to-back stream at
+  ``BATCH_IDLE`` 1 to 10 ran one track a batch. Every result is unchanged;
+  only the batches that a stream makes at those settings differ.
+- **Scan enable.** ``scan_en`` has a budget in ``shift``: 5,000 ps on each
+  clock, as the scan data ports (Port budgets). ``func`` still holds it at 0.
 - **Unchanged.** The registers, the result format, CAPABILITY (version 2),
-  the port budgets, drivers and loads, the resets, the modes and the slice
-  placement script's flop names. Release 2.0's three RTL changes change no
+  the other port budgets, drivers and loads, the resets, the modes and the
+  slice placement script's flop names. Release 2.0's RTL changes change no
   latency (``doc/specification.rst``, Release 2.0 sizes).
 
 ``flow/pin_positions.tsv`` holds the places, written by
