@@ -81,7 +81,8 @@ $(BACKEND)/route_demand.png: $(BACKEND)/global_route.odb flow/route_demand.tcl f
 # are kept, and detailed routing runs on a miss too; make signoff runs the check again among its own checks and
 # fails on a miss.
 $(BACKEND)/clock_guides.txt: $(BACKEND)/global_route.odb scripts/check_clock_guides.py
-	@python3 scripts/check_clock_guides.py $(BACKEND)/global_route.odb > $@.new; echo "exit status $$?" >> $@.new
+	@status=0; python3 scripts/check_clock_guides.py $(BACKEND)/global_route.odb > $@.new || status=$$?; \
+		echo "exit status $$status" >> $@.new
 	@mv $@.new $@
 	@grep -E "^(FAIL|check_clock_guides|exit status)" $@
 
