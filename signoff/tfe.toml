@@ -67,8 +67,9 @@ ignored (doc/interface.rst, AXI4-Lite slave and track packet)"""
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
-modes = ["func"]
-reason = "raw resets are asynchronous and enter two-flop reset synchronizers"
+modes = ["func", "shift"]
+reason = """raw resets are asynchronous and enter two-flop reset synchronizers, in shift too, where scan_en is timed and \
+not held, so the synchronizers' D inputs stay on the path"""
 
 [[crossing]]
 scheme = "synchroniser"
