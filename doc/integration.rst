@@ -8,17 +8,18 @@ pattern-recognition output slice. The pin edges assume that every copy is
 placed in R0. Each copy needs two clocks, two resets, the scan ports, the two
 supply nets on M9 and its three interfaces.
 
-These notes are for release 2.0, which keeps release 1.3's function bit for
-bit, with the same ports, registers, clocks, modes and port budgets, in fewer
-cells and a smaller outline. Figures are from run 019
-(``runs/018_clock_layers.rst``), a development build of release 2.0 at the
-flow of 9e4cd26 and not its closing run, unless a row says otherwise. Run 019
-gave SIGNOFF OPEN: 28 checks passed, and ``record`` failed only on the
-figures that the release moves. One of the project's own checks misses:
-detailed routing leaves 5 runs of the clock trunk and branches below M5
-longer than 2 um (release 1.3 left 25). Release 2.0 is therefore not signed
-off yet, and its closing run replaces every run 019 figure here. Power, static drop and every path
-through the SRAMs are estimates, because the SRAM views are typical only.
+These notes are for release 2.0, which keeps release 1.3's results bit for
+bit, with the same ports, registers, clocks and modes, in fewer cells and a
+smaller outline; it starts partial batches by the specification's idle rule
+and gives ``scan_en`` a budget in ``shift`` (Changes from release 1.3).
+Figures are from run 020 (``runs/020_idle_rule_scan_enable.rst``), release
+2.0's closing run at the flow of fa07016, unless a row says otherwise. Run
+020 gave SIGNOFF FAIL: 27 checks passed; hold misses by 0.27 ps at one SRAM
+pin at FF, the reset crossing entry lacked ``shift`` (mended in the
+configuration since), and ``record`` failed on a pending row that the run
+made obsolete. Release 2.0 is therefore not signed off. Power, static drop
+and every path through the SRAMs are estimates, because the SRAM views are
+typical only.
 
 Outline
 =======
@@ -111,9 +112,7 @@ east are its longest branches. The top balances the registers of the
 neighbouring engines and of the pattern-recognition and merge logic to the
 block's insertion delay.
 
-.. closing-run figures replace run 019's
-
-.. list-table:: ``clk_core`` from the port on sign-off's parasitics (run 019, development build)
+.. list-table:: ``clk_core`` from the port on sign-off's parasitics (run 020)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -121,21 +120,21 @@ block's insertion delay.
      - insertion delay (latest sink)
      - skew
    * - SS, 0.63 V, 100 C
-     - 328.8 ps
-     - 69.7 ps
+     - 325.0 ps
+     - 67.6 ps
    * - FF
-     - 206.3 ps
-     - 44.7 ps
+     - 209.7 ps
+     - 51.2 ps
 
-The figures are ``scripts/check_clock_tree.py`` on run 019's
+The figures are ``scripts/check_clock_tree.py`` on run 020's
 ``eco_final.odb`` with sign-off's SPEF, as ``make signoff`` runs it. It reads
 ``constraints/func.sdc`` with its input driver and derates and takes each
 sink midway between its early and late arrival. The limits are 350 ps of
 insertion delay and 80 ps of skew. Sign-off's own mean clock arrival at the
-registers, from which the port budgets count, is 290.7 ps at SS and 181.0 ps
-at FF on ``clk_core``, and 114.3 ps and 68.7 ps on ``clk_cfg`` (run 019).
+registers, from which the port budgets count, is 283.6 ps at SS and 177.8 ps
+at FF on ``clk_core``, and 112.2 ps and 67.1 ps on ``clk_cfg`` (run 020).
 The timing models' clock-tree figures (``min`` and ``max_clock_tree_path``)
-were not read for run 019, and the closing run adds them here. The models take each sink's rise arrival without a driving
+were not read. The models take each sink's rise arrival without a driving
 cell or derate, so the top's own clock driver and on-chip variation are
 added by the top's timing.
 
@@ -185,9 +184,7 @@ The static drop limit of 3% per rail covers the path from the bumps to every
 cell, and the drops of the chip grid and of the block add. At the TT supply
 of 0.7 V, 3% is 21.0 mV.
 
-.. closing-run figures replace run 019's
-
-.. list-table:: Power and static drop (run 019, development build, ``signoff run``, estimates)
+.. list-table:: Power and static drop (run 020, ``signoff run``, estimates)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -195,7 +192,7 @@ of 0.7 V, 3% is 21.0 mV.
      - block
      - left for the top
    * - power at TT, workload run
-     - 62.65 mW
+     - 62.60 mW
      -
    * - static drop
      - 1.54% (10.8 mV)
@@ -308,15 +305,13 @@ estimates at SS and FF.
 netlist and SPEF of the block, or with its own budget of 5,000 ps on each
 port, ``scan_en`` among them.
 
-.. closing-run figures replace run 019's
+Block timing at sign-off (run 020), with extracted parasitics:
 
-Block timing at sign-off (run 019, development build), with extracted
-parasitics:
-
-- setup +5.5 ps at SS in ``func`` and +441.2 ps in ``shift``;
-- hold +4.02 ps at FF and +31.8 ps at SS;
-- port skew 16.2 ps and clock slew at most 40.8 ps, and no pin over its slew
-  or capacitance limit.
+- setup +16.1 ps at SS in ``func`` and +440.2 ps in ``shift``;
+- hold -0.27 ps at FF (one SRAM pin, an estimate; listed in
+  ``signoff/pending``) and +22.6 ps at SS;
+- port skew 41.5 ps (``scan_en`` reaches every register in ``shift``) and
+  clock slew at most 29.9 ps, and no pin over its slew or capacitance limit.
 
 Resets
 ======
@@ -361,8 +356,6 @@ capture, and sign-off times it in ``shift`` from its port to every SE and TE
 pin, with the 5,000 ps budget above against each clock's mean arrival. Each chain starts and ends on the west side
 near the scan ports, and each port has a buffer next to its pin.
 
-.. closing-run figures replace run 019's
-
 .. list-table::
    :header-rows: 1
    :widths: 12 26 18 14 30
@@ -393,7 +386,7 @@ only an inverted output, so a chain inverts its data once for every flop,
 and a chain of odd length returns it inverted. ``flow/stitch.tcl`` cuts the
 ``clk_core`` flops into seven chains by height, and the shorter chain is
 chain 1. ``scan_en`` is held at 0 in ``func``. ``tests/scan/run_scan_shift.py``
-shifted a pattern through every chain of run 019's final netlist.
+shifted a pattern through every chain of run 020's final netlist.
 
 Slice placement script
 ======================
@@ -416,7 +409,7 @@ of the three lanes and 384 in the register file, 672 in all) stops it
 before anything moves. ``scripts/check_bitslice.py`` checks the same sites
 and the bit order.
 
-In run 019's final database every slice flop lies on its site with the bit
+In run 020's final database every slice flop lies on its site with the bit
 order equal in every lane. The clock stage holds the slice flops, since in
 run 017 its legalization moved one a row off its bit. The script was last
 run on its own on run 007's databases (release 1.0), where it wrote the same
@@ -434,8 +427,8 @@ and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``::
 ``make signoff`` builds release 2.0 from RTL: every stage from synthesis to
 the final database, the timing ECO and its finish, the sign-off run, the
 project's own checks and ``make check-views``. ``make views`` alone rebuilds
-the views from an existing ``build/backend/eco_final.odb``. In run 019 the
-detailed routing took 51 min at 14 threads and 26.5 GB. ``make signoff`` writes the
+the views from an existing ``build/backend/eco_final.odb``. In run 020 the
+detailed routing took 1 h 40 min at 14 threads and 26.8 GB. ``make signoff`` writes the
 SHA-256 of every stage's output to ``build/backend/stage_digests.txt``, and
 ``make compare-digests OTHER=...`` names the first stage that differs from
 another build's table.
@@ -463,17 +456,16 @@ must change the following.
   there are 18 VDD and 19 VSS pins (release 1.3: 19 and 20), and they end
   at y 124.749 um. The LEF has 23 M8 strap obstructions (25).
 - **Clock balance.** The insertion delay that the top balances its
-  neighbours to is 328.8 ps at SS and 206.3 ps at FF in run 019 (release
-  1.3 in run 015: 317.5 and 196.1 ps), with 69.7 and 44.7 ps of skew (59.6
-  and 38.7 ps). Both rise, by 11.3 ps at SS and 10.2 ps at FF. The top
-  takes the closing run's figures and its timing models' clock-tree values
-  for balance.
+  neighbours to is 325.0 ps at SS and 209.7 ps at FF in run 020 (release
+  1.3 in run 015: 317.5 and 196.1 ps), with 67.6 and 51.2 ps of skew (59.6
+  and 38.7 ps). Both rise, by 7.5 ps at SS and 13.6 ps at FF. The top
+  takes its timing models' clock-tree values for balance.
 - **Scan.** The chains hold 6,162 flops (6,361), in chains of 262, 842 and
   843 flops (release 1.3: 262 and 867 to 892). Chains 2 to 7 now return
   their data inverted and chain 1 returns it as shifted in, the opposite of
   release 1.3. The chains are stitched on release 2.0's placement, so test
   patterns are made again from the new netlist.
-- **Power and drop.** A copy draws 62.65 mW at TT in run 019 (release 1.3:
+- **Power and drop.** A copy draws 62.60 mW at TT in run 020 (release 1.3:
   65.84 mW). The block's drop is 1.54% (release 1.3: 1.49% on VDD and
   1.30% on VSS), so the top has 1.46% (10.2 mV) of each rail left, against
   1.51% and 1.70% before. Both are estimates.
@@ -500,8 +492,10 @@ pin placer, the smaller die had reordered the east edge (run 017: the
 by side and fails when a name, the order along an edge, an edge or a layer
 differs. Between the abstract of release 1.2's floorplan and run 019's
 hand-off LEF it passes pin by pin, with no pin moved along its edge, and
-run 019's pin table has the same rows as release 1.3's. Against run 017's
-abstract it fails on the east edge's order.
+run 019's pin table has the same rows as release 1.3's. Run 020's table
+(``doc/generated/pins.rst``, from its views) has run 019's 30 rows at the
+same positions. Against run 017's abstract it fails on the east edge's
+order.
 
 Not covered here
 ================
@@ -511,7 +505,7 @@ Not covered here
 - The SRAM views are typical only, so every figure through the macros, the
   power and the drop are estimates.
 - No model exists for ``shift`` or for TT.
-- Every release 2.0 figure comes from run 019, a development build. The
-  closing run may move the clock, timing, power and drop figures, and it
-  adds the timing models' clock-tree values. Sign-off gives no drop for each
-  rail.
+- The supply pin positions, the pin comparison and the slice placement
+  figures name the run that they were read from (runs 017 and 019) where
+  run 020's views were not read for them. The timing models' clock-tree
+  values were not read. Sign-off gives no drop for each rail.
