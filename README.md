@@ -202,6 +202,6 @@ Other targets:
 from committed files. The thread counts are fixed (4 for the stages, 14 for
 detailed routing, 8 for the timing ECO's router). Run 020's detailed
 routing took 1 h 40 min and 26.8 GB (run 019: 51 min), and its whole `make
-signoff` about 4 h 20 min from an empty folder. A session that changes a flow input must not commit it
+signoff` about 4 h 30 min from an empty folder (17:37 to 22:09, with a stop of four minutes at the clock guide gate). A session that changes a flow input must not commit it
 into a checkout whose `make signoff` still runs: the views' sub-make reads
 the stamps again and rebuilds from the changed stage.
