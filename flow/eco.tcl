@@ -441,20 +441,6 @@ report_worst_slack -min
 set late [late_port_registers $registers]
 puts "Port registers later than the target after the swaps: [dict size $late]"
 
-# WORST PATHS
-# The worst endpoints of each scene after the swaps, which scripts/compare_eco_timing.py sets beside sign-off's
-set paths_file [open $build_dir/eco_paths.tsv w]
-foreach {scene corner} {slow SS fast FF} {
-    foreach {delay check} {max setup min hold} {
-        foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 200 -endpoint_path_count 1 \
-                -sort_by_slack] {
-            puts $paths_file [join [list $corner $check [format %.2f [get_property $path slack]] \
-                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
-        }
-    }
-}
-close $paths_file
-
 # DRIVERS LEFT OVER A LIMIT
 # A faster Vt has the same capacitance limit and the same wire, so a driver still over its slew or capacitance
 # limit gets a buffer. With two scenes loaded, the violator list leaves out capacitance misses, so the worst
@@ -505,6 +491,23 @@ if {[info exists ::env(ECO_EXTRA_BUFFERS)]} {
 }
 puts "Drivers to buffer: [dict size $buffered_nets]"
 
+# WORST PATHS
+# The worst endpoints of each scene after the changes, which scripts/compare_eco_timing.py sets beside sign-off's
+proc write_worst_paths {} {
+    global build_dir
+    set paths_file [open $build_dir/eco_paths.tsv w]
+    foreach {scene corner} {slow SS fast FF} {
+        foreach {delay check} {max setup min hold} {
+            foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 200 -endpoint_path_count 1 \
+                    -sort_by_slack] {
+                puts $paths_file [join [list $corner $check [format %.2f [get_property $path slack]] \
+                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+            }
+        }
+    }
+    close $paths_file
+}
+
 # CHANGE LIST
 # Cells that took another master or are new, and the pins that a new buffer drives, for the endpoint slack
 # comparison with the start
@@ -527,7 +530,23 @@ proc write_changes {} {
     close $channel
 }
 
-if {[dict size $buffered_nets] == 0} {
+# HOLD ENDPOINTS LEFT
+# A path whose cells are all at the slowest Vt keeps its hold miss after the swaps. Run 020 left one SRAM enable
+# at -0.27 ps at FF, through a flop, four hold buffers and an inverter, all RVT. Such an endpoint gets a hold
+# buffer below.
+proc hold_misses {} {
+    global hold_floor
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_floor] {
+        lappend pins [get_property $path endpoint]
+    }
+    return $pins
+}
+set hold_left [hold_misses]
+puts "Hold endpoints under the floor of [format %.2f $hold_floor] ps after the swaps: [llength $hold_left]"
+
+if {[dict size $buffered_nets] == 0 && [llength $hold_left] == 0} {
+    write_worst_paths
     write_changes
     write_db $build_dir/eco.odb
     exit
@@ -560,6 +579,60 @@ dict for {net_name driver_name} $buffered_nets {
     incr index
 }
 
+# HOLD BUFFERS
+# Each endpoint still under the hold floor takes a buffer of the hold repair's own master (the flow's global
+# route repair strings BUFx2 at RVT) in front of its pin alone, placed at the pin, so that the driver's net keeps
+# its course and the new net is short. The round repeats while an endpoint stays under the floor, at most four
+# buffers an endpoint. The parasitics of a net that a buffer splits are no longer sign-off's: OpenSTA drops a
+# net's extracted network when its pins change, so the split net is timed on its pins' load alone, which reads
+# its arrival early and the hold slack low. A buffer is kept only if the endpoint's hold gains; setup must stay
+# at its target or not fall, or the stage stops.
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_index 0
+set hold_buffers {}
+for {set round 1} {$round <= 4} {incr round} {
+    set endpoints [hold_misses]
+    if {[llength $endpoints] == 0} {
+        break
+    }
+    foreach endpoint $endpoints {
+        set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+        set hold_before [get_property $path slack]
+        if {$hold_before >= $hold_floor} continue
+        set name [get_full_name $endpoint]
+        if {[$endpoint is_top_level_port]} {
+            error "hold at the port $name: [format %.2f $hold_before] ps, under the floor; the ECO buffers cell pins only"
+        }
+        set iterm [sta::sta_to_db_pin $endpoint]
+        set box [$iterm getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set setup_before [sta::worst_slack_cmd max]
+        insert_buffer -buffer_cell $hold_buffer -load_pins [list $name] -location $location \
+            -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index
+        set hold_after [endpoint_hold $endpoint]
+        set setup_after [sta::worst_slack_cmd max]
+        puts [format "Round %d: hold buffer eco_hold_%d before %s at {%s}: hold %.2f to %.2f ps, worst setup %.2f to %.2f ps" \
+            $round $hold_index $name $location $hold_before $hold_after $setup_before $setup_after]
+        if {$hold_after <= $hold_before} {
+            error "hold buffer eco_hold_$hold_index gained nothing at $name"
+        }
+        if {$setup_after < $setup_target && $setup_after < $setup_before} {
+            error [format "hold buffer eco_hold_%d took worst setup to %.2f ps, under the target" $hold_index $setup_after]
+        }
+        dict lappend hold_buffers $name eco_hold_$hold_index
+        incr hold_index
+    }
+}
+set hold_left [hold_misses]
+puts "Hold buffers: $hold_index at [dict size $hold_buffers] endpoints; endpoints under the floor left: [llength $hold_left]"
+foreach endpoint $hold_left {
+    puts [format "Under the hold floor after the buffers: %s %.2f ps" [get_full_name $endpoint] [endpoint_hold $endpoint]]
+}
+report_worst_slack -max
+report_worst_slack -min
+
+write_worst_paths
 legalize_new_cells $placed
 
 set route_tag eco
