@@ -186,8 +186,15 @@ foreach scene {slow fast} {
 # while the worst hold slack of both scenes stays at or above the floor, or does not fall.
 set hold_floor [expr {3.0 + [dict get $reference_offsets fast]}]
 
+# The worst slack of both scenes in ps, the unit of the SDC and of every other figure here. sta::worst_slack_cmd
+# gives seconds, which run 020's ECO held against the floor and the setup target as if they were ps, so that a
+# swap was kept only where the worst slack did not fall at all.
+proc worst_slack {delay} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+}
+
 proc worst_hold {} {
-    return [sta::worst_slack_cmd min]
+    return [worst_slack min]
 }
 
 # Swaps a cell to the next faster Vt and keeps it if hold allows; returns 1 if it was kept
@@ -413,10 +420,10 @@ for {set round 1} {$round <= 20} {incr round} {
             if {$new_master eq "NULL" || [dict exists $::hold_kept [$inst getName]]} continue
             set old_master [$inst getMaster]
             set hold_before [endpoint_hold $endpoint]
-            set setup_before [sta::worst_slack_cmd max]
+            set setup_before [worst_slack max]
             $inst swapMaster $new_master
             set hold_after [endpoint_hold $endpoint]
-            set setup_after [sta::worst_slack_cmd max]
+            set setup_after [worst_slack max]
             if {$hold_after <= $hold_before || ($setup_after < $setup_target && $setup_after < $setup_before)} {
                 $inst swapMaster $old_master
                 dict set ::hold_kept [$inst getName] 1
@@ -607,11 +614,11 @@ for {set round 1} {$round <= 4} {incr round} {
         set box [$iterm getBBox]
         set dbu [$block getDbUnitsPerMicron]
         set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        set setup_before [sta::worst_slack_cmd max]
+        set setup_before [worst_slack max]
         insert_buffer -buffer_cell $hold_buffer -load_pins [list $name] -location $location \
             -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index
         set hold_after [endpoint_hold $endpoint]
-        set setup_after [sta::worst_slack_cmd max]
+        set setup_after [worst_slack max]
         puts [format "Round %d: hold buffer eco_hold_%d before %s at {%s}: hold %.2f to %.2f ps, worst setup %.2f to %.2f ps" \
             $round $hold_index $name $location $hold_before $hold_after $setup_before $setup_after]
         if {$hold_after <= $hold_before} {
