@@ -186,9 +186,8 @@ foreach scene {slow fast} {
 # while the worst hold slack of both scenes stays at or above the floor, or does not fall.
 set hold_floor [expr {3.0 + [dict get $reference_offsets fast]}]
 
-# The worst slack of both scenes in ps, the unit of the SDC and of every other figure here. sta::worst_slack_cmd
-# gives seconds, which run 020's ECO held against the floor and the setup target as if they were ps, so that a
-# swap was kept only where the worst slack did not fall at all.
+# The worst slack of both scenes in ps, the unit of the SDC and of every other figure here; sta::worst_slack_cmd
+# gives seconds
 proc worst_slack {delay} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
 }
@@ -538,9 +537,7 @@ proc write_changes {} {
 }
 
 # HOLD ENDPOINTS LEFT
-# A path whose cells are all at the slowest Vt keeps its hold miss after the swaps. Run 020 left one SRAM enable
-# at -0.27 ps at FF, through a flop, four hold buffers and an inverter, all RVT. Such an endpoint gets a hold
-# buffer below.
+# A path whose cells are all at the slowest Vt keeps its hold miss after the swaps, and gets a hold buffer below
 proc hold_misses {} {
     global hold_floor
     set pins {}
@@ -590,10 +587,8 @@ dict for {net_name driver_name} $buffered_nets {
 # Each endpoint still under the hold floor takes a buffer of the hold repair's own master (the flow's global
 # route repair strings BUFx2 at RVT) in front of its pin alone, placed at the pin, so that the driver's net keeps
 # its course and the new net is short. The round repeats while an endpoint stays under the floor, at most four
-# buffers an endpoint. The parasitics of a net that a buffer splits are no longer sign-off's: OpenSTA drops a
-# net's extracted network when its pins change, so the split net is timed on its pins' load alone, which reads
-# its arrival early and the hold slack low. A buffer is kept only if the endpoint's hold gains; setup must stay
-# at its target or not fall, or the stage stops.
+# buffers an endpoint. The new net has no extracted parasitics and is timed on its pins' load alone; sign-off
+# extracts it afresh. The stage stops if a buffer gains no hold, or takes setup under its target where it falls.
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_index 0
 set hold_buffers {}
