@@ -12,14 +12,11 @@ These notes are for release 2.0, which keeps release 1.3's results bit for
 bit, with the same ports, registers, clocks and modes, in fewer cells and a
 smaller outline; it starts partial batches by the specification's idle rule
 and gives ``scan_en`` a budget in ``shift`` (Changes from release 1.3).
-Figures are from run 020 (``runs/020_idle_rule_scan_enable.rst``), release
-2.0's closing run at the flow of fa07016, unless a row says otherwise. Run
-020 gave SIGNOFF FAIL: 27 checks passed; hold misses by 0.27 ps at one SRAM
-pin at FF, the reset crossing entry lacked ``shift`` (mended in the
-configuration since), and ``record`` failed on a pending row that the run
-made obsolete. Release 2.0 is therefore not signed off. Power, static drop
-and every path through the SRAMs are estimates, because the SRAM views are
-typical only.
+Figures are from run 021 (``runs/021_hold_buffer_eco.rst``), the timing
+ECO and sign-off of run 020's routed database, unless a row says otherwise.
+Run 021 gave SIGNOFF PASS with 30 checks passed, so release 2.0 is signed
+off. Power, static drop and every path through the SRAMs are estimates,
+because the SRAM views are typical only.
 
 Outline
 =======
@@ -112,7 +109,7 @@ east are its longest branches. The top balances the registers of the
 neighbouring engines and of the pattern-recognition and merge logic to the
 block's insertion delay.
 
-.. list-table:: ``clk_core`` from the port on sign-off's parasitics (run 020)
+.. list-table:: ``clk_core`` from the port on sign-off's parasitics (run 021)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -126,13 +123,13 @@ block's insertion delay.
      - 209.7 ps
      - 51.2 ps
 
-The figures are ``scripts/check_clock_tree.py`` on run 020's
+The figures are ``scripts/check_clock_tree.py`` on run 021's
 ``eco_final.odb`` with sign-off's SPEF, as ``make signoff`` runs it. It reads
 ``constraints/func.sdc`` with its input driver and derates and takes each
 sink midway between its early and late arrival. The limits are 350 ps of
 insertion delay and 80 ps of skew. Sign-off's own mean clock arrival at the
 registers, from which the port budgets count, is 283.6 ps at SS and 177.8 ps
-at FF on ``clk_core``, and 112.2 ps and 67.1 ps on ``clk_cfg`` (run 020).
+at FF on ``clk_core``, and 112.2 ps and 67.1 ps on ``clk_cfg`` (run 021).
 The timing models' clock-tree figures (``min`` and ``max_clock_tree_path``)
 were not read. The models take each sink's rise arrival without a driving
 cell or derate, so the top's own clock driver and on-chip variation are
@@ -184,7 +181,7 @@ The static drop limit of 3% per rail covers the path from the bumps to every
 cell, and the drops of the chip grid and of the block add. At the TT supply
 of 0.7 V, 3% is 21.0 mV.
 
-.. list-table:: Power and static drop (run 020, ``signoff run``, estimates)
+.. list-table:: Power and static drop (run 021, ``signoff run``, estimates)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -305,11 +302,11 @@ estimates at SS and FF.
 netlist and SPEF of the block, or with its own budget of 5,000 ps on each
 port, ``scan_en`` among them.
 
-Block timing at sign-off (run 020), with extracted parasitics:
+Block timing at sign-off (run 021), with extracted parasitics:
 
 - setup +16.1 ps at SS in ``func`` and +440.2 ps in ``shift``;
-- hold -0.27 ps at FF (one SRAM pin, an estimate; listed in
-  ``signoff/pending``) and +22.6 ps at SS;
+- hold +3.46 ps at FF (at an SRAM pin, an estimate) and +22.6 ps at SS, in
+  both modes;
 - port skew 41.5 ps (``scan_en`` reaches every register in ``shift``) and
   clock slew at most 29.9 ps, and no pin over its slew or capacitance limit.
 
@@ -386,7 +383,7 @@ only an inverted output, so a chain inverts its data once for every flop,
 and a chain of odd length returns it inverted. ``flow/stitch.tcl`` cuts the
 ``clk_core`` flops into seven chains by height, and the shorter chain is
 chain 1. ``scan_en`` is held at 0 in ``func``. ``tests/scan/run_scan_shift.py``
-shifted a pattern through every chain of run 020's final netlist.
+shifted a pattern through every chain of run 021's final netlist.
 
 Slice placement script
 ======================
@@ -409,7 +406,7 @@ of the three lanes and 384 in the register file, 672 in all) stops it
 before anything moves. ``scripts/check_bitslice.py`` checks the same sites
 and the bit order.
 
-In run 020's final database every slice flop lies on its site with the bit
+In run 021's final database every slice flop lies on its site with the bit
 order equal in every lane. The clock stage holds the slice flops, since in
 run 017 its legalization moved one a row off its bit. The script was last
 run on its own on run 007's databases (release 1.0), where it wrote the same
@@ -456,7 +453,7 @@ must change the following.
   there are 18 VDD and 19 VSS pins (release 1.3: 19 and 20), and they end
   at y 124.749 um. The LEF has 23 M8 strap obstructions (25).
 - **Clock balance.** The insertion delay that the top balances its
-  neighbours to is 325.0 ps at SS and 209.7 ps at FF in run 020 (release
+  neighbours to is 325.0 ps at SS and 209.7 ps at FF in run 021 (release
   1.3 in run 015: 317.5 and 196.1 ps), with 67.6 and 51.2 ps of skew (59.6
   and 38.7 ps). Both rise, by 7.5 ps at SS and 13.6 ps at FF. The top
   takes its timing models' clock-tree values for balance.
@@ -465,7 +462,7 @@ must change the following.
   their data inverted and chain 1 returns it as shifted in, the opposite of
   release 1.3. The chains are stitched on release 2.0's placement, so test
   patterns are made again from the new netlist.
-- **Power and drop.** A copy draws 62.60 mW at TT in run 020 (release 1.3:
+- **Power and drop.** A copy draws 62.60 mW at TT in run 021 (release 1.3:
   65.84 mW). The block's drop is 1.54% (release 1.3: 1.49% on VDD and
   1.30% on VSS), so the top has 1.46% (10.2 mV) of each rail left, against
   1.51% and 1.70% before. Both are estimates.
@@ -492,7 +489,7 @@ pin placer, the smaller die had reordered the east edge (run 017: the
 by side and fails when a name, the order along an edge, an edge or a layer
 differs. Between the abstract of release 1.2's floorplan and run 019's
 hand-off LEF it passes pin by pin, with no pin moved along its edge, and
-run 019's pin table has the same rows as release 1.3's. Run 020's table
+run 019's pin table has the same rows as release 1.3's. Run 021's table
 (``doc/generated/pins.rst``, from its views) has run 019's 30 rows at the
 same positions. Against run 017's abstract it fails on the east edge's
 order.
@@ -507,5 +504,5 @@ Not covered here
 - No model exists for ``shift`` or for TT.
 - The supply pin positions, the pin comparison and the slice placement
   figures name the run that they were read from (runs 017 and 019) where
-  run 020's views were not read for them. The timing models' clock-tree
+  run 021's views were not read for them. The timing models' clock-tree
   values were not read. Sign-off gives no drop for each rail.

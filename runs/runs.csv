@@ -67,3 +67,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 019,9e4cd26,019a with the latest register's heavy branch buffer split in the clock stage (e667329) and the ECO's setup step reading paths after each swap (9e4cd26); built in parts from the floorplan on: make signoff,5.5,0,4.02,0,0,59286,8279.3,SIGNOFF OPEN with 28 passed and record open (pending); clock tree estimate SS 346.7/72.5 ps and on sign-off's parasitics SS 328.8/69.7 ps and FF 206.3/44.7 ps; clock layers 5 segments longest 3.8 um; bit slices and pins pass; detailed route 0 violations in 51 min and 26.5 GB; wire 372746 um; ECO 1 Vt swap for setup (-7.9 ps before); first ECO run crashed in getProperty (runs/018_clock_layers.rst)
 020a,9f64bd2,closing attempt with the idle rule (e87b497) and scan_en's hold bound in the flow (9f64bd2): global route (stopped in hold repair),,,,0,,,,synthesis 49637 cells; placement +0.17 ps; tree estimate SS 348.9/72.5 ps; hold repair met 1037 endpoints at up to -202.9 ps (scan_en's clk_cfg start held against clk_core registers); stopped (runs/020_idle_rule_scan_enable.rst)
 020,fa07016,closing run: depth-1 clone of 9091f45 from an empty build; brought to fa07016 after the clock guide gate stopped make at the trunk route; make signoff SIGNOFF_FLAGS=--record,16.1,0,-0.27,0,0,59520,8290.1,SIGNOFF FAIL with 27 passed; slack (hold -0.27 ps at one SRAM pin at FF after the ECO's Vt swaps) and crossings (reset entry without shift; mended in the configuration since) fail and record fails on the obsolete tfe:record row; clock guides 3 nets over the bound; clock layers pass (0 segments); clock tree SS 325.0/67.6 ps and FF 209.7/51.2 ps on sign-off's parasitics; detailed route 0 violations in 1 h 40 min and 26.8 GB; wire 372304 um; power 62.60 mW (estimate) (runs/020_idle_rule_scan_enable.rst)
+021a,d4166f1,timing ECO with the hold-buffer step on run 020's routed database (stages to the ECO's access points kept their digests): make signoff SIGNOFF_FLAGS=--record,16.1,0,3.46,0,0,59521,8290.2,SIGNOFF FAIL with 28 passed; slack failed only on the pending row tfe:slack with nothing failing under it (removed in 7dbe63c); ECO 11 Vt swaps and 1 hold buffer at gen_bank[4]'s SRAM ce_in (-0.27 to +10.31 ps on the ECO's reading) (runs/021_hold_buffer_eco.rst)
+021,7dbe63c,release 2.0's signed-off run: make signoff on 021a's build,16.1,0,3.46,0,0,59521,8290.2,SIGNOFF PASS with 30 passed; own checks pass but the clock guides at global route (3 nets over the bound; run 020's global route); clock tree SS 325.0/67.6 ps and FF 209.7/51.2 ps on sign-off's parasitics; wire 372304 um; power 62.60 mW (estimate) (runs/021_hold_buffer_eco.rst)
