@@ -14,8 +14,10 @@ smaller outline; it starts partial batches by the specification's idle rule
 and gives ``scan_en`` a budget in ``shift`` (Changes from release 1.3).
 Figures are from run 021 (``runs/021_hold_buffer_eco.rst``), the timing
 ECO and sign-off of run 020's routed database, unless a row says otherwise.
-Run 021 gave SIGNOFF PASS with 30 checks passed, so release 2.0 is signed
-off. Power, static drop and every path through the SRAMs are estimates,
+Run 021 gave SIGNOFF PASS with 30 checks passed. Of the project's own
+checks, the clock guides at global route miss on three clock nets, so
+release 2.0 is not signed off. The miss is in the global route's guides
+only, and changes no view or figure given here. Power, static drop and every path through the SRAMs are estimates,
 because the SRAM views are typical only.
 
 Outline

@@ -90,6 +90,11 @@ scan shift, reset X, views) but the clock guides at global route, which
 miss on run 020's three nets, since the global route is run 020's. ``make
 signoff`` therefore exits with an error.
 
+The release run on the same build, ``signoff run signoff/tfe.toml
+--release -j 12 --out build/signoff/release`` at 7dbe63c, gave SIGNOFF PASS
+with the same 30 checks passed and the same figures, in about 45 minutes
+(faults 25 of 25, record 20 of 20).
+
 The ECO's hold endpoint reads +10.80 ps at FF in sign-off (the ECO's own
 reading: +10.31 ps). The worst hold at FF is now +3.46 ps, at
 ``u_field_interpolator.gen_bank[5].u_bank.u_ram/addr_in[7]`` from
