@@ -27,20 +27,15 @@ lists what a top with release 1.3 in place must change.
 
 **Release 2.0 passes the sign-off command, but one own check misses.** Run
 021 (`runs/021_hold_buffer_eco.rst`), `make signoff` at 7dbe63c, gives
-SIGNOFF PASS with 30 checks passed. It took every stage up to the timing
-ECO's access points from run 020, a `make signoff` from an empty folder at
-fa07016, with the same digests, and ran the ECO, its finish, the sign-off
-run, the own checks and the views. Of the own checks, the clock guides at
-global route miss on three nets (listed in `signoff/pending`), so `make
-signoff` fails and the release is not signed off. Every other own check
-passes. The release run (`signoff run signoff/tfe.toml --release`) on run
-021's build gives SIGNOFF PASS as well.
+SIGNOFF PASS with 30 checks passed, and so does the release run on its
+build. Of the project's own checks, the clock guides at global route miss on
+three nets (listed in `signoff/pending`), so `make signoff` fails and the
+release is not signed off. Every other own check passes.
 
 ## Targets and measured results
 
 Figures are from run 021 (`make signoff` at 7dbe63c), unless a row names
-another run. Layout figures up to detailed routing come from run 020, whose
-routed database run 021's ECO started from. Power, IR drop and paths through
+another run. Power, IR drop and paths through
 the SRAMs are estimates, because the SRAM views are typical only.
 
 | target | limit | measured | from |
@@ -90,9 +85,8 @@ Figures are from run 021 unless an item names a run.
 
 - Closed: the sign-off command. `signoff run` gives SIGNOFF PASS on the
   final database, with hold met at both corners in both modes (+3.46 ps at
-  FF). The timing
-  ECO buffers an endpoint that its Vt swaps leave under the hold floor
-  (`flow/eco.tcl`, HOLD BUFFERS).
+  FF). The timing ECO buffers an endpoint that its Vt swaps leave under the
+  hold floor (`flow/eco.tcl`, HOLD BUFFERS).
 - Closed: the idle rule. A beat offered while CONTROL.run is 1 restarts the
   idle count (`rtl/tfe.sv`, `rtl/sequencer.sv`); the locked bench's
   `batch_fill` run fails on the old rule (fault `idle_counts_refused_beats`)
@@ -111,12 +105,12 @@ Figures are from run 021 unless an item names a run.
   --release`, 7dbe63c) gives SIGNOFF PASS with 30 checks passed, in about
   45 minutes at 12 jobs. It runs the command's checks only, not the own
   checks of `make signoff`.
-- Run 021 reused run 020's stages up to the ECO's access points, digest for
-  digest. A `make signoff` of 7dbe63c from an empty folder has not been run;
-  run 020's, at fa07016, took about 4 h 30 min.
-- `make compare-digests OTHER=...` names the first stage whose digest
-  differs from another build's table. Run 021's table equals run 020's up to
-  the ECO's access points.
+- Run 021 took every stage up to the ECO's access points from run 020's
+  build (a `make signoff` from an empty folder at fa07016), whose digests it
+  kept, and ran the ECO, its finish, the sign-off run, the own checks and
+  the views. A `make signoff` of 7dbe63c from an empty folder has not been
+  run. `make compare-digests OTHER=...` names the first stage whose digest
+  differs from another build's table.
 - `make prove-crossing` proves the crossing's RTL and refutes the copy
   without `armed_q` once the clock sources drift; the bench runs its clocks
   at exactly 2:1, so a bounded search of that model catches the fault.
