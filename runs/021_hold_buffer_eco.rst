@@ -92,7 +92,7 @@ signoff`` therefore exits with an error.
 
 The release run on the same build, ``signoff run signoff/tfe.toml
 --release -j 12 --out build/signoff/release`` at 7dbe63c, gave SIGNOFF PASS
-with the same 30 checks passed and the same figures, in about 45 minutes
+with the same 30 checks passed and the same figures, in about 38 minutes
 (faults 25 of 25, record 20 of 20).
 
 The ECO's hold endpoint reads +10.80 ps at FF in sign-off (the ECO's own

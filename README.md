@@ -103,7 +103,7 @@ Figures are from run 021 unless an item names a run.
   Listed in `signoff/pending`.
 - The release run on run 021's build (`signoff run signoff/tfe.toml
   --release`, 7dbe63c) gives SIGNOFF PASS with 30 checks passed, in about
-  45 minutes at 12 jobs. It runs the command's checks only, not the own
+  38 minutes at 12 jobs. It runs the command's checks only, not the own
   checks of `make signoff`.
 - Run 021 took every stage up to the ECO's access points from run 020's
   build (a `make signoff` from an empty folder at fa07016), whose digests it
