@@ -63,7 +63,7 @@ and was legalized at (123.120, 123.930) um, beside the SRAM's pin. Its
 access points came from a placed hold buffer of the same class. The
 incremental route rerouted its two nets in one round with 0 violations in
 33 s, and put back the wires of the 62,525 untouched nets in the window. The
-ECO stage and its finish took about 8 minutes.
+ECO stage took about 6 minutes.
 
 Sign-off
 ========
@@ -83,7 +83,7 @@ itself. The row was removed and ``runs/signoff.csv`` took 021a's figures
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS tfe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-It took about 40 minutes for ``signoff run`` and 12 for the own checks and
+It took about 29 minutes for ``signoff run`` and 10 for the own checks and
 the views. The own checks passed (floorplan and scan targets, bit slices,
 SLVT, clock tree on sign-off's parasitics, clock layers, crossing arrivals,
 scan shift, reset X, views) but the clock guides at global route, which

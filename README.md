@@ -189,7 +189,7 @@ Other targets:
 from committed files. The thread counts are fixed (4 for the stages, 14 for
 detailed routing, 8 for the timing ECO's router). Run 020's detailed
 routing took 1 h 40 min and 26.8 GB, and its whole `make signoff` about 4 h
-30 min from an empty folder. Run 021's ECO with its finish took about 8
-minutes, `signoff run` about 40 and the own checks with the views 12. A session that changes a flow input must not commit it
-into a checkout whose `make signoff` still runs: the views' sub-make reads
+30 min from an empty folder. Run 021's ECO stage took about 6
+minutes, `signoff run` about 29 and the own checks with the views 10. A
+session that changes a flow input must not commit it into a checkout whose `make signoff` still runs: the views' sub-make reads
 the stamps again and rebuilds from the changed stage.
